@@ -1,0 +1,203 @@
+===================================
+Khatanga-RXS specification and plan
+===================================
+
+1. Design
+=========
+
+Khatanga-RXS is the receive buffer steering engine of the DPU. It takes one
+descriptor per clock from the classifier for 512 receive queues, gives each
+packet one to three host buffers from the queue's small, medium and large
+pools, and sends one 256-bit fragment record per packet to the DMA write
+engine. Host addresses are cached on chip and fetched in groups of four
+from the DMA read engine. The block is built in ASAP7 for 850 MHz at the
+slow corner (SS, 0.63 V, 100 C). The ports, registers and behaviour are
+specified in the Khatanga-RXS interface and register manual. This document
+gives the structure, the pipeline, the floorplan, the clocking and the
+budgets, and derives their main figures.
+
+2. Levels
+=========
+
+The block has two levels. The slice is hardened once and placed eight
+times, and the top holds the slices, the spine logic and the supply sensor.
+
+========== ========= ============== ================ ==========================
+Level      Module    Instances      Planned cells    Macros
+========== ========= ============== ================ ==========================
+Partition  rxs_slice u_slice0 to 7  27,000 each      six fakeram7_64x256 each
+Top        rxs_top   one            14,000 own       eight slices, supply_sensor
+Flat       both                     230,000          48 SRAMs, one sensor
+========== ========= ============== ================ ==========================
+
+Slice ``s`` serves the queues whose number has ``s`` in its three low bits.
+The number of queues per slice is QUEUES_PER_SLICE in the package rxs_pkg,
+64 as planned (the specification accepts 48 to 64).
+
+3. Units
+========
+
+The units of the slice are listed in data-flow order.
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+input register      takes the broadcast descriptor that carries its number
+queue state         per local queue and pool a 3-bit head, a 4-bit count, and
+                    the outstanding and short bits, with enable and policy
+buffer choice       pool choice with fallback, large buffers plus a tail
+address cache       six SRAMs, a six-entry write buffer with read bypass
+refill control      picks one queue and pool a cycle for a refill request
+retry buffer        eight parked packets, per-queue and slice-wide pause
+record build        the 256-bit record into the output register
+registers           queue enable and policy, eight event counters
+=================== ===========================================================
+
+SRAM ``2p+h`` holds pool ``p``, ring slots ``4h`` to ``4h+3``, with one word
+per local queue. A refill of four addresses is one word write. Only refills
+move the tail of a ring, by four at a time, so the free half is always whole
+when the count is four or less. Three consecutive slots of one pool lie in
+at most two words of two SRAMs, so every packet reads at most one word of
+each SRAM and is handled in one cycle.
+
+The top contains the descriptor input stage and dispatcher with record
+credits and replay slots, the record merge and 16-entry record queue, the
+refill request arbiter and response broadcast, the pause register, the
+AXI4-Lite slave with its register bridge, the sensor interface, the fabric
+pipe and the reset synchronizers.
+
+4. Pipeline and latency
+=======================
+
+Every slice has the same latency, because the far slice pair gets no extra
+stage and the spine is crossed in one cycle each way. The pipeline is listed
+below, counted from the rising edge at which the descriptor is accepted.
+
+===== ================== =====================================================
+Edge  Where              Register loaded
+===== ================== =====================================================
+0     top, bottom strip  descriptor input register, credit taken
+1     spine to slice     slice input register
+2     slice              queue state written, SRAM address and enables
+3     slice              SRAM word or bypass data, slot select
+4     slice              record into the slice output register
+5     spine              OR merge into the record queue
+6     top, bottom strip  rec_data and rec_valid
+===== ================== =====================================================
+
+The latency from acceptance to presentation is therefore six cycles. The
+specification allows 11, so five cycles stay in reserve.
+
+5. Derived figures
+==================
+
+5.1 Pause loop
+--------------
+
+A slice decides to park in the cycle after edge 1. The descriptors that can
+still reach it are the one in the slice input register, the one in the top
+input register, and those presented while the pause bit travels through the
+slice's pause output register, the top's pause register and the classifier's
+register, one each. With the classifier's reaction in the cycle after it
+registers the bit, that makes five, and six when a descriptor is accepted
+in the reaction cycle. The pause loop is six, and a slice pauses its low
+park-policy queues while it has six or fewer free retry entries.
+
+5.2 Write buffer depth
+----------------------
+
+refill_rsp_ready is a register of the top, set from the slices' registered
+full flags. After a slice computes its flag from its free entries, three
+more responses can still reach its write buffer: the one in the top's
+response register, the one in the slice's input register, and the one
+accepted while the top's ready register updates. The flag is therefore
+raised at three or fewer free entries. With six entries, three responses
+can wait for their SRAMs before the port is stopped.
+
+5.3 Record credits
+------------------
+
+From the credit check at edge 0 to the record queue write at edge 5 a
+packet is in flight for five cycles, and desc_ready is a register, so it is
+computed one cycle ahead. The 16-entry record queue therefore holds the
+five in flight, one for the registered ready, and ten records of
+backpressure. With rec_ready high the queue holds at most one record, so
+credits never limit the rate of one packet per cycle.
+
+5.4 Replay bound
+----------------
+
+A parked packet becomes ready when a response for its queue is accepted.
+The slice sends its replay request the cycle after, the top registers it,
+grants at most one slot per cycle in round robin, and the slot reaches the
+slice input register one cycle later. With eight slices asking, a slot
+comes within eight grants. The bound of 20 cycles covers these and the
+queue's own response handling.
+
+5.5 Spine timing
+----------------
+
+The far slice pair lies about 500 um from the bottom strip. A buffered M7
+or M5 wire of that length takes about 250 ps at the slow corner, so each
+spine crossing fits one cycle with register-to-register budgets on both
+sides. The slice's port budgets give 60% of the cycle to the top and the
+spine and 40% to the slice, on inputs and outputs alike.
+
+6. Clocks and resets
+====================
+
+The clocks are listed below. Clock names in the constraints equal the port
+names in both modes.
+
+========== ============ ========== ====================================== =========
+Clock      Function     Shift      Relation                               Setup/hold
+                                                                          uncertainty
+========== ============ ========== ====================================== =========
+clk        1.176 ns     10 ns      main clock                             35/8 ps
+axi_clk    2.352 ns     10 ns      clk divided by two, edges aligned      35/8 ps
+fab_clk    1.000 ns     10 ns      asynchronous                           30/8 ps
+sns_clk    40 ns        10 ns      asynchronous                           35/8 ps
+========== ============ ========== ====================================== =========
+
+Each reset is released through a two-stage synchronizer of its own clock.
+Logic behind the synchronizers uses synchronous reset, because no ASAP7
+scan flop has an asynchronous reset. The slices take the synchronized core
+reset on their rst_n pin, and have clk as their only clock. Crossings
+between clk and axi_clk are synchronous and timed as such. The sensor code
+crosses from sns_clk to axi_clk by a toggle and held data. The droop alarm
+and every reset state that another domain reads pass through two-stage
+synchronizers.
+
+The modes are func and shift. Full scan covers every flop except the
+reset synchronizers, with one chain per slice and one per clock domain of
+the top. Clock gates are ASAP7 ICG cells behind rxs_clock_gate, with their
+test enable on scan_en.
+
+7. Floorplan
+============
+
+The die is a vertical spine with four slices on each side. The left column
+is placed R0 and the right column MY, so the pin edge of every slice faces
+the spine. Slice pairs are numbered 0 (bottom) to 3 (top). The sensor is
+placed at mid-spine between pairs 1 and 2. A bottom strip under the slices
+holds the port registers, the record queue, the pause register and the AXI
+slave, and a top strip holds the refill ports.
+
+The pins are placed by interface. The bottom edge carries descriptors,
+records, pause, AXI4-Lite, clocks, resets, test, the droop alarm and
+fabric_in. The top edge carries the refill ports and fabric_out. Slices
+route up to M6, the top up to M7, and M8 and M9 carry power.
+
+The outline and the spine are derived in the run records of the first
+placement, from the cell area of the first synthesis.
+
+8. Power
+========
+
+The slice grid has M1 rails and M5 and M6 straps, with M5 straps over the
+SRAMs down to their M4 pins, and supply pins on M6. The top adds M7, M8 and
+M9 straps and is fed from bumps on M9. VDDA and VSSA have their own two
+bumps above the sensor and their own straps, with a hole in the VDD and VSS
+straps there. The 3% static IR-drop limit is shared as 1.0% in the slice
+and 2.0% in the top. In the power and IR checks each SRAM counts 4 mW above
+its Liberty power and the sensor 1.5 mW on VDDA.
