@@ -1,0 +1,94 @@
+# ============================================================================
+# synth.mk : synthesis and equivalence targets for both levels
+# ============================================================================
+
+SYNTH_DIR     ?= build/synth
+SYNTH_RTL     ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_VT      ?= RVT LVT
+SENSOR_LIB    ?= views/supply_sensor_ss.lib
+EQ_BUDGET_S   ?= 3600
+
+NLDM          := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VT), \
+                   $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(NLDM)/fakeram7_64x256.lib
+
+SYNTH_SCRIPT  := tools/synth_block.tcl
+
+synth_comma   := ,
+synth_space   := $(subst ,, )
+
+.PHONY: synth-slice synth-top eqcheck-slice synth-stamp-force
+
+synth-slice: $(SYNTH_DIR)/rxs_slice/synth.v
+synth-top:   $(SYNTH_DIR)/rxs_top/synth.v
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# The stamp is rewritten only when the hashes differ.
+$(SYNTH_DIR)/%/inputs.sha256: synth-stamp-force
+	@mkdir -p $(@D)
+	@{ gatesyn --version; echo "$(SYNTH_VT)"; \
+	   sha256sum $(SYNTH_RTL) $(SYNTH_SCRIPT) tools/synth.mk constraints/$*.sdc /opt/signoff/sdc.tcl \
+	             $(if $(filter rxs_top,$*),$(SENSOR_LIB)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_DIR)/rxs_slice/synth.v: $(SYNTH_DIR)/rxs_slice/inputs.sha256
+	rm -f $@
+	gatesyn $(SYNTH_SCRIPT) rxs_slice $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY)" \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/rxs_slice.sdc $(@D)/synth.sdc
+	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
+
+$(SYNTH_DIR)/rxs_top/synth.v: $(SYNTH_DIR)/rxs_top/inputs.sha256
+	rm -f $@
+	gatesyn $(SYNTH_SCRIPT) rxs_top $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY) $(SENSOR_LIB)" \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/rxs_top.sdc $(@D)/synth.sdc
+	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence, slice netlist against RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through the build link and inputs in its own
+# folder, so it runs in the resolved folder with its inputs in in/.
+EQ_NETLIST    ?= $(SYNTH_DIR)/rxs_slice/synth.v
+EQ_STAGES     ?= $(SYNTH_DIR)/rxs_slice/stages
+
+eqcheck-slice: $(EQ_NETLIST)
+	@mkdir -p $(SYNTH_DIR)/rxs_slice/eq
+	$(eval EQ_DIR := $(shell cd $(SYNTH_DIR)/rxs_slice/eq && pwd -P))
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top rxs_slice $(addprefix --lib ,$(SYNTH_LIBERTY)) --findings $(EQ_DIR)/in/findings.txt \
+	  -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/synth.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rxs_slice'"; \
+	  echo "verilog_design2_top: 'rxs_slice'"; \
+	  echo "liberty_files: [$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
