@@ -19,9 +19,6 @@ SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VT), \
 
 SYNTH_SCRIPT  := tools/synth_block.tcl
 
-synth_comma   := ,
-synth_space   := $(subst ,, )
-
 .PHONY: synth-slice synth-top eqcheck-slice synth-stamp-force
 
 synth-slice: $(SYNTH_DIR)/rxs_slice/synth.v
@@ -62,33 +59,9 @@ $(SYNTH_DIR)/rxs_top/synth.v: $(SYNTH_DIR)/rxs_top/inputs.sha256
 # Equivalence, slice netlist against RTL
 # ----------------------------------------------------------------------------
 
-# The checker refuses paths through the build link and inputs in its own
-# folder, so it runs in the resolved folder with its inputs in in/.
 EQ_NETLIST    ?= $(SYNTH_DIR)/rxs_slice/synth.v
 EQ_STAGES     ?= $(SYNTH_DIR)/rxs_slice/stages
 
 eqcheck-slice: $(EQ_NETLIST)
-	@mkdir -p $(SYNTH_DIR)/rxs_slice/eq
-	$(eval EQ_DIR := $(shell cd $(SYNTH_DIR)/rxs_slice/eq && pwd -P))
-	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json
-	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top rxs_slice $(addprefix --lib ,$(SYNTH_LIBERTY)) --findings $(EQ_DIR)/in/findings.txt \
-	  -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/synth.v
-	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'rxs_slice'"; \
-	  echo "verilog_design2_top: 'rxs_slice'"; \
-	  echo "liberty_files: [$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBERTY)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "threads: 4"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+	EQ_LIBERTY="$(strip $(SYNTH_LIBERTY))" EQ_RTL="$(SYNTH_RTL)" EQ_CLOCKS=clk EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	  tools/eqcheck_block.sh rxs_slice $(SYNTH_DIR)/rxs_slice/eq $(EQ_NETLIST) $(EQ_STAGES)
