@@ -10,28 +10,38 @@ module rxs_top_arbiter
   input  logic [SLICES-1:0] request,
   input  logic              advance,
   output logic              chosen_valid,
+  output logic [SLICES-1:0] chosen_mask,
   output logic [2:0]        chosen
 );
 
-  logic [2:0] last;
+  // Slices after the last winner, as a mask
+  logic [SLICES-1:0] after_last;
+  logic [SLICES-1:0] masked;
+  logic [SLICES-1:0] candidates;
 
-  // First requester after the last winner
+  assign masked       = request & after_last;
+  assign candidates   = (|masked) ? masked : request;
+  assign chosen_valid = |request;
+
+  // Lowest candidate
   always_comb begin
-    chosen_valid = 1'b0;
-    chosen       = last;
-    for (int offset = SLICES; offset >= 1; offset--) begin
-      if (request[3'(last + 3'(offset))]) begin
-        chosen_valid = 1'b1;
-        chosen       = 3'(last + 3'(offset));
+    chosen_mask = '0;
+    chosen      = '0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (candidates[s]) begin
+        chosen_mask = SLICES'(1) << s;
+        chosen      = 3'(s);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= 3'(SLICES - 1);
+      after_last <= '1;
     end else if (advance && chosen_valid) begin
-      last <= chosen;
+      for (int s = 0; s < SLICES; s++) begin
+        after_last[s] <= |(chosen_mask & ((SLICES'(1) << s) - 1'b1));
+      end
     end
   end
 

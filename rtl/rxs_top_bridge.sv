@@ -119,11 +119,15 @@ module rxs_top_bridge
     end
   end
 
+  // Two halves, so the carry into the upper half is one wide AND
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_count <= '0;
     end else if (stale_response) begin
-      stale_count <= stale_count + 1'b1;
+      stale_count[15:0] <= stale_count[15:0] + 1'b1;
+      if (&stale_count[15:0]) begin
+        stale_count[31:16] <= stale_count[31:16] + 1'b1;
+      end
     end
   end
 

@@ -40,6 +40,7 @@ module rxs_top_dispatch
 
   logic [SLICES-1:0]       pending;
   logic                    replay_chosen_valid;
+  logic [SLICES-1:0]       replay_chosen_mask;
   logic [2:0]              replay_chosen;
   logic                    grant;
   logic                    slot_due;
@@ -66,9 +67,11 @@ module rxs_top_dispatch
   end
 
   // ---------------------------------------------------------------- credit check
-  // The check counts the open slot as taken whether or not the classifier
-  // uses it, so desc_valid stays out of the desc_ready path.
-  assign used_worst  = used + CREDIT_WIDTH'(desc_ready) - returned_count - CREDIT_WIDTH'(popped);
+  // used leaves out the descriptor accepted at the last edge, which
+  // slice_desc_valid still holds, so desc_valid reaches no adder. The check
+  // counts the open slot as taken whether or not the classifier uses it.
+  assign used_worst  = used + CREDIT_WIDTH'(slice_desc_valid) + CREDIT_WIDTH'(desc_ready)
+                     - returned_count - CREDIT_WIDTH'(popped);
   assign credit_free = used_worst < CREDIT_WIDTH'(RECORD_QUEUE_DEPTH);
 
   // ---------------------------------------------------------------- replay slots
@@ -78,6 +81,7 @@ module rxs_top_dispatch
     .request      (pending),
     .advance      (credit_free),
     .chosen_valid (replay_chosen_valid),
+    .chosen_mask  (replay_chosen_mask),
     .chosen       (replay_chosen)
   );
 
@@ -89,7 +93,7 @@ module rxs_top_dispatch
       slot_due   <= 1'b0;
       slot_slice <= '0;
     end else begin
-      pending    <= (pending & ~(SLICES'(grant) << replay_chosen)) | replay_request;
+      pending    <= (pending & ~(replay_chosen_mask & {SLICES{grant}})) | replay_request;
       slot_due   <= grant;
       slot_slice <= replay_chosen;
     end
@@ -101,7 +105,7 @@ module rxs_top_dispatch
       used       <= '0;
       desc_ready <= 1'b0;
     end else begin
-      used       <= used + CREDIT_WIDTH'(accept) + CREDIT_WIDTH'(grant)
+      used       <= used + CREDIT_WIDTH'(slice_desc_valid) + CREDIT_WIDTH'(grant)
                   - returned_count - CREDIT_WIDTH'(popped);
       desc_ready <= credit_free && !grant;
     end
@@ -130,7 +134,7 @@ module rxs_top_dispatch
 
   // ---------------------------------------------------------------- checks
   credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
-    used <= CREDIT_WIDTH'(RECORD_QUEUE_DEPTH));
+    used + CREDIT_WIDTH'(slice_desc_valid) <= CREDIT_WIDTH'(RECORD_QUEUE_DEPTH));
 
   slot_without_descriptor : assert property (@(posedge clk) disable iff (!rst_n)
     slot_due |-> !desc_ready);

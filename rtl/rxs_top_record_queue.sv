@@ -85,7 +85,11 @@ module rxs_top_record_queue
       if (record_pop) begin
         read_select <= {read_select[RECORD_QUEUE_DEPTH-2:0], read_select[RECORD_QUEUE_DEPTH-1]};
       end
-      count <= count + COUNT_WIDTH'(merged_valid) - COUNT_WIDTH'(record_pop);
+      if (merged_valid && !record_pop) begin
+        count <= count + 1'b1;
+      end else if (!merged_valid && record_pop) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

@@ -49,7 +49,9 @@ module rxs_top_refill
   logic [SLICES-1:0]          queued;
   logic [SLICES-1:0][REQUEST_WIDTH-1:0] head;
   logic                       chosen_valid;
+  logic [SLICES-1:0]          chosen_mask;
   logic [2:0]                 chosen;
+  logic [REQUEST_WIDTH-1:0]   chosen_head;
   logic                       issue;
   logic [QID_WIDTH-1:0]       issue_qid;
   logic [1:0]                 issue_pool;
@@ -80,7 +82,7 @@ module rxs_top_refill
     logic [FILL_WIDTH-1:0]                         fill;
     logic                                          take;
 
-    assign take      = issue && (chosen == 3'(s));
+    assign take      = issue && chosen_mask[s];
     assign queued[s] = fill != '0;
     assign head[s]   = entry[read_pointer];
 
@@ -117,18 +119,26 @@ module rxs_top_refill
     .request      (queued),
     .advance      (!skid_valid),
     .chosen_valid (chosen_valid),
+    .chosen_mask  (chosen_mask),
     .chosen       (chosen)
   );
 
+  always_comb begin
+    chosen_head = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      chosen_head = chosen_head | (head[s] & {REQUEST_WIDTH{chosen_mask[s]}});
+    end
+  end
+
   assign issue      = chosen_valid && !skid_valid;
-  assign issue_qid  = {head[chosen][REQUEST_WIDTH-1:2], chosen};
-  assign issue_pool = head[chosen][1:0];
+  assign issue_qid  = {chosen_head[REQUEST_WIDTH-1:2], chosen};
+  assign issue_pool = chosen_head[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_req_grant <= '0;
     end else begin
-      slice_req_grant <= SLICES'(issue) << chosen;
+      slice_req_grant <= chosen_mask & {SLICES{issue}};
     end
   end
 
