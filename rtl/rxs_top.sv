@@ -18,7 +18,7 @@ module rxs_top
   // ---------------------------------------------------------------- test
   input  logic                     scan_en,
   input  logic                     test_mode,
-  // Chains 8 to 11 are stitched by the flow
+  // Chains 8 to 11 stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -340,8 +340,7 @@ module rxs_top
   );
 
   // ---------------------------------------------------------------- scan
-  // Chains 8 to 11 run through the top's own registers and are stitched by
-  // the flow, so their RTL outputs are tied low.
+  // Top chains tied low until stitched
   assign scan_out = {4'b0000, slice_scan_out};
 
   // ---------------------------------------------------------------- slices

@@ -104,8 +104,8 @@ module rxs_top_axi
   logic        write_error;
 
   // ---------------------------------------------------------------- core reset and epoch
-  // core_in_reset is a clk register and axi_clk is clk divided by two with
-  // aligned edges, so one register samples it without a synchronizer.
+  // One register samples core_in_reset, because axi_clk is clk divided by
+  // two with aligned edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_seen <= 1'b0;

@@ -65,9 +65,9 @@ module rxs_top_bridge
   end
 
   // ---------------------------------------------------------------- request edge
-  // bridge_request is high for one axi_clk cycle, which is two clk cycles,
-  // so its rising edge starts the access. request_seen also follows it during
-  // reset, so a request cut by the reset never starts afterwards.
+  // Start on the rising edge of bridge_request, which lasts two clk cycles.
+  // request_seen follows it during reset too, to avoid starting a request
+  // that the reset cut.
   always_ff @(posedge clk) begin
     request_seen <= bridge_request;
   end
@@ -119,7 +119,7 @@ module rxs_top_bridge
     end
   end
 
-  // Two halves, so the carry into the upper half is one wide AND
+  // Count in two halves to keep the carry chain short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_count <= '0;
@@ -160,7 +160,7 @@ module rxs_top_bridge
     end
   end
 
-  // A slice answers with zeros unless it is addressed, so an OR merges them
+  // Merged slice answers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
@@ -181,7 +181,8 @@ module rxs_top_bridge
   end
 
   // ---------------------------------------------------------------- reply
-  // The reply is held for two clk cycles, so exactly one axi_clk edge sees it
+  // Hold the reply for two clk cycles, because exactly one axi_clk edge must
+  // see it
   assign reply_event = (start && !bus_access) || (waiting && answer_valid);
   assign reply_data  = waiting ? answer_data : (bridge_write ? '0 : register_data);
 

@@ -67,9 +67,9 @@ module rxs_top_dispatch
   end
 
   // ---------------------------------------------------------------- credit check
-  // used leaves out the descriptor accepted at the last edge, which
-  // slice_desc_valid still holds, so desc_valid reaches no adder. The check
-  // counts the open slot as taken whether or not the classifier uses it.
+  // used leaves out the descriptor held in slice_desc_valid, to keep
+  // desc_valid away from the adders. The check counts the open slot as taken
+  // whether the classifier uses it or not.
   assign used_worst  = used + CREDIT_WIDTH'(slice_desc_valid) + CREDIT_WIDTH'(desc_ready)
                      - returned_count - CREDIT_WIDTH'(popped);
   assign credit_free = used_worst < CREDIT_WIDTH'(RECORD_QUEUE_DEPTH);

@@ -33,7 +33,6 @@ module rxs_top_record_queue
   logic                                       output_free;
 
   // ---------------------------------------------------------------- merge
-  // A slice drives zeros while its rec_valid is low, so an OR merges them.
   always_comb begin
     merged_valid = |slice_rec_valid;
     merged_data  = '0;

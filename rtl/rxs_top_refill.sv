@@ -73,8 +73,7 @@ module rxs_top_refill
   assign refill_req_tag = epoch;
 
   // ---------------------------------------------------------------- request queues
-  // Four entries match the four request credits of a slice, so a queue
-  // never overflows.
+  // One entry per request credit
   for (genvar s = 0; s < SLICES; s++) begin : g_request_queue
     logic [REQUEST_CREDITS-1:0][REQUEST_WIDTH-1:0] entry;
     logic [POINTER_WIDTH-1:0]                      write_pointer;

@@ -30,8 +30,8 @@ module rxs_top_sensor
   logic                  new_capture;
 
   // ---------------------------------------------------------------- capture
-  // The macro launches its code 1.5 ns after the clock, so the code is
-  // taken at the following rising edge.
+  // Take the code at the next rising edge, because the macro launches it
+  // 1.5 ns after the clock.
   always_ff @(posedge sns_clk) begin
     if (!sns_rst_n) begin
       capture        <= '0;
@@ -67,10 +67,9 @@ module rxs_top_sensor
   );
 
   // ---------------------------------------------------------------- SENSOR register
-  // capture holds for a whole sns_clk period after its toggle, far longer
-  // than the synchronizer takes, so it is read without a synchronizer. The
-  // toggle that a sensor reset can cause carries capture_valid low, because
-  // the running flag may arrive a cycle after it.
+  // capture is read without a synchronizer, because it holds for a whole
+  // sns_clk period after its toggle. capture_valid travels with it, because
+  // the running flag can arrive a cycle after the toggle of a sensor reset.
   assign new_capture = toggle_synced != toggle_seen;
 
   always_ff @(posedge axi_clk) begin
