@@ -1,0 +1,169 @@
+// ============================================================================
+// rxs_slice_refill.sv : refill requests, credits and response register
+// ============================================================================
+
+module rxs_slice_refill
+  import rxs_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic [2:0]                        slice_number,
+
+  // ---------------------------------------------------------------- request
+  input  logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate,
+  input  logic [QUEUES_PER_SLICE-1:0]       enable_flags,
+  output logic                              request_fire,
+  output logic [QUEUES_PER_SLICE-1:0]       request_select,
+  output logic [1:0]                        request_pool,
+  output logic                              refill_req_valid,
+  input  logic                              refill_req_grant,
+  output logic [LOCAL_QID_WIDTH-1:0]        refill_req_queue,
+  output logic [1:0]                        refill_req_pool,
+
+  // ---------------------------------------------------------------- response
+  input  logic                              refill_rsp_valid,
+  input  logic [QID_WIDTH-1:0]              refill_rsp_qid,
+  input  logic [1:0]                        refill_rsp_pool,
+  input  logic [RECORD_WIDTH-1:0]           refill_rsp_addr,
+  output logic                              response_valid,
+  output logic [LOCAL_QID_WIDTH-1:0]        response_queue,
+  output logic [1:0]                        response_pool,
+  output logic [RECORD_WIDTH-1:0]           response_data
+);
+
+  localparam int CREDITS = 4;
+
+  logic [POOLS*QUEUES_PER_SLICE-1:0] candidate_seen;
+  logic [POOLS*QUEUES_PER_SLICE-1:0] candidate;
+  logic [QUEUES_PER_SLICE-1:0] last_select;
+  logic [1:0]                  last_pool;
+  logic [QUEUES_PER_SLICE-1:0] wants;
+  logic [QUEUES_PER_SLICE-1:0] masked;
+  logic [QUEUES_PER_SLICE-1:0] choices;
+  logic [QUEUES_PER_SLICE-1:0] below;
+  logic [QUEUES_PER_SLICE-1:0] priority_mask;
+  logic [1:0]                  pool_choice [QUEUES_PER_SLICE];
+  logic [LOCAL_QID_WIDTH-1:0]  request_queue;
+  logic [2:0]                  credits;
+  logic                        grant_seen;
+  logic                        response_mine;
+  logic                        data_clk;
+
+  // ---------------------------------------------------------------- candidates by queue
+  // The candidates are registered to keep the arbiter off the watermark
+  // compares. The register is one cycle old, so the queue and pool granted in
+  // the last cycle are masked, and so are queues disabled since then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_seen <= '0;
+      last_select    <= '0;
+      last_pool      <= '0;
+    end else begin
+      candidate_seen <= refill_candidate;
+      last_select    <= request_select;
+      last_pool      <= request_pool;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      for (int p = 0; p < POOLS; p++) begin
+        candidate[POOLS*q+p] = candidate_seen[POOLS*q+p] && enable_flags[q] && !(last_select[q] && (last_pool == 2'(p)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      wants[q] = |candidate[POOLS*q +: POOLS];
+      if (candidate[POOLS*q+int'(POOL_SMALL)]) begin
+        pool_choice[q] = POOL_SMALL;
+      end else if (candidate[POOLS*q+int'(POOL_MEDIUM)]) begin
+        pool_choice[q] = POOL_MEDIUM;
+      end else begin
+        pool_choice[q] = POOL_LARGE;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- round robin over queues
+  // The lowest candidate above the last granted queue wins, else the lowest
+  // candidate. The prefix OR is written in doubling steps to keep it at log
+  // depth. Because the grant is the lowest choice, the same prefix also marks
+  // the queues above it, which the next choice prefers.
+  assign masked  = wants & priority_mask;
+  assign choices = (|masked) ? masked : wants;
+
+  always_comb begin
+    below = choices << 1;
+    for (int step = 1; step < QUEUES_PER_SLICE; step = step * 2) begin
+      below = below | (below << step);
+    end
+  end
+
+  assign request_select = (credits != 3'd0) ? (choices & ~below) : '0;
+  assign request_fire   = |request_select;
+
+  always_comb begin
+    request_queue = '0;
+    request_pool  = '0;
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      request_queue = request_queue | (request_select[q] ? LOCAL_QID_WIDTH'(q) : '0);
+      request_pool  = request_pool | (request_select[q] ? pool_choice[q] : 2'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------- request register and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask    <= '0;
+      refill_req_valid <= 1'b0;
+      refill_req_queue <= '0;
+      refill_req_pool  <= '0;
+      grant_seen       <= 1'b0;
+      credits          <= 3'(CREDITS);
+    end else begin
+      refill_req_valid <= request_fire;
+      grant_seen       <= refill_req_grant;
+      credits          <= credits - 3'(request_fire) + 3'(grant_seen);
+      if (request_fire) begin
+        priority_mask    <= below;
+        refill_req_queue <= request_queue;
+        refill_req_pool  <= request_pool;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- response register
+  assign response_mine = refill_rsp_valid && (refill_rsp_qid[2:0] == slice_number);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= response_mine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_queue <= refill_rsp_qid[QID_WIDTH-1:3];
+    response_pool  <= refill_rsp_pool;
+  end
+
+  rxs_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (response_mine),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    response_data <= refill_rsp_addr;
+  end
+
+  // ---------------------------------------------------------------- checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   credits <= 3'(CREDITS));
+
+endmodule
