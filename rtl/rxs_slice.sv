@@ -110,8 +110,7 @@ module rxs_slice
   // ---------------------------------------------------------------- refill signals
   logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate;
   logic                        request_fire;
-  logic [QUEUES_PER_SLICE-1:0] request_select;
-  logic [1:0]                  request_pool;
+  logic [POOLS*QUEUES_PER_SLICE-1:0] request_choice;
   logic                        response_valid;
   logic [LOCAL_QID_WIDTH-1:0]  response_queue;
   logic [1:0]                  response_pool;
@@ -231,9 +230,7 @@ module rxs_slice
     .response_accept   (response_accept),
     .response_discard  (response_discard),
     .response_half     (response_half),
-    .request_fire      (request_fire),
-    .request_select    (request_select),
-    .request_pool      (request_pool),
+    .request_choice    (request_choice),
     .refill_candidate  (refill_candidate),
     .write_valid       (write_valid),
     .write_select      (write_select),
@@ -307,8 +304,7 @@ module rxs_slice
     .refill_candidate (refill_candidate),
     .enable_flags     (enable_flags),
     .request_fire     (request_fire),
-    .request_select   (request_select),
-    .request_pool     (request_pool),
+    .request_choice   (request_choice),
     .refill_req_valid (refill_req_valid),
     .refill_req_grant (refill_req_grant),
     .refill_req_queue (refill_req_queue),

@@ -25,6 +25,7 @@ module rxs_slice_cache
   localparam int SRAMS   = 2 * POOLS;
   localparam int DEPTH   = WRITE_BUFFER_DEPTH;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
+  localparam int LANES   = RECORD_WIDTH / ADDR_WIDTH;
 
   logic [DEPTH-1:0]                 entry_valid;
   logic [DEPTH-1:0]                 entry_live;
@@ -46,7 +47,7 @@ module rxs_slice_cache
   logic [LOCAL_QID_WIDTH-1:0]       sram_address [SRAMS];
   logic [RECORD_WIDTH-1:0]          sram_data    [SRAMS];
   logic [SRAMS-1:0][DEPTH-1:0]      bypass_match;
-  logic [SRAMS-1:0][DEPTH-1:0]      bypass_select;
+  logic [LANES-1:0][SRAMS-1:0][DEPTH:0] source_select;
 
   // ---------------------------------------------------------------- oldest entry
   always_comb begin
@@ -158,15 +159,25 @@ module rxs_slice_cache
     end
   end
 
+  // The word source is one-hot over the entries and the SRAM itself. It is
+  // registered once for each 64-bit lane to keep the fan-out of a select at
+  // one lane, because this path starts at the SRAM outputs.
   always_ff @(posedge clk) begin
-    bypass_select <= bypass_match;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < SRAMS; k++) begin
+        source_select[lane][k] <= {!(|bypass_match[k]), bypass_match[k]};
+      end
+    end
   end
 
   always_comb begin
     for (int k = 0; k < SRAMS; k++) begin
-      read_words[k] = (|bypass_select[k]) ? '0 : sram_data[k];
-      for (int e = 0; e < DEPTH; e++) begin
-        read_words[k] = read_words[k] | (bypass_select[k][e] ? entry_data[e] : '0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_words[k][lane*ADDR_WIDTH +: ADDR_WIDTH] = source_select[lane][k][DEPTH] ? sram_data[k][lane*ADDR_WIDTH +: ADDR_WIDTH] : '0;
+        for (int e = 0; e < DEPTH; e++) begin
+          read_words[k][lane*ADDR_WIDTH +: ADDR_WIDTH] = read_words[k][lane*ADDR_WIDTH +: ADDR_WIDTH]
+                                                         | (source_select[lane][k][e] ? entry_data[e][lane*ADDR_WIDTH +: ADDR_WIDTH] : '0);
+        end
       end
     end
   end

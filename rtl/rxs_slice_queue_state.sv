@@ -35,9 +35,7 @@ module rxs_slice_queue_state
   output logic                              response_half,
 
   // ---------------------------------------------------------------- refill request
-  input  logic                              request_fire,
-  input  logic [QUEUES_PER_SLICE-1:0]       request_select,
-  input  logic [1:0]                        request_pool,
+  input  logic [POOLS*QUEUES_PER_SLICE-1:0] request_choice,
   output logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate,
 
   // ---------------------------------------------------------------- register writes
@@ -73,7 +71,6 @@ module rxs_slice_queue_state
   logic [2:0]                  response_head;
   logic [3:0]                  response_count;
   logic [2:0]                  response_tail;
-  logic [POOLS-1:0]            request_pool_select;
   logic [QUEUES_PER_SLICE-1:0] flush;
 
   assign watermark_less_one[POOL_SMALL]  = watermark[1:0];
@@ -151,13 +148,6 @@ module rxs_slice_queue_state
   assign response_accept  = response_valid && response_pool_valid && response_outstanding && response_enable;
   assign response_discard = response_valid && !response_accept;
 
-  // ---------------------------------------------------------------- request
-  always_comb begin
-    for (int p = 0; p < POOLS; p++) begin
-      request_pool_select[p] = request_fire && (request_pool == 2'(p));
-    end
-  end
-
   // ---------------------------------------------------------------- queue rings
   for (genvar q = 0; q < QUEUES_PER_SLICE; q++) begin : g_queue
     logic                  touched;
@@ -213,14 +203,14 @@ module rxs_slice_queue_state
           policy_flags[q] <= write_policy;
         end
         for (int p = 0; p < POOLS; p++) begin
-          if (request_select[q] && request_pool_select[p]) begin
+          if (request_choice[POOLS*q+p]) begin
             outstanding[q][p] <= 1'b1;
           end else if (response_valid && response_select[q] && response_pool_select[p]) begin
             outstanding[q][p] <= 1'b0;
           end
           if (in_valid && in_select[q] && short_found[p]) begin
             short_bank[q][p] <= 1'b1;
-          end else if (flush[q] || (request_select[q] && request_pool_select[p])) begin
+          end else if (flush[q] || request_choice[POOLS*q+p]) begin
             short_bank[q][p] <= 1'b0;
           end
         end
@@ -245,6 +235,6 @@ module rxs_slice_queue_state
                    response_accept |-> (response_tail[1:0] == 2'd0) && (response_count <= 4'd4));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $onehot0(request_select));
+                   $onehot0(request_choice));
 
 endmodule

@@ -14,8 +14,7 @@ module rxs_slice_refill
   input  logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate,
   input  logic [QUEUES_PER_SLICE-1:0]       enable_flags,
   output logic                              request_fire,
-  output logic [QUEUES_PER_SLICE-1:0]       request_select,
-  output logic [1:0]                        request_pool,
+  output logic [POOLS*QUEUES_PER_SLICE-1:0] request_choice,
   output logic                              refill_req_valid,
   input  logic                              refill_req_grant,
   output logic [LOCAL_QID_WIDTH-1:0]        refill_req_queue,
@@ -40,11 +39,15 @@ module rxs_slice_refill
   logic [1:0]                  last_pool;
   logic [QUEUES_PER_SLICE-1:0] wants;
   logic [QUEUES_PER_SLICE-1:0] masked;
-  logic [QUEUES_PER_SLICE-1:0] choices;
-  logic [QUEUES_PER_SLICE-1:0] below;
+  logic                        any_masked;
+  logic [QUEUES_PER_SLICE-1:0] below_masked;
+  logic [QUEUES_PER_SLICE-1:0] below_wants;
   logic [QUEUES_PER_SLICE-1:0] priority_mask;
+  logic [QUEUES_PER_SLICE-1:0] request_select;
+  logic [POOLS-1:0]            pool_pick [QUEUES_PER_SLICE];
   logic [1:0]                  pool_choice [QUEUES_PER_SLICE];
   logic [LOCAL_QID_WIDTH-1:0]  request_queue;
+  logic [1:0]                  request_pool;
   logic [2:0]                  credits;
   logic                        grant_seen;
   logic                        response_mine;
@@ -77,33 +80,45 @@ module rxs_slice_refill
   always_comb begin
     for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
       wants[q] = |candidate[POOLS*q +: POOLS];
+      pool_pick[q] = '0;
       if (candidate[POOLS*q+int'(POOL_SMALL)]) begin
-        pool_choice[q] = POOL_SMALL;
+        pool_pick[q][POOL_SMALL] = 1'b1;
+        pool_choice[q]           = POOL_SMALL;
       end else if (candidate[POOLS*q+int'(POOL_MEDIUM)]) begin
-        pool_choice[q] = POOL_MEDIUM;
+        pool_pick[q][POOL_MEDIUM] = 1'b1;
+        pool_choice[q]            = POOL_MEDIUM;
       end else begin
-        pool_choice[q] = POOL_LARGE;
+        pool_pick[q][POOL_LARGE] = 1'b1;
+        pool_choice[q]           = POOL_LARGE;
       end
     end
   end
 
   // ---------------------------------------------------------------- round robin over queues
   // The lowest candidate above the last granted queue wins, else the lowest
-  // candidate. The prefix OR is written in doubling steps to keep it at log
-  // depth. Because the grant is the lowest choice, the same prefix also marks
-  // the queues above it, which the next choice prefers.
-  assign masked  = wants & priority_mask;
-  assign choices = (|masked) ? masked : wants;
+  // candidate. Both prefix ORs run side by side in doubling steps, to keep
+  // them at log depth. Because the grant is the lowest choice, its prefix
+  // also marks the queues above it, which the next choice prefers.
+  assign masked     = wants & priority_mask;
+  assign any_masked = |masked;
 
   always_comb begin
-    below = choices << 1;
+    below_masked = masked << 1;
+    below_wants  = wants << 1;
     for (int step = 1; step < QUEUES_PER_SLICE; step = step * 2) begin
-      below = below | (below << step);
+      below_masked = below_masked | (below_masked << step);
+      below_wants  = below_wants | (below_wants << step);
     end
   end
 
-  assign request_select = (credits != 3'd0) ? (choices & ~below) : '0;
-  assign request_fire   = |request_select;
+  assign request_fire   = (credits != 3'd0) && (|wants);
+  assign request_select = !request_fire ? '0 : (any_masked ? (masked & ~below_masked) : (wants & ~below_wants));
+
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      request_choice[POOLS*q +: POOLS] = request_select[q] ? pool_pick[q] : '0;
+    end
+  end
 
   always_comb begin
     request_queue = '0;
@@ -128,7 +143,7 @@ module rxs_slice_refill
       grant_seen       <= refill_req_grant;
       credits          <= credits - 3'(request_fire) + 3'(grant_seen);
       if (request_fire) begin
-        priority_mask    <= below;
+        priority_mask    <= any_masked ? below_masked : below_wants;
         refill_req_queue <= request_queue;
         refill_req_pool  <= request_pool;
       end

@@ -63,6 +63,8 @@ module rxs_slice_retry
   logic [2:0]                       chosen_index;
   logic                             new_wake;
   logic [USED_W-1:0]                used;
+  logic                             used_at_limit;
+  logic                             used_below_limit;
   logic                             slice_pause;
 
   // ---------------------------------------------------------------- free entry
@@ -99,11 +101,14 @@ module rxs_slice_retry
   // ---------------------------------------------------------------- wake
   // A response for the queue, or a flush, makes its entries ready. A packet
   // that parks in the same cycle is made ready at once, because it read the
-  // count before the response was added.
+  // count before the response was added. A replay that leaves wakes the rest
+  // of its queue too, because a packet parked only for being behind it would
+  // otherwise wait for a refill that its queue may never ask for.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       wake[e] = (response_accept && (entry_queue[e] == response_queue))
-                || (flush_valid && (entry_queue[e] == flush_queue));
+                || (flush_valid && (entry_queue[e] == flush_queue))
+                || (in_replay && release_entry && (entry_queue[e] == in_queue));
     end
   end
 
@@ -219,7 +224,10 @@ module rxs_slice_retry
     end
   end
 
-  assign slice_pause = (used + USED_W'(park_new)) >= USED_W'(ENTRIES - PAUSE_LOOP);
+  // The count is compared before park_new arrives, which is late in the cycle
+  assign used_at_limit    = used >= USED_W'(ENTRIES - PAUSE_LOOP);
+  assign used_below_limit = used == USED_W'(ENTRIES - PAUSE_LOOP - 1);
+  assign slice_pause      = used_at_limit || (used_below_limit && park_new);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
