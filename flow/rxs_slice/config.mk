@@ -1,0 +1,58 @@
+# ============================================================================
+# config.mk : layout settings of the hardened slice
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_FLOW  := $(PROJECT_DIR)/flow/rxs_slice
+
+# ---------------------------------------------------------------- design
+export PLATFORM               = asap7
+export DESIGN_NAME            = rxs_slice
+export DESIGN_NICKNAME        = rxs_slice
+
+export SDC_FILE              ?= $(PROJECT_DIR)/constraints/rxs_slice.sdc
+
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ---------------------------------------------------------------- libraries
+# Timing is read at the slow corner, where the specification sets the clock
+export CORNER                 = WC
+export ASAP7_USE_VT          ?= RVT LVT
+
+# DFFHQx4 has no scan twin, so it stays out of every repair. The platform
+# assigns this list with '=', which only 'override' survives.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------- floorplan
+export PRE_FLOORPLAN_TCL      = $(SLICE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(SLICE_FLOW)/scan_swap.tcl
+export SLICE_UTILIZATION      = 0.53
+export SLICE_GROWTH           = 0.15
+export SLICE_ASPECT_RATIO     = 2.0
+
+export MACRO_PLACEMENT_TCL    = $(SLICE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO       = 4.32 1.08
+export MACRO_ROWS_HALO_X      = 4.32
+export MACRO_ROWS_HALO_Y      = 1.08
+
+export PDN_TCL                = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL           = $(SLICE_FLOW)/pins.tcl
+
+# ---------------------------------------------------------------- routing layers
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M6
+
+# ---------------------------------------------------------------- placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 0
+
+# ---------------------------------------------------------------- reports
+export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------- hand-off
+export SLICE_HANDOFF_DIR     ?= $(PROJECT_DIR)/build/flow/rxs_slice
