@@ -1,0 +1,80 @@
+# ============================================================================
+# flow.mk : slice layout through the stock flow on laypnr
+# ============================================================================
+
+PROJECT_DIR   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME     ?= /opt/orfs/flow
+LAYOUT_EXE    ?= /usr/local/bin/laypnr
+LAYOUT_THREADS ?= 4
+
+# ---------------------------------------------------------------- slice inputs
+SLICE_NETLIST ?= $(PROJECT_DIR)/build/synth/rxs_slice/synth.v
+SLICE_SDC     ?= $(PROJECT_DIR)/constraints/rxs_slice.sdc
+SLICE_CONFIG  := $(PROJECT_DIR)/flow/rxs_slice/config.mk
+SLICE_WORK    ?= $(PROJECT_DIR)/build/flow/rxs_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rxs_slice/base
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/rxs_slice/base
+
+SLICE_FLOW_FILES := $(PROJECT_DIR)/flow/rxs_slice
+COMMON_FLOW_FILES := $(PROJECT_DIR)/flow/common
+
+# The stock flow redoes synthesis on every call unless its netlist is held
+# old with -o, so the netlist is copied in only when its content changes.
+SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(SLICE_RESULTS)/1_2_yosys.v SDC_FILE=$(SLICE_SDC) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: slice-inputs floorplan-slice place-slice report-place-slice ci-place-slice check-floorplan-slice image-slice
+
+# ---------------------------------------------------------------- stamps
+slice-inputs:
+	@test -f $(SLICE_NETLIST) || { echo "missing netlist $(SLICE_NETLIST)"; exit 1; }
+	@test -f $(SLICE_SDC) || { echo "missing constraints $(SLICE_SDC)"; exit 1; }
+	@mkdir -p $(SLICE_RESULTS) $(SLICE_LOGS)
+	@cmp -s $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v || cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	@cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc || cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(SLICE_RESULTS) $(SLICE_CONFIG) \
+	  "1_synth:design|libraries:$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RESULTS)/1_2_yosys.sdc" \
+	  "2_1_floorplan:floorplan|routing layers|hand-off:$(SLICE_FLOW_FILES)/floorplan.tcl,$(SLICE_FLOW_FILES)/scan_swap.tcl,$(COMMON_FLOW_FILES)/scan.tcl" \
+	  "2_2_floorplan_macro::$(SLICE_FLOW_FILES)/macro_place.tcl" \
+	  "2_3_floorplan_tapcell::" \
+	  "2_4_floorplan_pdn::$(SLICE_FLOW_FILES)/pdn.tcl,$(SLICE_FLOW_FILES)/pins.tcl" \
+	  "3_1_place_gp_skip_io:placement:$(SLICE_FLOW_FILES)/scan_stitch.tcl" \
+	  "3_2_place_iop::" \
+	  "3_3_place_gp::" \
+	  "3_4_place_resized::" \
+	  "3_5_place_dp::"
+
+# ---------------------------------------------------------------- stages
+floorplan-slice: slice-inputs
+	$(SLICE_MAKE) floorplan
+
+place-slice: slice-inputs
+	$(SLICE_MAKE) place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) report-place-slice check-floorplan-slice image-slice
+
+report-place-slice:
+	$(SLICE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tools/report_place.tcl RUN_LOG_NAME_STEM=3_place_report \
+	  SLICE_FLOW_DIR=$(SLICE_FLOW_FILES)
+
+# ---------------------------------------------------------------- CI size
+ci-place-slice: slice-inputs
+	$(SLICE_MAKE) $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
+	  PLACE_CHECK_DB=$(or $(PLACE_CHECK_DB),3_3_place_gp.odb) PLACE_CHECK_SDC=$(or $(PLACE_CHECK_SDC),$(SLICE_SDC))
+	@grep -q "^place checks: pass" $(SLICE_LOGS)/3_3_place_checks.log
+
+# ---------------------------------------------------------------- floorplan targets
+check-floorplan-slice:
+	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CHECK_CONFIG=$(SLICE_CONFIG) \
+	  $(LAYOUT_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The layout tool draws no picture, so the open tool draws it from a DEF
+image-slice:
+	echo "read_db $(SLICE_RESULTS)/3_place.odb; write_def $(SLICE_RESULTS)/3_place.def" > $(SLICE_WORK)/write_def.tcl
+	cd $(SLICE_WORK) && $(LAYOUT_EXE) -exit -no_init write_def.tcl
+	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
+	  SLICE_DEF=$(SLICE_RESULTS)/3_place.def SLICE_IMAGE=$(PROJECT_DIR)/doc/images/rxs_slice_placed.png \
+	  openroad -exit -no_init $(PROJECT_DIR)/scripts/slice_image.tcl
