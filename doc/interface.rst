@@ -302,9 +302,11 @@ for the next response.
 
 A slice with a ready entry asks the top for a replay slot. The top grants
 one slot per cycle at most, round robin over the slices, and ahead of the
-classifier. A granted slot keeps desc_ready low for that cycle. An entry
-that becomes ready is replayed within 20 cycles while the record queue has
-credits.
+classifier. A granted slot keeps desc_ready low for that cycle. A slice
+has one request outstanding at a time. While the record queue has credits,
+the oldest ready entry of a slice enters the slice's pipeline within 20
+cycles of the response that made it ready, and each further ready entry of
+the slice within 20 cycles of the one before.
 
 5.7 Queue enable and policy
 ---------------------------
