@@ -22,4 +22,4 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.3 {*}$options $::env(SLICE_IMAGE)
+save_image -resolution 0.22 {*}$options $::env(SLICE_IMAGE)
