@@ -71,10 +71,12 @@ check-floorplan-slice:
 	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CHECK_CONFIG=$(SLICE_CONFIG) \
 	  $(LAYOUT_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# The layout tool draws no picture, so the open tool draws it from a DEF
+# The layout tool draws no picture, so the open tool draws it from a DEF.
+# A 32-colour palette keeps the picture near 100 kB.
 image-slice:
 	echo "read_db $(SLICE_RESULTS)/3_place.odb; write_def $(SLICE_RESULTS)/3_place.def" > $(SLICE_WORK)/write_def.tcl
 	cd $(SLICE_WORK) && $(LAYOUT_EXE) -exit -no_init write_def.tcl
 	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
-	  SLICE_DEF=$(SLICE_RESULTS)/3_place.def SLICE_IMAGE=$(PROJECT_DIR)/doc/images/rxs_slice_placed.png \
+	  SLICE_DEF=$(SLICE_RESULTS)/3_place.def SLICE_IMAGE=$(SLICE_WORK)/rxs_slice_placed.png \
 	  openroad -exit -no_init $(PROJECT_DIR)/scripts/slice_image.tcl
+	convert $(SLICE_WORK)/rxs_slice_placed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_slice_placed.png
