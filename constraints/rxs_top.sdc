@@ -159,8 +159,11 @@ set_input_delay  0 -clock sns_clk [get_pins u_sensor/alarm]
 set_output_delay 0 -clock sns_clk [get_ports droop_alarm]
 
 # The alarm is only buffered to its port, which the specification bounds
-# at 250 ps from the sensor pin
-set_max_delay 250 -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
+# at 250 ps from the sensor pin. The path is asynchronous, so it has no
+# hold check. The pin is named by -through because the timer takes only
+# register pins and ports as -from.
+set_max_delay 250 -through [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
+set_false_path -hold -through [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
 
 # The captured code crosses to axi_clk beside a toggle that is synchronized
 # in two stages, and the alarm crosses through a synchronizer of its own.
