@@ -42,17 +42,19 @@ $(SYNTH_DIR)/%/inputs.sha256: synth-stamp-force
 # ----------------------------------------------------------------------------
 
 $(SYNTH_DIR)/rxs_slice/synth.v: $(SYNTH_DIR)/rxs_slice/inputs.sha256
-	rm -f $@
-	gatesyn $(SYNTH_SCRIPT) rxs_slice $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY)" \
+	@rm -f $@
+	@echo "synthesis of rxs_slice, log in $(@D)/synth.log"
+	@gatesyn $(SYNTH_SCRIPT) rxs_slice $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY)" \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	cp constraints/rxs_slice.sdc $(@D)/synth.sdc
+	@cp constraints/rxs_slice.sdc $(@D)/synth.sdc
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
 
 $(SYNTH_DIR)/rxs_top/synth.v: $(SYNTH_DIR)/rxs_top/inputs.sha256
-	rm -f $@
-	gatesyn $(SYNTH_SCRIPT) rxs_top $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY) $(SENSOR_LIB)" \
+	@rm -f $@
+	@echo "synthesis of rxs_top, log in $(@D)/synth.log"
+	@gatesyn $(SYNTH_SCRIPT) rxs_top $(@D) "$(SYNTH_RTL)" "$(SYNTH_LIBERTY) $(SENSOR_LIB)" \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	cp constraints/rxs_top.sdc $(@D)/synth.sdc
+	@cp constraints/rxs_top.sdc $(@D)/synth.sdc
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
 
 # ----------------------------------------------------------------------------
@@ -63,5 +65,6 @@ EQ_NETLIST    ?= $(SYNTH_DIR)/rxs_slice/synth.v
 EQ_STAGES     ?= $(SYNTH_DIR)/rxs_slice/stages
 
 eqcheck-slice: $(EQ_NETLIST)
-	EQ_LIBERTY="$(strip $(SYNTH_LIBERTY))" EQ_RTL="$(SYNTH_RTL)" EQ_CLOCKS=clk EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	@echo "equivalence of $(EQ_NETLIST) with the RTL, log in $(SYNTH_DIR)/rxs_slice/eq/eqcheck.log"
+	@EQ_LIBERTY="$(strip $(SYNTH_LIBERTY))" EQ_RTL="$(SYNTH_RTL)" EQ_CLOCKS=clk EQ_BUDGET_S=$(EQ_BUDGET_S) \
 	  tools/eqcheck_block.sh rxs_slice $(SYNTH_DIR)/rxs_slice/eq $(EQ_NETLIST) $(EQ_STAGES)

@@ -51,6 +51,8 @@ report_cell_usage                                             > $out_dir/cells.r
 report_design_area                                            > $out_dir/area.rpt
 report_checks -path_delay max -group_path_count 20 -digits 1  > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1   > $out_dir/hold.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] \
+  -group_path_count 200 -digits 1                             > $out_dir/setup_internal.rpt
 report_wns -digits 1                                          > $out_dir/wns.rpt
 report_tns -digits 1                                          > $out_dir/tns.rpt
 
