@@ -13,6 +13,7 @@ overflow counts gcell edges of a global route, and area is the core in um2.
 Run              Stage reached     WNS    TNS    Hold   Overflow DRC  Area
 ================ ================= ====== ====== ====== ======== ==== =======
 slice-place-1    detailed place    +22.9  0      +18.9  158      --   27,831
+slice-place-2    detailed place    +8.9   0      +16.6  77       --   27,831
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. Hold is read with ideal clocks before the tree

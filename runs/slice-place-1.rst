@@ -70,7 +70,7 @@ desc_qid[5] (input at 706) u_input.in_select[27]                        25.1  4 
 u_input.in_len[3]          u_queue_state.g_queue[50].count_register[11] 38.0  20    732.7 137.2   137.8 250
 ========================== ============================================ ===== ===== ===== ======= ===== ======
 
-Times are in ps and lengths in um. The first path is logic alone: 25 gates
+Times are in ps and lengths in um. The first path is logic alone, 25 gates
 in the refill credit update. The other two come from the placement. The
 queue state settled in the lower third of the band (y from 18 to 81 um),
 drawn by the pause and register read pins below the inner column, while

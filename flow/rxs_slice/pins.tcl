@@ -9,21 +9,21 @@ set tech [ord::get_db_tech]
 
 # ---------------------------------------------------------------- pin order
 # Each list runs away from the inner SRAM column. Above it: descriptor
-# broadcast, refill, register requests and settings. Below it: records, pause,
-# register replies and the test ports.
+# broadcast, pause, register bus, refill and settings. Below it: records and
+# the test ports. Pause bits and register replies come from the queue state,
+# which the descriptor feeds, so they stand next to the descriptor pins.
 set above {
   clk
   desc_valid desc_replay desc_qid* desc_len* desc_tag*
+  pause_queue*
+  reg_valid reg_write reg_slice* reg_index* reg_wdata* reg_ack reg_rdata*
   refill_rsp_valid refill_rsp_qid* refill_rsp_pool* refill_rsp_addr* refill_rsp_full
   refill_req_valid refill_req_grant refill_req_queue* refill_req_pool*
-  reg_valid reg_write reg_slice* reg_index* reg_wdata*
   slice_id* cfg_small_size* cfg_medium_size* cfg_large_size* cfg_watermark*
 }
 set below {
   rst_n scan_en test_mode scan_in scan_out
   rec_valid rec_data* credit_return replay_request
-  pause_queue*
-  reg_ack reg_rdata*
 }
 
 proc bit_index { name } {
