@@ -14,7 +14,9 @@ Run              Stage reached     WNS    TNS    Hold   Overflow DRC  Area
 ================ ================= ====== ====== ====== ======== ==== =======
 slice-place-1    detailed place    +22.9  0      +18.9  158      --   27,831
 slice-place-2    detailed place    +8.9   0      +16.6  77       --   27,831
+slice-place-3    detailed place    +38.8  0      +21.2  763      --   27,831
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. Hold is read with ideal clocks before the tree
-is built. Overflow at placement comes from a trial global route.
+is built. Overflow at placement comes from a trial global route, whose
+final figure depends on when it stops rerouting.
