@@ -26,7 +26,7 @@ SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(SLICE_RESULTS)/1_2_yosys.v SDC_FILE=$(SLICE_SDC) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-inputs floorplan-slice place-slice report-place-slice ci-place-slice check-floorplan-slice image-slice
+.PHONY: slice-inputs floorplan-slice place-slice route-trial-slice report-place-slice ci-place-slice check-floorplan-slice image-slice
 
 # ---------------------------------------------------------------- stamps
 slice-inputs:
@@ -54,6 +54,9 @@ floorplan-slice: slice-inputs
 place-slice: slice-inputs
 	$(SLICE_MAKE) place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) report-place-slice check-floorplan-slice image-slice
+
+route-trial-slice:
+	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/route_trial.tcl RUN_LOG_NAME_STEM=3_place_route_trial
 
 report-place-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/tools/report_place.tcl RUN_LOG_NAME_STEM=3_place_report \
