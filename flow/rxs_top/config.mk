@@ -1,0 +1,110 @@
+# ============================================================================
+# config.mk : rxs_top layout settings
+# ============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+BUILD_ROOT   ?= $(PROJECT_ROOT)/build
+
+export DESIGN_NAME     = rxs_top
+export DESIGN_NICKNAME = rxs_top
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------- inputs
+RXS_TOP_NETLIST ?= $(BUILD_ROOT)/synth/rxs_top/synth.v
+RXS_TOP_SDC     ?= $(PROJECT_ROOT)/constraints/rxs_top.sdc
+RXS_SLICE_LEF   ?= $(BUILD_ROOT)/flow/rxs_slice/rxs_slice.lef
+RXS_SLICE_LIB   ?=
+RXS_SENSOR_LEF  ?= $(PROJECT_ROOT)/views/supply_sensor.lef
+RXS_SENSOR_LIB  ?= $(PROJECT_ROOT)/views/supply_sensor_ss.lib
+
+export SYNTH_NETLIST_FILES = $(RXS_TOP_NETLIST)
+export SDC_FILE            = $(RXS_TOP_SDC)
+export ADDITIONAL_LEFS     = $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)
+export ADDITIONAL_LIBS     = $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB)
+
+# Timing is read at SS, the corner of the specification's clock
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# DFFHQx4 has no scan twin, so it stays out of every repair. The platform
+# assigns this list with '=', which only 'override' survives.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------- floorplan
+# All sizes in um. The slice outline is read from its abstract, so the die
+# follows the slice without edits here.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(RXS_SLICE_LEF) 2>/dev/null)
+export RXS_SLICE_WIDTH  = $(word 1,$(SLICE_SIZE))
+export RXS_SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
+
+# Side channel between a slice column and the die edge, and the channel
+# between slice rows. Both stay free of rows because the row halo is 5. The
+# side channel is 112 sites, so the core edge needs no snapping.
+export RXS_EDGE_CHANNEL  = 6.048
+export RXS_SLICE_CHANNEL = 6
+
+# Spine between the two columns, set by the cross-section at the sensor.
+# M7 carries the 576-bit fabric bus: 576 wires at half use of 0.064 um
+# tracks, less 10% for the M7 straps, need 82 um. Beside the sensor and its
+# halo (30 um) the other 953 wires use M5 and M3 (0.048 and 0.036 um) at half
+# use, 39 um. 90 um leaves about 10% over the M7 figure.
+export RXS_SPINE_WIDTH = 90
+
+# Strips under and over the slices for the top's own logic. The record
+# queue with its read multiplexer is 2,300 um2 of cells. With 15% for tree
+# and repair at 55% density it needs 4,800 um2, which stands over its pins
+# in a block 125 um wide and 38 um tall. The 5 um row halo under the slices
+# and the core margin make the bottom strip 44 um. The pause register, AXI
+# slave and bridge fit beside it. The top strip holds the refill ports and
+# registers, 290 um2, which 10 um of rows over the full width covers at the
+# same density, 16 um with the halo.
+export RXS_BOTTOM_STRIP = 44
+export RXS_TOP_STRIP    = 16
+
+# Rows stay 0.54 um (two rows) inside the die at top and bottom
+export RXS_CORE_MARGIN_Y = 0.54
+
+# Die rounded up to the site (0.054 um) and row (0.27 um) grid
+RXS_DIE := $(shell awk -v w=$(RXS_SLICE_WIDTH) -v h=$(RXS_SLICE_HEIGHT) \
+  -v ce=$(RXS_EDGE_CHANNEL) -v cv=$(RXS_SLICE_CHANNEL) -v s=$(RXS_SPINE_WIDTH) \
+  -v b=$(RXS_BOTTOM_STRIP) -v t=$(RXS_TOP_STRIP) -v m=$(RXS_CORE_MARGIN_Y) \
+  'BEGIN { dw = 2*ce + 2*w + s; dh = b + 4*h + 3*cv + t; \
+           dw = int(dw/0.054 + 0.999)*0.054; dh = int(dh/0.27 + 0.999)*0.27; \
+           printf "%.3f %.3f %.3f %.3f", dw, dh, dw - ce, dh - m }')
+export DIE_AREA  = 0 0 $(word 1,$(RXS_DIE)) $(word 2,$(RXS_DIE))
+export CORE_AREA = $(RXS_EDGE_CHANNEL) $(RXS_CORE_MARGIN_Y) $(word 3,$(RXS_DIE)) $(word 4,$(RXS_DIE))
+
+# Sensor keep-out free of cells, and the margin that rows and cells keep
+# from every macro
+export RXS_SENSOR_HALO   = 5
+export RXS_ROW_HALO      = 5
+export MACRO_PLACE_HALO  = $(RXS_ROW_HALO) $(RXS_ROW_HALO)
+export MACRO_ROWS_HALO_X = $(RXS_ROW_HALO)
+export MACRO_ROWS_HALO_Y = $(RXS_ROW_HALO)
+
+# Pins go in with the floorplan, so the flow's own pin placement is skipped
+export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/blockages.tcl
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------- placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# The top's cells fill the strips and a few spots of the spine, so the
+# density is that of the strips and not of the whole core.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------- reports
+export SKIP_REPORT_METRICS = 1

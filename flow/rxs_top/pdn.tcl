@@ -1,0 +1,74 @@
+# ============================================================================
+# pdn.tcl : power grid of rxs_top with the sensor supply
+# ============================================================================
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# ---------------------------------------------------------------- supply nets
+add_global_connection -net VDD  -pin_pattern {^VDD$} -power
+add_global_connection -net VSS  -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern {^u_sensor$} -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -inst_pattern {^u_sensor$} -pin_pattern {^VSSA$} -ground
+global_connect
+
+# ---------------------------------------------------------------- domains
+# The sensor's domain is its keep-out. The core grid leaves a hole there on
+# every layer, and VDDA and VSSA get straps of their own inside it.
+set sensor_region [odb::dbRegion_create $block sensor_supply]
+odb::dbBox_create $sensor_region {*}[lmap value $keepout { expr { round($value * $dbu) } }]
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name SENSOR -region sensor_supply -power VDDA -ground VSSA
+
+# ---------------------------------------------------------------- core grid
+# M1 and M2 rails, M5 and M6 straps over the strips and the spine, then M7,
+# M8 and M9 over the whole die. M8 and M9 carry power only.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
+
+# M9 is laid out for the bumps. Bump columns are 25 um apart and alternate
+# VDD and VSS from the spine's centre line (VDD), so each rail has a bump
+# every 50 um across. Under every column run two straps 6 um apart, which a
+# 16 um bump pad covers without reaching the next column.
+set bump_column_pitch 25.0
+set first_column [expr { $spine_x - 6 * $bump_column_pitch }]
+foreach {net shift} {VDD 0.0 VSS 25.0} {
+  foreach side {-3.0 3.0} {
+    set strap_x [expr { $first_column + $shift + $side - 0.8 - $core_llx }]
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset $strap_x -nets $net
+  }
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------- slices
+# Each slice has its supply pins on M6, joined from the M7 straps above.
+define_pdn_grid -name slice_pins -macro -cells {rxs_slice} -voltage_domains CORE
+add_pdn_connect -grid slice_pins -layers {M6 M7} -cut_pitch 0.078
+
+# ---------------------------------------------------------------- sensor supply
+# Two 12 um bumps over the sensor, VDDA on the left half of the keep-out and
+# VSSA on the right, each over two M9 straps, fed down M8 and M7 to the
+# sensor's M6 pins.
+define_pdn_grid -name sensor -voltage_domains SENSOR -pins {M9}
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sensor -layer M8 -width 1.6   -pitch 10.8 -offset 2.0
+foreach {net offset} {VDDA 4.6 VDDA 8.8 VSSA 19.6 VSSA 23.8} {
+  add_pdn_stripe -grid sensor -layer M9 -width 1.6 -pitch 30.0 -offset $offset -nets $net
+}
+add_pdn_connect -grid sensor -layers {M7 M8}
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name sensor_pins -macro -instances {^u_sensor$} -voltage_domains SENSOR
+add_pdn_connect -grid sensor_pins -layers {M6 M7} -cut_pitch 0.078
