@@ -1,0 +1,87 @@
+# ============================================================================
+# flow_top.mk : top layout through the stock flow on laypnr
+# ============================================================================
+
+TOP_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+include $(dir $(TOP_MAKEFILE))flow.mk
+
+# ---------------------------------------------------------------- top inputs
+TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/rxs_top/synth.v
+TOP_SDC     ?= $(PROJECT_DIR)/constraints/rxs_top.sdc
+TOP_CONFIG  := $(PROJECT_DIR)/flow/rxs_top/config.mk
+TOP_WORK    ?= $(PROJECT_DIR)/build/flow/rxs_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/rxs_top/base
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/rxs_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rxs_top/base
+
+TOP_FLOW_FILES := $(PROJECT_DIR)/flow/rxs_top
+
+# Abstracts and views that the top's database holds
+RXS_SLICE_LEF  ?= $(PROJECT_DIR)/build/flow/rxs_slice/rxs_slice.lef
+RXS_SLICE_LIB  ?=
+RXS_SENSOR_LEF ?= $(PROJECT_DIR)/views/supply_sensor.lef
+RXS_SENSOR_LIB ?= $(PROJECT_DIR)/views/supply_sensor_ss.lib
+TOP_VIEWS = $(strip $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF) $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB))
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
+  RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_LIB="$(RXS_SLICE_LIB)" \
+  RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-inputs floorplan-top place-top report-top image-top
+
+# ---------------------------------------------------------------- stamps
+top-inputs:
+	@test -f $(TOP_NETLIST) || { echo "missing netlist $(TOP_NETLIST)"; exit 1; }
+	@test -f $(TOP_SDC) || { echo "missing constraints $(TOP_SDC)"; exit 1; }
+	@for view in $(TOP_VIEWS); do test -f $$view || { echo "missing view $$view"; exit 1; }; done
+	@mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
+	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(TOP_RESULTS) $(TOP_CONFIG) \
+	  "1_synth:inputs:$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_2_yosys.sdc,$(subst $(space),$(comma),$(TOP_VIEWS))" \
+	  "2_1_floorplan:floorplan:$(TOP_FLOW_FILES)/floorplan.tcl,$(TOP_FLOW_FILES)/pins.tcl,$(TOP_FLOW_FILES)/scan_swap.tcl,$(COMMON_FLOW_FILES)/scan.tcl" \
+	  "2_2_floorplan_macro::$(TOP_FLOW_FILES)/macro_place.tcl,$(TOP_FLOW_FILES)/blockages.tcl" \
+	  "2_3_floorplan_tapcell::" \
+	  "2_4_floorplan_pdn::$(TOP_FLOW_FILES)/pdn.tcl" \
+	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
+	  "3_2_place_iop::" \
+	  "3_3_place_gp:placement:" \
+	  "3_4_place_resized::" \
+	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl"
+
+# ---------------------------------------------------------------- stages
+floorplan-top: top-inputs
+	$(TOP_MAKE) floorplan
+
+place-top: top-inputs
+	$(TOP_MAKE) place
+	$(MAKE) -f $(TOP_MAKEFILE) report-top image-top
+
+# ---------------------------------------------------------------- reports
+# SS Liberty of every threshold voltage that the netlist may use, then the macros
+TOP_SS_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)) \
+  $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB)
+
+report-top:
+	cd $(TOP_WORK) && TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  TOP_LIBS="$(TOP_SS_LIBS)" TOP_REPORTS=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -exit $(TOP_FLOW_FILES)/report_place.tcl \
+	  2>&1 | tee $(TOP_LOGS)/report_place.log
+
+# The layout tool draws no picture, so the open tool draws it from a DEF
+image-top:
+	cd $(TOP_WORK) && TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_RESULTS)/3_place.def \
+	  $(LAYOUT_EXE) -exit -no_init $(TOP_FLOW_FILES)/write_def.tcl
+	mkdir -p $(PROJECT_DIR)/doc/images
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def \
+	  TOP_LEFS="$(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)" FLOW_HOME=$(FLOW_HOME) \
+	  TOP_IMAGE=$(PROJECT_DIR)/doc/images/rxs_top_placed.png \
+	  openroad -threads $(LAYOUT_THREADS) -exit -no_init $(TOP_FLOW_FILES)/image.tcl
