@@ -68,7 +68,7 @@ that covers the finding.
      - Requests carry an epoch that changes at each core reset. A response
        of another epoch, or for a pool with nothing outstanding, is
        discarded and counted.
-     - bench run reset_core, message model
+     - bench run core_reset, message model
    * - D7
      - AXI accesses during another domain's reset hang, or read a reset
        value as a measurement.
@@ -76,7 +76,7 @@ that covers the finding.
      - The core reset holds AWREADY, WREADY and ARREADY low for every
        address, an access inside the bridge gets SLVERR, and the sensor code
        has a valid bit that a sensor reset clears.
-     - bench runs reset_core and reset_sensor
+     - bench runs core_reset and sensor_reset
    * - D8
      - A 66 um spine cannot route the 1,530 wires that pass the sensor.
      - high
@@ -128,7 +128,7 @@ Each one held for the plan and was fixed in the specification.
      - high
      - The epoch is eight bits and kept in the axi_clk domain outside the
        core reset, so 255 core resets pass before a value repeats.
-     - bench run reset_core
+     - bench run core_reset
    * - E5
      - Disabling a queue leaves its cached addresses and parked packets
        undefined, so a re-enabled queue writes to freed host memory.

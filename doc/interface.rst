@@ -8,9 +8,11 @@ Khatanga-RXS interface and register manual
 Khatanga-RXS takes one receive descriptor per clock from the classifier,
 gives the packet one to three host buffers from the pools of its queue, and
 sends one 256-bit fragment record per descriptor to the DMA write engine.
-There are 512 queues, served by eight slices. Slice ``s`` serves every queue
-whose number has ``s`` in its three low bits, and knows the queue by its
-local index ``qid[8:3]``. Each queue has a small, a medium and a large pool,
+There are 384 queues, served by eight slices of QUEUES_PER_SLICE = 48
+queues each. Slice ``s`` serves every queue whose number has ``s`` in its
+three low bits, and knows the queue by its local index ``qid[8:3]``. Queue
+numbers 384 to 511 fit the 9-bit queue field but have no queue, and their
+descriptors give status error. Each queue has a small, a medium and a large pool,
 and each slice caches up to eight host addresses per queue and pool. Host
 addresses arrive in groups of four from the DMA read engine on request.
 
@@ -55,7 +57,7 @@ Port            Width Dir    Meaning
 =============== ===== ====== ===============================================
 desc_valid      1     in     a descriptor is presented
 desc_ready      1     out    the block accepts a descriptor in this cycle
-desc_qid        9     in     queue number, 0 to 511
+desc_qid        9     in     queue number, 0 to 383
 desc_len        14    in     packet length in bytes
 desc_tag        16    in     opaque tag, returned in the record
 =============== ===== ====== ===============================================
@@ -83,7 +85,7 @@ stops a packet inside the block, it only stops new descriptors.
 3.3 Pause
 ---------
 
-pause_queue[q] (512 bits, out) is high while queue ``q`` must not be
+pause_queue[q] (384 bits, out) is high while queue ``q`` must not be
 presented (section 5.6). It is a level, one bit per queue. The classifier
 must stop presenting descriptors of a queue in the cycle after it registers
 the queue's pause bit high. With that reaction, at most six descriptors of a
@@ -480,7 +482,7 @@ desc_qid, len, tag   9..16 in   descriptor fields
 rec_valid, rec_data  257   out  record; rec_data is zero when rec_valid is low
 credit_return        1     out  a packet parked, its credit returns
 replay_request       1     out  the slice has an entry ready to replay
-pause_queue          64    out  pause bits of the local queues
+pause_queue          48    out  pause bits of the local queues
 refill_req_valid     1     out  refill request of this slice
 refill_req_grant     1     in   the top takes the request
 refill_req_queue     6     out  local queue index
@@ -492,7 +494,7 @@ refill_rsp_addr      256   in   addresses
 refill_rsp_full      1     out  three or fewer free write buffer entries
 reg_valid, reg_write 2     in   register access
 reg_slice            3     in   addressed slice
-reg_index            7     in   0 to 63 QUEUE(local index), 64 to 71 counters
+reg_index            7     in   0 to 47 QUEUE(local index), 64 to 71 counters
 reg_wdata            2     in   enable and policy
 reg_ack, reg_rdata   33    out  read data; zero when reg_ack is low
 ==================== ===== ==== ===============================================

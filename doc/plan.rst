@@ -6,7 +6,7 @@ Khatanga-RXS specification and plan
 =========
 
 Khatanga-RXS is the receive buffer steering engine of the DPU. It takes one
-descriptor per clock from the classifier for 512 receive queues, gives each
+descriptor per clock from the classifier for 384 receive queues, gives each
 packet one to three host buffers from the queue's small, medium and large
 pools, and sends one 256-bit fragment record per packet to the DMA write
 engine. Host addresses are cached on chip and fetched in groups of four
@@ -31,8 +31,11 @@ Flat       both                     230,000          48 SRAMs, one sensor
 ========== ========= ============== ================ ==========================
 
 Slice ``s`` serves the queues whose number has ``s`` in its three low bits.
-The number of queues per slice is QUEUES_PER_SLICE in the package rxs_pkg,
-64 as planned (the specification accepts 48 to 64).
+The number of queues per slice is QUEUES_PER_SLICE in the package rxs_pkg.
+The specification plans 64 and accepts 48 to 64. The first synthesis gave
+30,102 cells a slice at 64 queues and 28,055 at 48, about 128 cells a
+queue, so 48 comes nearest the planned 27,000 and is used. The block
+therefore serves 384 queues.
 
 3. Units
 ========

@@ -6,7 +6,7 @@ package rxs_pkg;
 
   // ---------------------------------------------------------------- sizing
   localparam int SLICES            = 8;
-  localparam int QUEUES_PER_SLICE  = 64;
+  localparam int QUEUES_PER_SLICE  = 48;
   localparam int QUEUES            = SLICES * QUEUES_PER_SLICE;
   localparam int POOLS             = 3;
   localparam int SLOTS             = 8;
