@@ -1,0 +1,32 @@
+# ============================================================================
+# rxs_slice.toml : sign-off configuration of the hardened slice
+# ============================================================================
+
+include = "signoff/rxs_slice.limits.toml"
+design  = "designs/rxs_slice.json"
+
+[files]
+synth = "build/synth/rxs_slice/synth.v"
+def   = "build/flow/rxs_slice/final/rxs_slice.def"
+gds   = "build/flow/rxs_slice/final/rxs_slice.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxs_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxs_slice.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the scan flops and the chain are put in by the layout flow after the floorplan"
