@@ -153,17 +153,13 @@ set_max_delay $period(axi_clk) -ignore_clock_latency -from [get_ports sns_rst_n]
 # sns_clk: supply sensor
 # ----------------------------------------------------------------------------
 
-# The alarm pin has no arc. A zero delay on sns_clk makes it a start point,
-# and the maximum delays below bound every path from it.
-set_input_delay  0 -clock sns_clk [get_pins u_sensor/alarm]
 set_output_delay 0 -clock sns_clk [get_ports droop_alarm]
 
 # The alarm is only buffered to its port, which the specification bounds
-# at 250 ps from the sensor pin. The path is asynchronous, so it has no
-# hold check. The pin is named by -through because the timer takes only
-# register pins and ports as -from.
-set_max_delay 250 -through [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
-set_false_path -hold -through [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
+# at 250 ps from the sensor pin. The sensor pin has no arc, so the path is
+# asynchronous and has no hold check.
+set_max_delay 250 -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
+set_false_path -hold -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
 
 # The captured code crosses to axi_clk beside a toggle that is synchronized
 # in two stages, and the alarm crosses through a synchronizer of its own.

@@ -19,6 +19,16 @@ sdc  = ["constraints/rxs_slice.sdc"]
 name = "shift"
 sdc  = ["constraints/rxs_slice.sdc"]
 
+# ---------------------------------------------------------------- ports
+# The slice's port budgets are the project's: 60% of the period for the
+# top's side of each spine hop, in both modes
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram7_64x256"

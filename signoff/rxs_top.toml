@@ -19,6 +19,21 @@ sdc  = ["constraints/rxs_top.sdc"]
 name = "shift"
 sdc  = ["constraints/rxs_top.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Drivers and loads of every port, and the shift mode's port budgets, which
+# the specification leaves to the project: every port keeps the smallest of
+# its function-mode delays
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "rxs_slice"
