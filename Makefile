@@ -12,9 +12,10 @@ export FLOW_HOME
 include tools/synth.mk
 include tools/flow_top.mk
 include views/views.mk
+include tools/ci.mk
 
 # ---------------------------------------------------------------- entry points
-.PHONY: help synth place
+.PHONY: help synth place ci ci-function ci-early
 
 help:
 	@echo "make ci        checks of every landing (bench, mutants, slice placement, equivalence, early sign-off)"
@@ -26,3 +27,22 @@ help:
 synth: synth-slice synth-top
 
 place: place-slice place-top
+
+# ---------------------------------------------------------------- landing checks
+SIGNOFF_JOBS ?= 8
+
+ci:
+	$(MAKE) synth
+	$(MAKE) ci-function
+	$(MAKE) ci-place-slice
+	$(MAKE) check-floorplan-slice-gp
+	$(MAKE) eqcheck-slice-placed
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/rxs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
+	signoff run signoff/rxs_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-slice
+
+ci-early: ci-def-slice
+	signoff run signoff/rxs_slice.toml --early build/ci/rxs_slice_gp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-slice
+	signoff run signoff/rxs_top.toml --early build/synth/rxs_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-top
