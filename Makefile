@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/flow_top.mk
 include views/views.mk
 include tools/ci.mk
+include tools/checks.mk
 
 # ---------------------------------------------------------------- entry points
 .PHONY: help synth place ci ci-function ci-early
