@@ -4,7 +4,8 @@
 
 CHECKS_DIR     ?= build/checks
 
-.PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault check-faults
+.PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault cell-models \
+        scan-shift-slice scan-shift-top scan-shift-slice-fault check-faults
 
 # ----------------------------------------------------------------------------
 # Placed slice netlist
@@ -47,7 +48,64 @@ eqcheck-slice-placed-fault: placed-netlist-slice
 	else echo "fault missed: equivalence exit $$status, 1 expected"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# The kit models only the RVT cells, so each other threshold gets a renamed copy
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MODELS_DIR  := $(CHECKS_DIR)/cells
+VT_SUFFIX   := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(SYNTH_VT))))
+
+cell-models:
+	@mkdir -p $(MODELS_DIR)
+	@for model in $(KIT_VERILOG)/asap7sc7p5t_*.v; do \
+	  for suffix in $(VT_SUFFIX); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $$model > $(MODELS_DIR)/$$(basename $$model .v)_$$suffix.v; \
+	  done; \
+	done
+
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SHIFT_MARGIN ?= 128
+SHIFT_SIM     = poppy sim -nospecify --threads 4 --build-threads 4 --top scan_shift_tb \
+  $(MODELS_DIR)/*.v views/fakeram7_64x256.sv
+
+# Every input but the clock, the enables and the reset is held at 0
+SLICE_TRACE = $(PYTHON_EXE) scripts/scan_chains.py --top rxs_slice --liberty $(SYNTH_LIBERTY) \
+  --chain scan_in scan_out --clock clk --high rst_n scan_en test_mode --margin $(SHIFT_MARGIN)
+
+scan-shift-slice: placed-netlist-slice cell-models
+	@mkdir -p $(SCAN_DIR)/rxs_slice
+	@$(SLICE_TRACE) $(PLACED_NETLIST) --report $(SCAN_DIR)/rxs_slice/chains.json \
+	  --testbench $(SCAN_DIR)/rxs_slice/scan_shift_tb.sv
+	@echo "shift simulation of the placed slice, log in $(SCAN_DIR)/rxs_slice/shift.log"
+	@$(SHIFT_SIM) $(SCAN_DIR)/rxs_slice/scan_shift_tb.sv $(PLACED_NETLIST) \
+	  > $(SCAN_DIR)/rxs_slice/shift.log 2>&1; status=$$?; \
+	grep -E "^chain|ERROR" $(SCAN_DIR)/rxs_slice/shift.log; \
+	grep -q "^scan shift done" $(SCAN_DIR)/rxs_slice/shift.log || status=1; \
+	exit $$status
+
+# Chains 0 to 7 run through the slices, which the top's netlist holds as
+# black boxes, so the top needs its netlist and the slices' together.
+scan-shift-top:
+	@echo "scan-shift-top: no netlist of rxs_top joined with the placed slices holds chains 0 to 11 yet"
+	@exit 1
+
+# A chain cut in its middle must fail both the tracer and the simulation
+scan-shift-slice-fault: scan-shift-slice
+	@mkdir -p $(SCAN_DIR)/rxs_slice_fault
+	@$(PYTHON_EXE) scripts/break_chain.py $(SCAN_DIR)/rxs_slice/chains.json $(PLACED_NETLIST) \
+	  $(SCAN_DIR)/rxs_slice_fault/placed.v
+	@if $(SLICE_TRACE) $(SCAN_DIR)/rxs_slice_fault/placed.v --report $(SCAN_DIR)/rxs_slice_fault/chains.json \
+	  --testbench $(SCAN_DIR)/rxs_slice_fault/unused_tb.sv; then \
+	  echo "fault missed by the tracer"; exit 1; fi
+	@if $(SHIFT_SIM) $(SCAN_DIR)/rxs_slice/scan_shift_tb.sv $(SCAN_DIR)/rxs_slice_fault/placed.v \
+	  > $(SCAN_DIR)/rxs_slice_fault/shift.log 2>&1; then \
+	  echo "fault missed by the simulation"; exit 1; fi
+	@grep -E "^chain|ERROR" $(SCAN_DIR)/rxs_slice_fault/shift.log
+	@echo "fault found: tracer and simulation failed as they should"
+
+# ----------------------------------------------------------------------------
 # Every check on a bad input
 # ----------------------------------------------------------------------------
 
-check-faults: eqcheck-slice-placed-fault
+check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault
