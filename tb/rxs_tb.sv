@@ -1,0 +1,1657 @@
+// ============================================================================
+// rxs_tb.sv : self-checking testbench of rxs_top
+// ============================================================================
+
+module rxs_tb;
+
+  import rxs_pkg::*;
+  import rxs_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Addresses and codes
+  // ==========================================================================
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_CONFIG      = 16'h0004;
+  localparam logic [15:0] ADDR_SMALL_SIZE  = 16'h0010;
+  localparam logic [15:0] ADDR_MEDIUM_SIZE = 16'h0014;
+  localparam logic [15:0] ADDR_LARGE_SIZE  = 16'h0018;
+  localparam logic [15:0] ADDR_WATERMARK   = 16'h001C;
+  localparam logic [15:0] ADDR_EPOCH       = 16'h0020;
+  localparam logic [15:0] ADDR_STALE       = 16'h0024;
+  localparam logic [15:0] ADDR_SENSOR      = 16'h0030;
+  localparam logic [15:0] ADDR_ALARM       = 16'h0034;
+  localparam logic [15:0] ADDR_QUEUE       = 16'h1000;
+  localparam logic [15:0] ADDR_COUNTER     = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5258_0100;
+  localparam logic [1:0]  RESP_OKAY        = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR      = 2'b10;
+
+  localparam int          SMALL_RESET      = 256;
+  localparam int          MEDIUM_RESET     = 2048;
+  localparam int          LARGE_RESET      = 4096;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real    period_ns = 1.176;
+  logic   clk       = 1'b0;
+  logic   axi_clk   = 1'b0;
+  logic   fab_clk   = 1'b0;
+  logic   sns_clk   = 1'b0;
+  logic   rst_n     = 1'b1;
+  logic   axi_rst_n = 1'b1;
+  logic   fab_rst_n = 1'b1;
+  logic   sns_rst_n = 1'b1;
+  longint cycle     = 0;
+
+  // axi_clk toggles on every rising edge of clk, so their rising edges stay aligned
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk     = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns * 0.5 * 1ns);
+      clk     = 1'b0;
+    end
+  end
+
+  initial begin
+    #(($urandom % 997) * 1ps);
+    forever #(0.5ns) fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #(($urandom % 39989) * 1ps);
+    forever #(20ns) sns_clk = ~sns_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Every reset starts with a falling edge, so asynchronous resets act in four states too
+  initial begin
+    #(1ps);
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    sns_rst_n = 1'b0;
+  end
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic                    desc_valid = 1'b0;
+  logic                    desc_ready;
+  logic [QID_WIDTH-1:0]    desc_qid   = '0;
+  logic [LEN_WIDTH-1:0]    desc_len   = '0;
+  logic [TAG_WIDTH-1:0]    desc_tag   = '0;
+  logic                    rec_valid;
+  logic                    rec_ready  = 1'b0;
+  logic [RECORD_WIDTH-1:0] rec_data;
+  logic [QUEUES-1:0]       pause_queue;
+  logic                    refill_req_valid;
+  logic                    refill_req_ready = 1'b0;
+  logic [QID_WIDTH-1:0]    refill_req_qid;
+  logic [1:0]              refill_req_pool;
+  logic [EPOCH_WIDTH-1:0]  refill_req_tag;
+  logic                    refill_rsp_valid = 1'b0;
+  logic                    refill_rsp_ready;
+  logic [QID_WIDTH-1:0]    refill_rsp_qid   = '0;
+  logic [1:0]              refill_rsp_pool  = '0;
+  logic [EPOCH_WIDTH-1:0]  refill_rsp_tag   = '0;
+  logic [RECORD_WIDTH-1:0] refill_rsp_addr  = '0;
+  logic                    s_axi_awvalid = 1'b0;
+  logic                    s_axi_awready;
+  logic [15:0]             s_axi_awaddr  = '0;
+  logic                    s_axi_wvalid  = 1'b0;
+  logic                    s_axi_wready;
+  logic [31:0]             s_axi_wdata   = '0;
+  logic [3:0]              s_axi_wstrb   = '0;
+  logic                    s_axi_bvalid;
+  logic                    s_axi_bready  = 1'b0;
+  logic [1:0]              s_axi_bresp;
+  logic                    s_axi_arvalid = 1'b0;
+  logic                    s_axi_arready;
+  logic [15:0]             s_axi_araddr  = '0;
+  logic                    s_axi_rvalid;
+  logic                    s_axi_rready  = 1'b0;
+  logic [31:0]             s_axi_rdata;
+  logic [1:0]              s_axi_rresp;
+  logic [FABRIC_WIDTH-1:0] fabric_in     = '0;
+  logic [FABRIC_WIDTH-1:0] fabric_out;
+  logic                    droop_alarm;
+  logic [11:0]             scan_out;
+
+  rxs_top dut (
+    .clk              (clk),
+    .axi_clk          (axi_clk),
+    .fab_clk          (fab_clk),
+    .sns_clk          (sns_clk),
+    .rst_n            (rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .sns_rst_n        (sns_rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (12'h000),
+    .scan_out         (scan_out),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_qid         (desc_qid),
+    .desc_len         (desc_len),
+    .desc_tag         (desc_tag),
+    .rec_valid        (rec_valid),
+    .rec_ready        (rec_ready),
+    .rec_data         (rec_data),
+    .pause_queue      (pause_queue),
+    .refill_req_valid (refill_req_valid),
+    .refill_req_ready (refill_req_ready),
+    .refill_req_qid   (refill_req_qid),
+    .refill_req_pool  (refill_req_pool),
+    .refill_req_tag   (refill_req_tag),
+    .refill_rsp_valid (refill_rsp_valid),
+    .refill_rsp_ready (refill_rsp_ready),
+    .refill_rsp_qid   (refill_rsp_qid),
+    .refill_rsp_pool  (refill_rsp_pool),
+    .refill_rsp_tag   (refill_rsp_tag),
+    .refill_rsp_addr  (refill_rsp_addr),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .fabric_in        (fabric_in),
+    .fabric_out       (fabric_out),
+    .droop_alarm      (droop_alarm)
+  );
+
+  // ==========================================================================
+  // Model and results
+  // ==========================================================================
+  rxs_ref_model model = new();
+  string        test_name = "workload";
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // ==========================================================================
+  // Bench controls, set by the tests at falling clk edges
+  // ==========================================================================
+  // classifier
+  int          traffic      = 0;      // 0 off, 1 random, 2 script
+  int          offer_percent = 100;
+  int          length_mix   = 0;      // 0 uniform, 1 up to two buffers, 2 with three buffers
+  int          length_low   = 1;
+  int          length_high  = 256;
+  int          queue_choice [$];
+  logic [8:0]  script_qid [$];
+  logic [13:0] script_len [$];
+
+  // DMA read engine
+  int          request_ready_percent = 100;
+  int          response_delay_low    = 2;
+  int          response_delay_high   = 6;
+  bit          response_reorder      = 1'b0;
+  int          response_gap_percent  = 0;
+  bit          hold_all              = 1'b0;
+  bit          hold_slice [SLICES];
+  bit          hold_pool  [QUEUES*POOLS];
+
+  // DMA write engine
+  int          record_ready_percent  = 100;
+  bit          record_stall          = 1'b0;
+
+  // checks
+  bit          never_pause [QUEUES];
+  bit          credit_check          = 1'b0;
+
+  // ==========================================================================
+  // Clock domain state, written by the monitor
+  // ==========================================================================
+  bit          powered        = 1'b0;
+  int          reset_low_edges  = 0;
+  int          reset_high_edges = 0;
+  longint      accepted       = 0;
+  longint      delivered      = 0;
+  longint      last_idle_edge  = 0;
+  longint      last_stall_edge = -1;
+  bit          record_was_stalled = 1'b0;
+  logic [255:0] record_held;
+  bit          record_seen    = 1'b0;
+  longint      record_present_edge;
+  longint      stall_at_present;
+  longint      requests_seen  = 0;
+  longint      responses_seen = 0;
+  longint      ready_low_edges = 0;
+  longint      slot_edges     = 0;
+  logic [QUEUES-1:0] pause_seen = '0;
+  logic [15:0] tag_counter    = 16'h0;
+  bit          presenting     = 1'b0;
+  bit          from_script    = 1'b0;
+  int          script_index   = 0;
+  longint      in_flight_max  = 0;
+  int          requests_of [QUEUES*POOLS];
+  bit          epoch_known    = 1'b0;
+
+  typedef struct {
+    logic [8:0]   qid;
+    logic [1:0]   pool;
+    logic [7:0]   tag;
+    longint       due;
+    bit           has_addresses;
+    logic [255:0] addresses;
+  } refill_t;
+
+  refill_t     refills [$];
+  refill_t     response_now;
+  bit          response_presenting = 1'b0;
+  longint      address_counter = 1;
+  logic [255:0] last_record_of [QUEUES];
+
+  function automatic logic [63:0] fresh_address();
+    logic [63:0] address;
+    address[63:48] = 16'($urandom_range(16'hffff, 0));
+    address[47:12] = address_counter[35:0];
+    address[11:0]  = $urandom_range(12'hfff, 0);
+    address_counter++;
+    return address;
+  endfunction
+
+  function automatic int draw_length();
+    int large_bytes  = model.large_size;
+    int medium_bytes = model.medium_size;
+    int small_bytes  = model.small_size;
+    int pick   = $urandom_range(99, 0);
+    case (length_mix)
+      1: begin
+        if (pick < 35)      return $urandom_range(small_bytes, 1);
+        else if (pick < 55) return $urandom_range(medium_bytes, small_bytes + 1);
+        else if (pick < 75) return $urandom_range(large_bytes, medium_bytes + 1);
+        else                return $urandom_range(2 * large_bytes, large_bytes + 1);
+      end
+      2: begin
+        if (pick < 25)      return $urandom_range(small_bytes, 1);
+        else if (pick < 40) return $urandom_range(large_bytes, small_bytes + 1);
+        else if (pick < 65) return $urandom_range(2 * large_bytes, large_bytes + 1);
+        else                return $urandom_range(3 * large_bytes, 2 * large_bytes + 1);
+      end
+      default: return $urandom_range(length_high, length_low);
+    endcase
+  endfunction
+
+  function automatic bit response_held(logic [8:0] qid, logic [1:0] pool);
+    return hold_all || hold_slice[qid[2:0]] || hold_pool[qid*POOLS + pool];
+  endfunction
+
+  // ==========================================================================
+  // clk domain: classifier, DMA engines and port checks
+  // ==========================================================================
+  // Everything here runs at the falling edge, where every output of the design
+  // is stable. A transfer is counted for the next rising edge (cycle + 1) from
+  // the drive chosen now and the ready or valid seen now.
+  always @(negedge clk) begin
+    logic [8:0]  next_qid;
+    logic [13:0] next_len;
+    bit          offer;
+    bit          in_reset;
+    longint      edge_next;
+
+    edge_next = cycle + 1;
+
+    // reset tracking
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+      if (reset_low_edges >= 3) powered = 1'b1;
+    end else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    in_reset = !rst_n;
+
+    // outputs while the core is in reset
+    if (in_reset && reset_low_edges >= 3) begin
+      if (desc_ready !== 1'b0)       fail("desc_ready high during core reset");
+      if (rec_valid !== 1'b0)        fail("rec_valid high during core reset");
+      if (refill_req_valid !== 1'b0) fail("refill_req_valid high during core reset");
+      if (refill_rsp_ready !== 1'b0) fail("refill_rsp_ready high during core reset");
+      if (pause_queue !== '0)        fail("pause_queue not zero during core reset");
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI address or data ready high during core reset");
+    end
+
+    // known control outputs
+    if (powered && !in_reset) begin
+      if ($isunknown({desc_ready, rec_valid, refill_req_valid, refill_rsp_ready}))
+        fail("unknown control output after reset");
+      if ($isunknown(pause_queue)) fail("unknown pause_queue after reset");
+    end
+
+    // ------------------------------------------------------------ classifier
+    // The classifier acts on the pause bits it registered at the last rising
+    // edge, which is the latest reaction that the pause loop allows.
+    if (presenting && pause_seen[desc_qid] === 1'b1) presenting = 1'b0;
+    if (!presenting) begin
+      offer       = traffic != 0 && $urandom_range(99, 0) < offer_percent;
+      from_script = 1'b0;
+      if (offer && traffic == 2) begin
+        offer = 1'b0;
+        foreach (script_qid[i])
+          if (!offer && pause_seen[script_qid[i]] !== 1'b1) begin
+            offer        = 1'b1;
+            script_index = i;
+          end
+        if (offer) begin
+          next_qid    = script_qid[script_index];
+          next_len    = script_len[script_index];
+          from_script = 1'b1;
+        end
+      end else if (offer) begin
+        offer = 1'b0;
+        for (int attempt = 0; attempt < 4 && !offer; attempt++) begin
+          if (queue_choice.size() > 0)
+            next_qid = queue_choice[$urandom_range(queue_choice.size() - 1, 0)];
+          else
+            next_qid = $urandom_range(QUEUES - 1, 0);
+          offer = pause_seen[next_qid] !== 1'b1;
+        end
+        next_len = draw_length();
+      end
+      if (offer) begin
+        presenting  = 1'b1;
+        tag_counter = tag_counter + 1;
+        desc_qid    = next_qid;
+        desc_len    = next_len;
+        desc_tag    = tag_counter;
+      end
+    end
+    desc_valid = presenting;
+    pause_seen = pause_queue;
+
+    // ------------------------------------------------------------ DMA engines, drives
+    refill_req_ready = $urandom_range(99, 0) < request_ready_percent;
+    rec_ready        = !record_stall && $urandom_range(99, 0) < record_ready_percent;
+
+    if (response_presenting && (in_reset || (response_gap_percent > 0 &&
+                                             $urandom_range(99, 0) < response_gap_percent))) begin
+      refills.push_front(response_now);
+      response_presenting = 1'b0;
+    end else if (!response_presenting && !in_reset && refills.size() > 0 &&
+                 !(response_gap_percent > 0 && $urandom_range(99, 0) < response_gap_percent)) begin
+      int candidates [$];
+      int pick;
+      candidates.delete();
+      foreach (refills[i])
+        if (refills[i].due <= cycle && !response_held(refills[i].qid, refills[i].pool))
+          candidates.push_back(i);
+      if (candidates.size() > 0) begin
+        pick = response_reorder ? candidates[$urandom_range(candidates.size() - 1, 0)] : candidates[0];
+        response_now = refills[pick];
+        refills.delete(pick);
+        if (!response_now.has_addresses) begin
+          for (int i = 0; i < REFILL_ADDRESSES; i++) response_now.addresses[64*i +: 64] = fresh_address();
+          response_now.has_addresses = 1'b1;
+        end
+        response_presenting = 1'b1;
+      end
+    end
+    refill_rsp_valid = response_presenting;
+    refill_rsp_qid   = response_now.qid;
+    refill_rsp_pool  = response_now.pool;
+    refill_rsp_tag   = response_now.tag;
+    refill_rsp_addr  = response_now.addresses;
+
+    // ------------------------------------------------------------ transfers at the next edge
+    if (powered && !in_reset) begin
+
+      // descriptor
+      if (desc_valid && desc_ready) begin
+        model.descriptor(desc_qid, desc_len, desc_tag, edge_next, last_idle_edge);
+        accepted++;
+        presenting = 1'b0;
+        if (from_script) begin
+          script_qid.delete(script_index);
+          script_len.delete(script_index);
+        end
+      end
+
+      // record, presented since the edge that loaded it
+      if (rec_valid) begin
+        if (record_was_stalled && rec_data !== record_held)
+          fail("rec_data changed while rec_ready was low");
+        if (!record_seen) begin
+          record_seen         = 1'b1;
+          record_present_edge = cycle;
+          stall_at_present    = last_stall_edge;
+        end
+        if (rec_ready) begin
+          model.take_record(rec_data, record_present_edge, stall_at_present);
+          last_record_of[rec_data[8:0]] = rec_data;
+          delivered++;
+          record_seen        = 1'b0;
+          record_was_stalled = 1'b0;
+        end else begin
+          record_was_stalled = 1'b1;
+          record_held        = rec_data;
+          last_stall_edge    = edge_next;
+        end
+      end else begin
+        if (record_was_stalled) fail("rec_valid fell before the record was taken");
+        record_was_stalled = 1'b0;
+        record_seen        = 1'b0;
+        last_idle_edge     = cycle;
+      end
+
+      // refill request
+      if (refill_req_valid && refill_req_ready) begin
+        refill_t entry;
+        if (!epoch_known) begin
+          model.epoch = refill_req_tag;
+          epoch_known = 1'b1;
+        end
+        model.request(refill_req_qid, refill_req_pool, refill_req_tag, edge_next);
+        if (refill_req_pool < 3) requests_of[refill_req_qid*POOLS + refill_req_pool]++;
+        entry.qid           = refill_req_qid;
+        entry.pool          = refill_req_pool;
+        entry.tag           = refill_req_tag;
+        entry.due           = edge_next + $urandom_range(response_delay_high, response_delay_low);
+        entry.has_addresses = 1'b0;
+        entry.addresses     = '0;
+        refills.push_back(entry);
+        requests_seen++;
+      end
+
+      // refill response
+      if (response_presenting && refill_rsp_ready) begin
+        void'(model.response(response_now.qid, response_now.pool, response_now.tag,
+                             response_now.addresses, edge_next));
+        response_presenting = 1'b0;
+        responses_seen++;
+      end
+      if (!refill_rsp_ready) ready_low_edges++;
+
+      // credits; the port register can hold one record beyond the record queue
+      if (accepted - delivered > in_flight_max) in_flight_max = accepted - delivered;
+      if (credit_check && accepted - delivered > RECORD_QUEUE_DEPTH + 1)
+        fail($sformatf("%0d packets in flight, the record queue holds %0d",
+                       accepted - delivered, RECORD_QUEUE_DEPTH));
+
+      // pause bits
+      if (pause_seen != '0)
+        for (int q = 0; q < QUEUES; q++)
+          if (pause_seen[q]) begin
+            if (never_pause[q])
+              fail($sformatf("queue %0d paused although its pools are full", q));
+            else if (!model.queues[q].ever_park)
+              fail($sformatf("queue %0d paused with drop policy", q));
+          end
+    end else begin
+      presenting         = 1'b0;
+      record_seen        = 1'b0;
+      record_was_stalled = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // axi_clk domain checks
+  // ==========================================================================
+  int axi_reset_low_edges = 0;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) axi_reset_low_edges++;
+    else            axi_reset_low_edges = 0;
+  end
+
+  always @(negedge clk) begin
+    if (axi_reset_low_edges >= 3 && !axi_rst_n &&
+        {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      fail("AXI ready or valid output high during the control reset");
+  end
+
+  // ==========================================================================
+  // Fabric pass-through
+  // ==========================================================================
+  logic [FABRIC_WIDTH-1:0] fabric_sent_1 = '0;
+  logic [FABRIC_WIDTH-1:0] fabric_sent_2 = '0;
+  int  fabric_low_edges  = 0;
+  int  fabric_high_edges = 0;
+  bit  fabric_powered    = 1'b0;
+  longint fabric_checked = 0;
+
+  // Words are driven and compared at falling edges, so fabric_out now must
+  // carry the word driven two falling edges ago.
+  always @(negedge fab_clk) begin
+    logic [FABRIC_WIDTH-1:0] next_word;
+
+    if (!fab_rst_n) begin
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+      if (fabric_low_edges >= 2) fabric_powered = 1'b1;
+    end else begin
+      fabric_low_edges = 0;
+      fabric_high_edges++;
+    end
+
+    if (fabric_powered) begin
+      if (!fab_rst_n) begin
+        if (fabric_low_edges >= 2 && fabric_out !== '0) fail("fabric_out not zero during fabric reset");
+      end else if (fabric_high_edges <= 2) begin
+        if (fabric_out !== '0) fail("fabric_out not zero in the two cycles after fabric reset");
+      end else if (fabric_high_edges <= 6) begin
+        if (fabric_out !== '0 && fabric_out !== fabric_sent_2)
+          fail("fabric_out neither zero nor the input of two cycles before, after fabric reset");
+      end else begin
+        if (fabric_out !== fabric_sent_2) fail("fabric_out is not fabric_in of two cycles before");
+        fabric_checked++;
+      end
+    end
+
+    for (int i = 0; i < FABRIC_WIDTH / 32; i++) next_word[32*i +: 32] = $urandom;
+    fabric_sent_2 = fabric_sent_1;
+    fabric_sent_1 = next_word;
+    fabric_in     = next_word;
+  end
+
+  // ==========================================================================
+  // Droop alarm
+  // ==========================================================================
+  longint alarm_checks = 0;
+
+  task automatic set_alarm(logic level);
+    sensor_stimulus_pkg::sensor_alarm = level;
+    #(200ps);
+    if (droop_alarm !== level) fail($sformatf("droop_alarm did not follow the sensor alarm to %0b", level));
+    alarm_checks++;
+  endtask
+
+  always @(negedge fab_clk) begin
+    if (droop_alarm !== sensor_stimulus_pkg::sensor_alarm && $time > 10ns)
+      fail("droop_alarm differs from the sensor alarm");
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+  bit     axi_abort      = 1'b0;
+  longint axi_start_edge = 0;
+  longint axi_end_edge   = 0;
+  longint axi_address_edge = 0;
+
+  // Falling clk edge before a rising axi_clk edge, where the master drives and samples
+  task automatic axi_step();
+    do @(negedge clk); while (axi_clk !== 1'b0);
+  endtask
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  // data_lead > 0 presents the data that many cycles before the address, < 0 after
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, input int data_lead = 0);
+    bit address_done = 1'b0;
+    bit data_done    = 1'b0;
+    int step         = 0;
+    resp = 2'bxx;
+    axi_step();
+    axi_start_edge = cycle;
+    s_axi_awaddr = address;
+    s_axi_wdata  = data;
+    s_axi_wstrb  = strobe;
+    while (!(address_done && data_done)) begin
+      if (!address_done && step >= data_lead) s_axi_awvalid = 1'b1;
+      if (!data_done && step >= -data_lead)   s_axi_wvalid  = 1'b1;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)   data_done    = 1'b1;
+      axi_step();
+      if (axi_abort) begin
+        axi_idle();
+        return;
+      end
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done)    s_axi_wvalid  = 1'b0;
+      step++;
+    end
+    s_axi_bready = 1'b1;
+    while (!s_axi_bvalid) begin
+      axi_step();
+      if (axi_abort) begin
+        axi_idle();
+        return;
+      end
+    end
+    resp = s_axi_bresp;
+    axi_end_edge = cycle + 1;
+    axi_step();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
+    data = 'x;
+    resp = 2'bxx;
+    axi_step();
+    axi_start_edge = cycle;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    while (!s_axi_arready) begin
+      axi_step();
+      if (axi_abort) begin
+        axi_idle();
+        return;
+      end
+    end
+    axi_address_edge = cycle + 1;
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b1;
+    while (!s_axi_rvalid) begin
+      axi_step();
+      if (axi_abort) begin
+        axi_idle();
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    axi_end_edge = cycle + 1;
+    axi_step();
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("write of %h answered %0d", address, resp));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("read of %h answered %0d", address, resp));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [15:0] queue_address(int q);
+    return ADDR_QUEUE + 16'(4 * q);
+  endfunction
+
+  function automatic logic [15:0] counter_address(int s, int i);
+    return ADDR_COUNTER + 16'(32 * s + 4 * i);
+  endfunction
+
+  // The model learns the change before the write starts, with its end open until the response
+  task automatic set_queue(int q, bit enable, bit policy);
+    model.queue_setting(q, enable, policy, cycle, 64'h7fff_ffff_ffff);
+    write_register(queue_address(q), {30'd0, policy, enable});
+    model.close_setting(q, axi_end_edge + 4);
+    @(negedge clk);
+  endtask
+
+  task automatic set_sizes(int small_bytes, int medium_bytes, int large_bytes);
+    write_register(ADDR_SMALL_SIZE, small_bytes);
+    write_register(ADDR_MEDIUM_SIZE, medium_bytes);
+    write_register(ADDR_LARGE_SIZE, large_bytes);
+    model.set_sizes(small_bytes, medium_bytes, large_bytes);
+    wait_cycles(6);
+  endtask
+
+  task automatic set_watermarks(logic [31:0] value);
+    write_register(ADDR_WATERMARK, value);
+    model.set_watermarks(value);
+    wait_cycles(6);
+  endtask
+
+  function automatic void release_holds();
+    hold_all = 1'b0;
+    for (int s = 0; s < SLICES; s++) hold_slice[s] = 1'b0;
+    for (int i = 0; i < QUEUES*POOLS; i++) hold_pool[i] = 1'b0;
+  endfunction
+
+  function automatic void hold_queue(int q);
+    for (int p = 0; p < POOLS; p++) hold_pool[q*POOLS + p] = 1'b1;
+  endfunction
+
+  function automatic bit held(int q, int p);
+    return hold_all || hold_slice[q % SLICES] || hold_pool[q*POOLS + p];
+  endfunction
+
+  function automatic int refills_waiting();
+    int total = 0;
+    foreach (refills[i])
+      if (!response_held(refills[i].qid, refills[i].pool)) total++;
+    return total;
+  endfunction
+
+  task automatic add_script(int q, int len, int copies = 1);
+    repeat (copies) begin
+      script_qid.push_back(q[8:0]);
+      script_len.push_back(len[13:0]);
+    end
+  endtask
+
+  task automatic wait_script(int limit = 4000);
+    int waited = 0;
+    while (script_qid.size() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (script_qid.size() > 0) fail($sformatf("%0d scripted descriptors still waiting", script_qid.size()));
+  endtask
+
+  // Waits until no refill is waiting or presented for a while
+  task automatic wait_refills_quiet(int limit = 6000);
+    int quiet  = 0;
+    int waited = 0;
+    while (quiet < 40 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (response_presenting || refill_req_valid || refills_waiting() > 0) quiet = 0;
+      else quiet++;
+    end
+    if (quiet < 40) fail("refill traffic did not settle");
+  endtask
+
+  // Stops traffic, answers every request and waits for every record
+  task automatic drain(int limit = 6000);
+    int waited = 0;
+    traffic = 0;
+    wait_cycles(2);
+    release_holds();
+    record_stall = 1'b0;
+    record_ready_percent = 100;
+    while ((model.waiting() > 0 || refills_waiting() > 0 || response_presenting) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.waiting() > 0)
+      fail($sformatf("%0d accepted descriptors gave no record", model.waiting()));
+    wait_refills_quiet();
+    wait_cycles(20);
+  endtask
+
+  task automatic start_up();
+    fork
+      begin
+        wait_cycles(16);
+        #(0.3ns) rst_n = 1'b1;
+      end
+      begin
+        repeat (12) @(negedge axi_clk);
+        #(0.2ns) axi_rst_n = 1'b1;
+      end
+      begin
+        repeat (12) @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        repeat (9) @(negedge sns_clk);
+        sns_rst_n = 1'b1;
+      end
+    join_none
+    wait (rst_n === 1'b1 && axi_rst_n === 1'b1);
+    wait_cycles(4);
+    expect_register(ADDR_ID, ID_VALUE);
+    wait_refills_quiet(8000);
+    check_refill_levels();
+  endtask
+
+  // Every enabled queue and pool that is not held keeps at least its watermark
+  task automatic check_refill_levels();
+    int low = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!model.enabled_surely(q, cycle)) continue;
+      for (int p = 0; p < POOLS; p++) begin
+        if (held(q, p)) continue;
+        if (model.pool_count(q, p) < model.watermark[p] && !model.pool_outstanding(q, p)) begin
+          if (low < 5)
+            fail($sformatf("queue %0d pool %0d holds %0d addresses with no refill, watermark %0d",
+                           q, p, model.pool_count(q, p), model.watermark[p]));
+          low++;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < COUNTERS; i++) begin
+        read_register(counter_address(s, i), data);
+        if (data !== model.count[s][i])
+          fail($sformatf("COUNTER(%0d, %0d) reads %0d, expected %0d", s, i, data, model.count[s][i]));
+      end
+  endtask
+
+  task automatic check_queue_register(int q, bit enable, bit policy, bit idle, bit paused);
+    logic [31:0] data;
+    read_register(queue_address(q), data);
+    if (data[1:0] !== {policy, enable} || data[8] !== idle || data[9] !== paused)
+      fail($sformatf("QUEUE(%0d) reads %h, expected enable %0b policy %0b idle %0b paused %0b",
+                     q, data, enable, policy, idle, paused));
+  endtask
+
+  task automatic check_epoch();
+    logic [31:0] data;
+    read_register(ADDR_EPOCH, data);
+    if (data[7:0] !== model.epoch) fail($sformatf("EPOCH reads %0d, refill tags carry %0d", data[7:0], model.epoch));
+    if (data[31:8] !== '0) fail("EPOCH upper bits set");
+  endtask
+
+  // Core reset alone, asserted between clock edges
+  task automatic core_reset(int length = 12);
+    @(negedge clk);
+    #(0.1ns) rst_n = 1'b0;
+    model.abandon_pending();
+    model.reset_core(model.epoch + 8'd1);
+    for (int q = 0; q < QUEUES; q++) last_record_of[q] = '0;
+    wait_cycles(length);
+    #(0.2ns) rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  // ------------------------------------------------------------------ workload
+  task automatic test_workload();
+    longint first_record;
+    longint first_cycle;
+    real    mpps;
+    start_up();
+    response_delay_low  = 4;
+    response_delay_high = 12;
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+
+    first_record = delivered;
+    first_cycle  = cycle;
+    wait_cycles(4000);
+    mpps = real'(delivered - first_record) * 1000.0 / (real'(cycle - first_cycle) * period_ns);
+    $display("FIGURE mpps %0.1f", mpps);
+    if (mpps < 850.0) fail($sformatf("%0.1f records per microsecond, the specification asks 850", mpps));
+
+    drain();
+    check_refill_levels();
+    check_counters();
+    check_epoch();
+  endtask
+
+  // ------------------------------------------------------------------ pool choice
+  task automatic test_pools();
+    int group [10];
+    // empty pools by holding their refills from reset on
+    hold_pool[10*POOLS + 0] = 1'b1;
+    hold_pool[21*POOLS + 0] = 1'b1;
+    hold_pool[21*POOLS + 1] = 1'b1;
+    hold_queue(32);
+    hold_pool[43*POOLS + 2] = 1'b1;
+    hold_pool[54*POOLS + 0] = 1'b1;
+    hold_pool[65*POOLS + 0] = 1'b1;
+    hold_pool[65*POOLS + 1] = 1'b1;
+    hold_pool[76*POOLS + 1] = 1'b1;
+    start_up();
+
+    // fallback from empty pools
+    traffic = 2;
+    add_script(10, 100, 2);
+    add_script(21, 100);
+    add_script(21, 1000);
+    add_script(32, 100);
+    add_script(32, 3000);
+    add_script(32, 5000);
+    add_script(43, 100);
+    add_script(43, 3000);
+    add_script(43, 5000);
+    add_script(43, 1000);
+    add_script(54, 4196);
+    add_script(54, 6000);
+    add_script(65, 4196);
+    add_script(65, 100);
+    add_script(76, 1000);
+    add_script(76, 100);
+    wait_script();
+    wait_cycles(30);
+    if (last_record_of[10][122:121] !== POOL_MEDIUM) fail("queue 10: small packet did not fall back to medium");
+    if (last_record_of[76][40:39] !== STATUS_OK || last_record_of[76][122:121] !== POOL_SMALL)
+      fail("queue 76: small packet not served from small");
+
+    // size class boundaries, in groups so that refills keep up
+    group = '{1, 256, 257, 2048, 2049, 4096, 4097, 8192, 8193, 12288};
+    for (int i = 0; i < 10; i++) begin
+      add_script(87, group[i]);
+      wait_script();
+      wait_cycles(40);
+      if (last_record_of[87][40:39] !== STATUS_OK)
+        fail($sformatf("queue 87: length %0d not served", group[i]));
+    end
+    add_script(87, 0);
+    add_script(87, 12289);
+    add_script(95, 16383);
+    wait_script();
+    wait_cycles(30);
+
+    // pools filled again
+    release_holds();
+    wait_refills_quiet();
+    add_script(10, 100);
+    add_script(32, 5000);
+    wait_script();
+    wait_cycles(30);
+    if (last_record_of[10][122:121] !== POOL_SMALL) fail("queue 10: small pool not used after its refill");
+
+    // other sizes and watermarks
+    drain();
+    set_sizes(100, 1000, 3000);
+    set_watermarks(32'h0002_0003);
+    wait_refills_quiet();
+    check_refill_levels();
+    for (int q = 0; q < 24; q++) queue_choice.push_back(q * 21 % QUEUES);
+    length_mix  = 0;
+    length_low  = 0;
+    length_high = 9100;
+    traffic     = 1;
+    wait_cycles(1500);
+
+    // bursts that empty pools
+    traffic = 2;
+    for (int i = 0; i < 8; i++) add_script(200, 50);
+    for (int i = 0; i < 6; i++) add_script(201, 2500);
+    for (int i = 0; i < 4; i++) add_script(202, 6500);
+    wait_script();
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ three buffers
+  task automatic test_three_buffer();
+    start_up();
+    length_mix = 2;
+    traffic    = 1;
+    wait_cycles(2000);
+
+    // three-buffer packets back to back with others, same queue and across slices
+    traffic = 2;
+    for (int i = 0; i < 120; i++) begin
+      int q = $urandom_range(QUEUES - 1, 0);
+      add_script(q, $urandom_range(3 * LARGE_RESET, 2 * LARGE_RESET + 1));
+      if (i % 4 == 0) add_script(q, $urandom_range(3 * LARGE_RESET, 2 * LARGE_RESET + 1));
+      add_script((q + 1) % QUEUES, $urandom_range(SMALL_RESET, 1));
+      add_script((q + 9) % QUEUES, $urandom_range(2 * LARGE_RESET, LARGE_RESET + 1));
+    end
+    wait_script();
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ refill stress
+  task automatic test_refill();
+    longint low_before;
+    int     queue_z = 100;
+    int     requests_before;
+    int     large_now;
+    start_up();
+
+    // reordered, delayed and withdrawn responses
+    response_reorder      = 1'b1;
+    response_delay_low    = 1;
+    response_delay_high   = 40;
+    response_gap_percent  = 20;
+    request_ready_percent = 70;
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(2000);
+    drain();
+    response_reorder      = 1'b0;
+    response_gap_percent  = 0;
+    request_ready_percent = 100;
+    response_delay_low    = 0;
+    response_delay_high   = 0;
+
+    // back-to-back responses into slice 3 while its SRAMs are read every cycle
+    for (int q = 3; q < QUEUES; q += SLICES) queue_choice.push_back(q);
+    length_mix  = 0;
+    length_low  = LARGE_RESET + 1;
+    length_high = LARGE_RESET + SMALL_RESET;
+    low_before  = ready_low_edges;
+    hold_slice[3] = 1'b1;
+    traffic       = 1;
+    wait_cycles(150);
+    hold_slice[3] = 1'b0;
+    wait_cycles(600);
+    if (ready_low_edges == low_before) fail("refill_rsp_ready never fell under back-to-back responses");
+    drain();
+    queue_choice.delete();
+    check_refill_levels();
+
+    // a large pool at its watermark and a packet that needs three large buffers
+    traffic   = 2;
+    large_now = model.pool_count(queue_z, 2);
+    for (int i = 2; i < large_now; i++) begin
+      add_script(queue_z, 3000);
+      wait_script();
+      wait_cycles(30);
+    end
+    if (model.pool_count(queue_z, 2) != 2 || model.pool_outstanding(queue_z, 2))
+      fail($sformatf("queue %0d: large pool holds %0d, setup failed", queue_z, model.pool_count(queue_z, 2)));
+    requests_before = requests_of[queue_z*POOLS + 2];
+    add_script(queue_z, 2 * LARGE_RESET + 3000);
+    wait_script();
+    wait_cycles(40);
+    if (last_record_of[queue_z][40:39] !== STATUS_DROPPED)
+      fail($sformatf("queue %0d: three-buffer packet with two large buffers not dropped", queue_z));
+    if (requests_of[queue_z*POOLS + 2] == requests_before)
+      fail($sformatf("queue %0d: no refill after a packet found too few large buffers", queue_z));
+    add_script(queue_z, 2 * LARGE_RESET + 3000);
+    wait_script();
+    wait_cycles(30);
+    if (last_record_of[queue_z][40:39] !== STATUS_OK || last_record_of[queue_z][42:41] !== 2'd3)
+      fail($sformatf("queue %0d: three-buffer packet not served after the refill", queue_z));
+
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ park and replay
+  task automatic test_park();
+    int nine [9];
+    int park_queues [6] = '{0, 1, 3, 8, 17, 26};
+    int neighbour = 6;
+    int parked_queue = 14;
+    int flushed = 31;
+
+    hold_queue(5);
+    hold_queue(13);
+    for (int i = 0; i < 9; i++) begin
+      nine[i] = 2 + SLICES * i;
+      hold_queue(nine[i]);
+    end
+    hold_queue(parked_queue);
+    hold_queue(flushed);
+    start_up();
+
+    // two queues of slice 5, back to back
+    set_queue(5, 1'b1, 1'b1);
+    set_queue(13, 1'b1, 1'b1);
+    wait_cycles(6);
+    traffic = 2;
+    for (int i = 0; i < 10; i++) begin
+      add_script(5, 100 + i);
+      add_script(13, 200 + i);
+    end
+    wait_cycles(100);
+    if (pause_queue[5] !== 1'b1 || pause_queue[13] !== 1'b1) fail("queues 5 and 13 not paused while parked");
+    check_queue_register(5, 1'b1, 1'b1, 1'b0, 1'b1);
+    hold_pool[5*POOLS + 0] = 1'b0;
+    hold_pool[13*POOLS + 0] = 1'b0;
+    wait_script();
+    wait_cycles(100);
+    if (model.parked_now(5) + model.parked_now(13) != 0) fail("queues 5 and 13 still hold parked packets");
+
+    // nine queues of slice 2
+    foreach (nine[i]) set_queue(nine[i], 1'b1, 1'b1);
+    wait_cycles(6);
+    for (int round = 0; round < 2; round++)
+      foreach (nine[i]) add_script(nine[i], 64 + i);
+    wait_cycles(150);
+    foreach (nine[i]) hold_pool[nine[i]*POOLS + 0] = 1'b0;
+    wait_script();
+    wait_cycles(150);
+
+    // a queue with full pools keeps running beside a parked one
+    never_pause[neighbour] = 1'b1;
+    set_queue(neighbour, 1'b1, 1'b1);
+    set_queue(parked_queue, 1'b1, 1'b1);
+    wait_cycles(6);
+    for (int i = 0; i < 6; i++) begin
+      add_script(parked_queue, 300 + i);
+      if (i == 2 || i == 5) add_script(neighbour, 50);
+    end
+    wait_cycles(100);
+    if (pause_queue[parked_queue] !== 1'b1) fail("queue 14 not paused while parked");
+    release_holds();
+    hold_queue(flushed);
+    wait_script();
+    wait_cycles(100);
+    never_pause[neighbour] = 1'b0;
+
+    // replays under continuous traffic
+    foreach (park_queues[i]) begin
+      hold_queue(park_queues[i]);
+      set_queue(park_queues[i], 1'b1, 1'b1);
+    end
+    wait_cycles(6);
+    for (int q = 0; q < QUEUES; q++)
+      if (q != flushed) queue_choice.push_back(q);
+    for (int copy = 0; copy < 30; copy++)
+      foreach (park_queues[i]) queue_choice.push_back(park_queues[i]);
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+    foreach (park_queues[i]) model.queues[park_queues[i]].changes.delete();
+    model.replay_wait_checked = 1'b1;
+    for (int i = 0; i < QUEUES*POOLS; i++) hold_pool[i] = 1'b0;
+    hold_queue(flushed);
+    wait_cycles(600);
+    model.replay_wait_checked = 1'b0;
+    $display("replay wait: longest %0d cycles from the response to the replay slot", model.replay_wait_max);
+    traffic = 0;
+    queue_choice.delete();
+    wait_cycles(100);
+
+    // queue disable flushes parked packets and discards the late refill
+    set_queue(flushed, 1'b1, 1'b1);
+    wait_cycles(6);
+    traffic = 2;
+    add_script(flushed, 500, 3);
+    wait_script();
+    wait_cycles(60);
+    check_queue_register(flushed, 1'b1, 1'b1, 1'b0, 1'b1);
+    set_queue(flushed, 1'b0, 1'b1);
+    wait_cycles(60);
+    if (model.parked_now(flushed) != 0) fail("queue 31: parked packets did not leave after disable");
+    check_queue_register(flushed, 1'b0, 1'b1, 1'b0, 1'b0);
+    add_script(flushed, 700, 2);
+    wait_script();
+    release_holds();
+    wait_refills_quiet();
+    wait_cycles(20);
+    check_queue_register(flushed, 1'b0, 1'b1, 1'b1, 1'b0);
+    set_queue(flushed, 1'b1, 1'b0);
+
+    drain();
+    if (pause_queue !== '0) fail("pause bits left high with nothing parked");
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ record backpressure
+  task automatic test_backpressure();
+    start_up();
+    credit_check = 1'b1;
+    length_mix   = 1;
+    traffic      = 1;
+    record_ready_percent = 40;
+    wait_cycles(1500);
+    record_stall = 1'b1;
+    wait_cycles(300);
+    if (desc_ready !== 1'b0) fail("desc_ready high after 300 cycles without rec_ready");
+    record_stall = 1'b0;
+    record_ready_percent = 75;
+    wait_cycles(1500);
+    $display("records in flight: at most %0d", in_flight_max);
+    drain();
+    credit_check = 1'b0;
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ registers
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] read_data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    logic [15:0] unmapped [14] = '{16'h0008, 16'h000C, 16'h0028, 16'h002C, 16'h0038, 16'h003C, 16'h0040,
+                                   16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2100, 16'h3000, 16'hFFFC};
+    sensor_stimulus_pkg::sensor_code = 10'h2C5;
+    start_up();
+
+    // identity and reset values
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CONFIG, {20'd0, 4'(SLICES), 8'(QUEUES_PER_SLICE)}, 32'h0000_0FFF);
+    expect_register(ADDR_SMALL_SIZE, SMALL_RESET, 32'h3FFF);
+    expect_register(ADDR_MEDIUM_SIZE, MEDIUM_RESET, 32'h3FFF);
+    expect_register(ADDR_LARGE_SIZE, LARGE_RESET, 32'h3FFF);
+    expect_register(ADDR_WATERMARK, 32'h0001_0101, 32'h0003_0303);
+    check_epoch();
+    expect_register(ADDR_STALE, 0);
+    expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, 10'h2C5}, 32'h0001_03FF);
+    expect_register(ADDR_ALARM, 0, 32'h3);
+    for (int q = 0; q < QUEUES; q += 37) check_queue_register(q, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(511, 1'b1, 1'b0, 1'b0, 1'b0);
+
+    // address bits 1 and 0, write strobes
+    expect_register(16'h0003, ID_VALUE);
+    write_register(ADDR_SMALL_SIZE + 2, 32'h0000_1234, 4'b0001);
+    expect_register(ADDR_SMALL_SIZE, 32'h0134, 32'h3FFF);
+    write_register(ADDR_SMALL_SIZE, 32'h0000_0200, 4'b0010);
+    expect_register(ADDR_SMALL_SIZE, 32'h0234, 32'h3FFF);
+    write_register(ADDR_SMALL_SIZE, 32'h0000_0777, 4'b0000);
+    expect_register(ADDR_SMALL_SIZE, 32'h0234, 32'h3FFF);
+    write_register(ADDR_MEDIUM_SIZE, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(ADDR_MEDIUM_SIZE, MEDIUM_RESET, 32'h3FFF);
+    write_register(ADDR_LARGE_SIZE, 32'h0000_3FFF);
+    expect_register(ADDR_LARGE_SIZE, 32'h3FFF, 32'h3FFF);
+    write_register(ADDR_WATERMARK, 32'h0003_0200);
+    expect_register(ADDR_WATERMARK, 32'h0003_0200, 32'h0003_0303);
+    write_register(ADDR_WATERMARK, 32'h0000_0003, 4'b0001);
+    expect_register(ADDR_WATERMARK, 32'h0003_0203, 32'h0003_0303);
+
+    // data before address, address before data
+    axi_write(ADDR_MEDIUM_SIZE, 32'h0000_0900, 4'hF, resp, 3);
+    if (resp !== RESP_OKAY) fail("write with data first not OKAY");
+    expect_register(ADDR_MEDIUM_SIZE, 32'h0900, 32'h3FFF);
+    axi_write(ADDR_MEDIUM_SIZE, 32'h0000_0A00, 4'hF, resp, -3);
+    if (resp !== RESP_OKAY) fail("write with address first not OKAY");
+    expect_register(ADDR_MEDIUM_SIZE, 32'h0A00, 32'h3FFF);
+
+    // read and write in the same cycle, read first
+    fork
+      axi_read(ADDR_SMALL_SIZE, read_data, read_resp);
+      axi_write(ADDR_SMALL_SIZE, 32'h0000_0155, 4'hF, write_resp);
+    join
+    if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY) fail("read and write together not OKAY");
+    if (read_data[13:0] !== 14'h0234) fail($sformatf("read beside a write returned %h, not the old value", read_data));
+    expect_register(ADDR_SMALL_SIZE, 32'h0155, 32'h3FFF);
+
+    // read-only registers keep their values
+    write_register(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE);
+    write_register(ADDR_EPOCH, 32'hFF);
+    check_epoch();
+    write_register(ADDR_STALE, 32'h5);
+    expect_register(ADDR_STALE, 0);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, resp);
+      if (resp !== RESP_SLVERR || data !== '0)
+        fail($sformatf("read of unmapped %h answered %0d with %h", unmapped[i], resp, data));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write of unmapped %h answered %0d", unmapped[i], resp));
+    end
+    expect_register(ADDR_ID, ID_VALUE);
+
+    // back to the reset sizes
+    write_register(ADDR_SMALL_SIZE, SMALL_RESET);
+    write_register(ADDR_MEDIUM_SIZE, MEDIUM_RESET);
+    write_register(ADDR_LARGE_SIZE, LARGE_RESET);
+    write_register(ADDR_WATERMARK, 32'h0001_0101);
+    wait_cycles(6);
+
+    // queue registers
+    set_queue(77, 1'b1, 1'b1);
+    check_queue_register(77, 1'b1, 1'b1, 1'b0, 1'b0);
+    write_register(queue_address(77), 32'h0, 4'b0000);
+    check_queue_register(77, 1'b1, 1'b1, 1'b0, 1'b0);
+    set_queue(77, 1'b0, 1'b0);
+    wait_cycles(30);
+    check_queue_register(77, 1'b0, 1'b0, 1'b1, 1'b0);
+    set_queue(77, 1'b1, 1'b0);
+    check_queue_register(77, 1'b1, 1'b0, 1'b0, 1'b0);
+
+    // counters after traffic
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(800);
+    drain();
+    check_refill_levels();
+    check_counters();
+    expect_register(ADDR_STALE, 0);
+  endtask
+
+  // ------------------------------------------------------------------ core reset
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] epoch_before;
+    logic [31:0] small_data;
+    logic [1:0]  small_resp;
+    logic [1:0]  write_resp;
+    int          held_count;
+
+    start_up();
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+    read_register(ADDR_EPOCH, epoch_before);
+    hold_all = 1'b1;
+    wait_cycles(200);
+    held_count = refills.size();
+    if (held_count == 0) fail("no refill in flight before the core reset");
+
+    // a counter read in the bridge when the reset starts
+    fork
+      axi_read(counter_address(2, 0), data, resp);
+      begin
+        wait (axi_address_edge > cycle);
+        @(posedge axi_clk);
+        #(0.1ns) rst_n = 1'b0;
+        model.abandon_pending();
+        model.reset_core(model.epoch + 8'd1);
+      end
+    join
+    if (resp !== RESP_SLVERR) fail($sformatf("read cut short by the core reset answered %0d", resp));
+
+    // an access during the reset and one in the first cycle after it
+    wait_cycles(4);
+    fork
+      axi_write(ADDR_LARGE_SIZE, LARGE_RESET, 4'hF, write_resp);
+      begin
+        wait_cycles(12);
+        #(0.2ns) rst_n = 1'b1;
+        axi_read(ADDR_SMALL_SIZE, small_data, small_resp);
+      end
+    join
+    if (write_resp !== RESP_OKAY) fail("write waiting over the core reset not OKAY");
+    if (small_resp !== RESP_OKAY || small_data[13:0] !== SMALL_RESET)
+      fail($sformatf("read after the core reset answered %0d with %h", small_resp, small_data));
+
+    // the held responses come back after the release
+    wait_cycles(10);
+    traffic  = 0;
+    hold_all = 1'b0;
+    wait_refills_quiet(8000);
+    if (model.stale_responses != held_count)
+      fail($sformatf("%0d stale responses delivered, %0d held", model.stale_responses, held_count));
+    expect_register(ADDR_EPOCH, epoch_before + 1, 32'hFF);
+    check_epoch();
+    read_register(ADDR_STALE, data);
+    if (data !== model.stale_responses)
+      fail($sformatf("STALE_RESPONSES reads %0d, expected %0d", data, model.stale_responses));
+    check_refill_levels();
+    check_counters();
+
+    // two core resets with a response held over both
+    traffic = 1;
+    wait_cycles(300);
+    hold_all = 1'b1;
+    wait_cycles(150);
+    if (refills.size() == 0) fail("no refill in flight before the second core reset");
+    core_reset();
+    wait_cycles(60);
+    core_reset();
+    wait_cycles(60);
+    traffic  = 0;
+    hold_all = 1'b0;
+    wait_refills_quiet(8000);
+    expect_register(ADDR_EPOCH, epoch_before + 3, 32'hFF);
+    read_register(ADDR_STALE, data);
+    if (data !== model.stale_responses && data !== model.stale_since_reset)
+      fail($sformatf("STALE_RESPONSES reads %0d, expected %0d", data, model.stale_since_reset));
+
+    wait_cycles(300);
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ control reset
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] id_data;
+    logic [1:0]  id_resp;
+    logic [1:0]  write_resp;
+    logic [31:0] epoch_before;
+
+    sensor_stimulus_pkg::sensor_code = 10'h0F3;
+    start_up();
+    core_reset();
+    wait_refills_quiet(8000);
+    read_register(ADDR_EPOCH, epoch_before);
+    if (epoch_before[7:0] == 8'd0) fail("EPOCH still zero after a core reset");
+    set_alarm(1'b1);
+    wait_cycles(40);
+    set_alarm(1'b0);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+
+    // reset in the middle of a read
+    fork
+      axi_read(ADDR_SENSOR, data, resp);
+      begin
+        repeat (2) @(posedge axi_clk);
+        #(0.3ns);
+        axi_abort = 1'b1;
+        axi_rst_n = 1'b0;
+      end
+    join
+    axi_abort = 1'b0;
+    axi_idle();
+    repeat (3) @(negedge axi_clk);
+
+    // an access during the reset and one in the first cycle after it
+    fork
+      axi_read(ADDR_ID, id_data, id_resp);
+      begin
+        repeat (10) @(negedge axi_clk);
+        #(0.2ns) axi_rst_n = 1'b1;
+        axi_write(ADDR_ALARM, 32'h1, 4'hF, write_resp);
+      end
+    join
+    if (id_resp !== RESP_OKAY || id_data !== ID_VALUE)
+      fail($sformatf("read waiting over the control reset answered %0d with %h", id_resp, id_data));
+    if (write_resp !== RESP_OKAY) fail("write in the first cycle after the control reset not OKAY");
+
+    // epoch, alarm and sensor register reset, refill tags unchanged
+    expect_register(ADDR_EPOCH, 0, 32'hFF);
+    expect_register(ADDR_ALARM, 0, 32'h3);
+    wait_cycles(300);
+    expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, 10'h0F3}, 32'h0001_03FF);
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ fabric reset
+  task automatic test_fabric_reset();
+    logic [31:0] id_data;
+    logic [1:0]  id_resp;
+    logic [31:0] config_data;
+    logic [1:0]  config_resp;
+    start_up();
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+
+    @(negedge fab_clk);
+    #(0.13ns) fab_rst_n = 1'b0;
+    fork
+      axi_read(ADDR_ID, id_data, id_resp);
+      begin
+        repeat (12) @(negedge fab_clk);
+        #(0.1ns) fab_rst_n = 1'b1;
+        axi_read(ADDR_CONFIG, config_data, config_resp);
+      end
+    join
+    if (id_resp !== RESP_OKAY || id_data !== ID_VALUE) fail("read during the fabric reset failed");
+    if (config_resp !== RESP_OKAY || config_data[11:0] !== {4'(SLICES), 8'(QUEUES_PER_SLICE)})
+      fail("read in the first cycle after the fabric reset failed");
+
+    wait_cycles(300);
+    drain();
+    if (fabric_checked < 1000) fail($sformatf("only %0d fabric words checked", fabric_checked));
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ sensor reset
+  task automatic test_sensor_reset();
+    logic [31:0] data;
+    logic [31:0] during;
+    logic [1:0]  during_resp;
+    logic [31:0] after;
+    logic [1:0]  after_resp;
+    sensor_stimulus_pkg::sensor_code = 10'h155;
+    start_up();
+    expect_register(ADDR_SENSOR, 32'h0001_0155, 32'h0001_03FF);
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(200);
+
+    @(negedge sns_clk);
+    #(3ns) sns_rst_n = 1'b0;
+    sensor_stimulus_pkg::sensor_code = 10'h2AA;
+    set_alarm(1'b1);
+    repeat (5) @(negedge sns_clk);
+    set_alarm(1'b0);
+    fork
+      axi_read(ADDR_SENSOR, during, during_resp);
+      begin
+        repeat (4) @(negedge sns_clk);
+        #(1ns) sns_rst_n = 1'b1;
+        @(posedge axi_clk);
+        axi_read(ADDR_SENSOR, after, after_resp);
+      end
+    join
+    if (during_resp !== RESP_OKAY || during[16] !== 1'b0)
+      fail($sformatf("SENSOR reads %h during the sensor reset", during));
+    if (after_resp !== RESP_OKAY || (after[16] === 1'b1 && after[9:0] !== 10'h2AA) || after[16] === 1'bx)
+      fail($sformatf("SENSOR reads %h in the first cycle after the sensor reset", after));
+    repeat (6) @(negedge sns_clk);
+    expect_register(ADDR_SENSOR, 32'h0001_02AA, 32'h0001_03FF);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+    write_register(ADDR_ALARM, 32'h1);
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ fabric, sensor, alarm
+  task automatic test_fabric_sensor();
+    logic [9:0] codes [5] = '{10'h000, 10'h3FF, 10'h155, 10'h2AA, 10'h1C7};
+    sensor_stimulus_pkg::sensor_code = 10'h3A1;
+    start_up();
+    length_mix    = 1;
+    offer_percent = 50;
+    traffic       = 1;
+
+    // sensor codes
+    foreach (codes[i]) begin
+      sensor_stimulus_pkg::sensor_code = codes[i];
+      repeat (4) @(negedge sns_clk);
+      expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, codes[i]}, 32'h0001_03FF);
+    end
+
+    // alarm level and sticky bit
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+    set_alarm(1'b1);
+    wait_cycles(40);
+    expect_register(ADDR_ALARM, 32'h3, 32'h3);
+    set_alarm(1'b0);
+    wait_cycles(40);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+    write_register(ADDR_ALARM, 32'h0);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+    write_register(ADDR_ALARM, 32'h1, 4'b0000);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+    write_register(ADDR_ALARM, 32'h1);
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+    set_alarm(1'b1);
+    #(30ns);
+    set_alarm(1'b0);
+    wait_cycles(40);
+    expect_register(ADDR_ALARM, 32'h1, 32'h3);
+
+    wait_cycles(200);
+    drain();
+    if (fabric_checked < 1000) fail($sformatf("only %0d fabric words checked", fabric_checked));
+    if (alarm_checks < 4) fail("droop_alarm not exercised");
+    check_refill_levels();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    for (int q = 0; q < QUEUES; q++) never_pause[q] = 1'b0;
+    release_holds();
+    axi_idle();
+
+    case (test_name)
+      "workload":      test_workload();
+      "pools":         test_pools();
+      "three_buffer":  test_three_buffer();
+      "refill":        test_refill();
+      "park":          test_park();
+      "backpressure":  test_backpressure();
+      "registers":     test_registers();
+      "core_reset":    test_core_reset();
+      "axi_reset":     test_axi_reset();
+      "fabric_reset":  test_fabric_reset();
+      "sensor_reset":  test_sensor_reset();
+      "fabric_sensor": test_fabric_sensor();
+      default:         fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (cycle >= 10);
+    while (cycle < watchdog_cycles) @(negedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    int latency = model.latency_max;
+    for (int s = 0; s < SLICES; s++)
+      if (model.latency_slice_max[s] > 0 &&
+          (model.latency_slice_min[s] != latency || model.latency_slice_max[s] != latency))
+        fail($sformatf("slice %0d latency %0d to %0d cycles, others %0d", s, model.latency_slice_min[s],
+                       model.latency_slice_max[s], latency));
+    if (latency > 11) fail($sformatf("latency %0d cycles above 11", latency));
+    if (latency == 0) fail("no record was timed");
+    $display("run %s: %0d descriptors, %0d records (ok %0d, dropped %0d, retry full %0d, error %0d), %0d parked, %0d replayed",
+             test_name, accepted, delivered, model.outcomes[0], model.outcomes[1], model.outcomes[2],
+             model.outcomes[3], model.parks, model.replays);
+    $display("run %s: %0d refill requests, %0d responses, %0d stale, refill_rsp_ready low %0d cycles, fabric words %0d",
+             test_name, requests_seen, responses_seen, model.stale_responses, ready_low_edges, fabric_checked);
+    $display("FIGURE latency %0d", latency);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+    end
+    $finish;
+  endfunction
+
+endmodule
