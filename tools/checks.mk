@@ -5,7 +5,7 @@
 CHECKS_DIR     ?= build/checks
 
 .PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault cell-models \
-        scan-shift-slice scan-shift-top scan-shift-slice-fault check-faults
+        scan-shift-slice scan-shift-top scan-shift-slice-fault x-check x-check-fault check-faults
 
 # ----------------------------------------------------------------------------
 # Placed slice netlist
@@ -105,7 +105,41 @@ scan-shift-slice-fault: scan-shift-slice
 	@echo "fault found: tracer and simulation failed as they should"
 
 # ----------------------------------------------------------------------------
+# No unknown output of the RTL top after reset
+# ----------------------------------------------------------------------------
+
+X_DIR    := $(CHECKS_DIR)/x_check
+X_RTL    := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/rxs_top.json"))["files"]))')
+X_MODELS  = tests/x_check_sensor_pkg.sv views/supply_sensor.sv views/fakeram7_64x256.sv \
+  $(wildcard $(MODELS_DIR)/asap7sc7p5t_SEQ_*_R.v)
+X_SIM     = poppy sim -nospecify --threads 4 --build-threads 4 --top x_check_tb
+
+# Runs a file list and passes only on exit 0 with the closing line printed
+define x_run
+	$(X_SIM) $(X_MODELS) $(1) tests/x_check_tb.sv > $(2) 2>&1; status=$$?; \
+	grep -E "^x-check|is unknown|ERROR" $(2) | head -20; \
+	grep -q "^x-check:" $(2) || status=1
+endef
+
+x-check: cell-models
+	@mkdir -p $(X_DIR)
+	@echo "unknown-value check of rxs_top, log in $(X_DIR)/x_check.log"
+	@$(call x_run,$(X_RTL),$(X_DIR)/x_check.log); exit $$status
+
+# The RTL copy leaves s_axi_bvalid without its reset value
+X_FAULT_DIR := $(X_DIR)_fault
+
+x-check-fault: cell-models
+	@rm -rf $(X_FAULT_DIR); mkdir -p $(X_FAULT_DIR)/rtl
+	@cp $(X_RTL) $(X_FAULT_DIR)/rtl/
+	@$(PYTHON_EXE) scripts/drop_reset.py rtl/rxs_top_axi.sv $(X_FAULT_DIR)/rtl/rxs_top_axi.sv s_axi_bvalid
+	@$(call x_run,$(addprefix $(X_FAULT_DIR)/,$(X_RTL)),$(X_FAULT_DIR)/x_check.log); \
+	if [ $$status -eq 0 ]; then echo "fault missed: the check passed"; exit 1; fi; \
+	grep -q "s_axi_bvalid.* is unknown" $(X_FAULT_DIR)/x_check.log || { echo "fault missed: s_axi_bvalid not reported"; exit 1; }; \
+	echo "fault found: the check failed as it should"
+
+# ----------------------------------------------------------------------------
 # Every check on a bad input
 # ----------------------------------------------------------------------------
 
-check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault
+check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault x-check-fault
