@@ -52,14 +52,16 @@ export RXS_SLICE_CHANNEL = 6
 export RXS_SPINE_WIDTH = 90
 
 # Strips under and over the slices for the top's own logic. The record
-# queue with its read multiplexer is 2,300 um2 of cells. With 15% for tree
-# and repair at 55% density it needs 4,800 um2, which stands over its pins
-# in a block 125 um wide and 38 um tall. The 5 um row halo under the slices
-# and the core margin make the bottom strip 44 um. The pause register, AXI
-# slave and bridge fit beside it. The top strip holds the refill ports and
-# registers, 290 um2, which 10 um of rows over the full width covers at the
-# same density, 16 um with the halo.
-export RXS_BOTTOM_STRIP = 44
+# queue with its read multiplexer is 2,300 um2 of cells, about 2,650 um2 with
+# 15% for tree and repair. Its multiplexer is dense in wires: packed at 55%
+# into 125 x 38 um, the trial route overflowed there, so it is given a third
+# of its area in cells, 8,000 um2, as a block 170 um wide (the spine and 80
+# um beside it) and 48 um tall. The 5 um row halo under the slices and the
+# core margin make the bottom strip 54 um. The pause register, AXI slave and
+# bridge fit beside it. The top strip holds the refill ports and registers,
+# 290 um2, which 10 um of rows over the full width covers at 55% density,
+# 16 um with the halo.
+export RXS_BOTTOM_STRIP = 54
 export RXS_TOP_STRIP    = 16
 
 # Rows stay 0.54 um (two rows) inside the die at top and bottom

@@ -71,10 +71,10 @@ set strip_top     [expr { $first_row_y - $row_halo }]
 set top_strip_box [list $core_llx [expr { $last_row_top + $row_halo }] $core_urx $core_ury]
 
 # The foot of the spine holds the record queue over its pins, from the
-# spine's centre to 80 um into the right column. The rest of the bottom strip
-# lies on either side.
-set spine_foot_box   [list $spine_x $core_lly [expr { $spine_urx + 80.0 }] $strip_top]
-set bottom_left_box  [list $core_llx $core_lly $spine_x $strip_top]
+# spine's left edge to 80 um into the right column. The rest of the bottom
+# strip lies on either side.
+set spine_foot_box   [list $spine_llx $core_lly [expr { $spine_urx + 80.0 }] $strip_top]
+set bottom_left_box  [list $core_llx $core_lly $spine_llx $strip_top]
 set bottom_right_box [list [expr { $spine_urx + 80.0 }] $core_lly $core_urx $strip_top]
 
 # ---------------------------------------------------------------- sensor place

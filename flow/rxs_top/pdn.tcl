@@ -35,12 +35,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
 # M9 is laid out for the bumps. Bump columns are 25 um apart and alternate
 # VDD and VSS from the spine's centre line (VDD), so each rail has a bump
 # every 50 um across. Under every column run two straps 6 um apart, which a
-# 16 um bump pad covers without reaching the next column.
+# 16 um bump pad covers without reaching the next column. Strap offsets give
+# the straps' centres.
 set bump_column_pitch 25.0
 set first_column [expr { $spine_x - 6 * $bump_column_pitch }]
 foreach {net shift} {VDD 0.0 VSS 25.0} {
   foreach side {-3.0 3.0} {
-    set strap_x [expr { $first_column + $shift + $side - 0.8 - $core_llx }]
+    set strap_x [expr { $first_column + $shift + $side - $core_llx }]
     add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset $strap_x -nets $net
   }
 }
@@ -64,7 +65,7 @@ add_pdn_connect -grid slice_pins -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sensor -voltage_domains SENSOR -pins {M9}
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid sensor -layer M8 -width 1.6   -pitch 10.8 -offset 2.0
-foreach {net offset} {VDDA 4.6 VDDA 8.8 VSSA 19.6 VSSA 23.8} {
+foreach {net offset} {VDDA 5.4 VDDA 9.6 VSSA 20.4 VSSA 24.6} {
   add_pdn_stripe -grid sensor -layer M9 -width 1.6 -pitch 30.0 -offset $offset -nets $net
 }
 add_pdn_connect -grid sensor -layers {M7 M8}
@@ -72,3 +73,30 @@ add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sensor_pins -macro -instances {^u_sensor$} -voltage_domains SENSOR
 add_pdn_connect -grid sensor_pins -layers {M6 M7} -cut_pitch 0.078
+
+# ---------------------------------------------------------------- bumps
+# Rows of bumps 50 um apart, centred on the die. A bump whose 16 um pad would
+# reach into the sensor's keep-out is left out. Each bump feeds the two M9
+# straps under it, which the list gives as points 6 um apart along them for
+# the drop analysis.
+set bump_rows [expr { int(($die_h - 16.0) / 50.0) + 1 }]
+set first_row [expr { ($die_h - 50.0 * ($bump_rows - 1)) / 2.0 }]
+set bumps [open $::env(REPORTS_DIR)/bumps.txt w]
+puts $bumps [format "%-5s %9s %9s %5s" net x y pad]
+for {set column -6} {$column <= 6} {incr column} {
+  set x   [expr { $spine_x + $column * $bump_column_pitch }]
+  set net [expr { $column % 2 == 0 ? "VDD" : "VSS" }]
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    set y [expr { $first_row + 50.0 * $row }]
+    if { $x + 8 > [lindex $keepout 0] && $x - 8 < [lindex $keepout 2]
+         && $y + 8 > [lindex $keepout 1] && $y - 8 < [lindex $keepout 3] } {
+      continue
+    }
+    puts $bumps [format "%-5s %9.3f %9.3f %5d" $net $x $y 16]
+  }
+}
+set keepout_x [lindex $keepout 0]
+set keepout_y [expr { ([lindex $keepout 1] + [lindex $keepout 3]) / 2.0 }]
+puts $bumps [format "%-5s %9.3f %9.3f %5d" VDDA [expr { $keepout_x + 7.5 }] $keepout_y 12]
+puts $bumps [format "%-5s %9.3f %9.3f %5d" VSSA [expr { $keepout_x + 22.5 }] $keepout_y 12]
+close $bumps

@@ -16,7 +16,7 @@ proc make_region { name boxes insts } {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts [format "region %-14s %5d registers in %s" $name [llength $insts] \
+  puts [format "region %-14s %5d cells in %s" $name [llength $insts] \
     [lmap box $boxes { lmap value $box { format %.1f $value } }]]
 }
 
@@ -36,7 +36,29 @@ foreach cell [all_registers -cells] {
     dict lappend region_registers [dict get $unit_regions $unit] $inst
   }
 }
-make_region spine_foot     [list $spine_foot_box]   [dict get $region_registers spine_foot]
+# The record queue's read multiplexer follows its registers into the foot.
+# Left free, it spread up the spine above the foot and doubled the wires
+# that cross the strip's upper edge.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set output_pins {}
+foreach pin [all_registers -data_pins] {
+  if { [string match {u_record_queue.rec_data*} [get_full_name [get_property $pin instance]]] } {
+    lappend output_pins $pin
+  }
+}
+set read_multiplexer {}
+foreach cell [get_fanin -to $output_pins -only_cells -flat] {
+  set name [get_full_name $cell]
+  if { $name ne "" && ![dict exists $registers $name] } {
+    lappend read_multiplexer [sta::sta_to_db_inst $cell]
+  }
+}
+puts "record queue read multiplexer: [llength $read_multiplexer] cells"
+
+make_region spine_foot     [list $spine_foot_box]   [concat [dict get $region_registers spine_foot] $read_multiplexer]
 make_region pause_register [list $bottom_left_box]  [dict get $region_registers pause_register]
 make_region axi_slave      [list $bottom_right_box] [dict get $region_registers axi_slave]
 make_region refill_ports   [list $top_strip_box]    [dict get $region_registers refill_ports]
