@@ -33,9 +33,10 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
   RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_LIB="$(RXS_SLICE_LIB)" \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
+  PRE_RESIZE_TCL=$(PROJECT_DIR)/tools/rxs_top_alarm.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-inputs floorplan-top place-top report-top image-top
+.PHONY: top-inputs floorplan-top place-top route-trial-top report-top image-top
 
 # ---------------------------------------------------------------- stamps
 top-inputs:
@@ -54,7 +55,7 @@ top-inputs:
 	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
 	  "3_2_place_iop::" \
 	  "3_3_place_gp:placement:" \
-	  "3_4_place_resized::" \
+	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_alarm.tcl" \
 	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl"
 
 # ---------------------------------------------------------------- stages
@@ -64,6 +65,11 @@ floorplan-top: top-inputs
 place-top: top-inputs
 	$(TOP_MAKE) place
 	$(MAKE) -f $(TOP_MAKEFILE) report-top image-top
+
+# The trial route reads the congestion and the spine's cross-section at the
+# sensor, and saves no database
+route-trial-top:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_FILES)/route_trial.tcl RUN_LOG_NAME_STEM=3_place_route_trial
 
 # ---------------------------------------------------------------- reports
 # SS Liberty of every threshold voltage that the netlist may use, then the macros
