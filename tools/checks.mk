@@ -5,7 +5,8 @@
 CHECKS_DIR     ?= build/checks
 
 .PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault cell-models \
-        scan-shift-slice scan-shift-top scan-shift-slice-fault x-check x-check-fault check-faults
+        scan-shift-slice scan-shift-top scan-shift-slice-fault x-check x-check-slice-placed x-check-fault \
+        check-faults
 
 # ----------------------------------------------------------------------------
 # Placed slice netlist
@@ -108,35 +109,50 @@ scan-shift-slice-fault: scan-shift-slice
 # No unknown output of the RTL top after reset
 # ----------------------------------------------------------------------------
 
-X_DIR    := $(CHECKS_DIR)/x_check
-X_RTL    := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/rxs_top.json"))["files"]))')
-X_MODELS  = tests/x_check_sensor_pkg.sv views/supply_sensor.sv views/fakeram7_64x256.sv \
-  $(wildcard $(MODELS_DIR)/asap7sc7p5t_SEQ_*_R.v)
-X_SIM     = poppy sim -nospecify --threads 4 --build-threads 4 --top x_check_tb
+X_DIR       := $(CHECKS_DIR)/x_check
+X_TOP_RTL   := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/rxs_top.json"))["files"]))')
+X_SLICE_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/rxs_slice.json"))["files"]))')
+X_ICG        = $(wildcard $(MODELS_DIR)/asap7sc7p5t_SEQ_*_R.v)
+X_TOP_FILES  = tests/x_check_sensor_pkg.sv views/supply_sensor.sv views/fakeram7_64x256.sv $(X_ICG)
+X_SIM        = poppy sim -nospecify --threads 4 --build-threads 4
 
-# Runs a file list and passes only on exit 0 with the closing line printed
+# Passes only on exit 0 with the closing line printed
 define x_run
-	$(X_SIM) $(X_MODELS) $(1) tests/x_check_tb.sv > $(2) 2>&1; status=$$?; \
-	grep -E "^x-check|is unknown|ERROR" $(2) | head -20; \
-	grep -q "^x-check:" $(2) || status=1
+	$(X_SIM) --top $(1) $(2) > $(3) 2>&1; status=$$?; \
+	grep -E "^x-check|is unknown|ERROR" $(3) | head -20; \
+	grep -q "^x-check:" $(3) || status=1
 endef
 
 x-check: cell-models
 	@mkdir -p $(X_DIR)
-	@echo "unknown-value check of rxs_top, log in $(X_DIR)/x_check.log"
-	@$(call x_run,$(X_RTL),$(X_DIR)/x_check.log); exit $$status
+	@echo "unknown-value check of rxs_top, log in $(X_DIR)/rxs_top.log"
+	@$(call x_run,x_check_tb,$(X_TOP_FILES) $(X_TOP_RTL) tests/x_check_tb.sv,$(X_DIR)/rxs_top.log); \
+	exit $$status
 
-# The RTL copy leaves s_axi_bvalid without its reset value
+x-check-slice-placed: placed-netlist-slice cell-models
+	@mkdir -p $(X_DIR)
+	@echo "unknown-value check of the placed slice, log in $(X_DIR)/rxs_slice_placed.log"
+	@$(call x_run,x_check_slice_tb,rtl/rxs_pkg.sv $(PLACED_NETLIST) $(MODELS_DIR)/*.v \
+	  views/fakeram7_64x256.sv tests/x_check_slice_tb.sv,$(X_DIR)/rxs_slice_placed.log); \
+	exit $$status
+
+# RTL copies leave s_axi_bvalid of the top and the queue enables of the slice
+# without their reset values, and each check must report them
 X_FAULT_DIR := $(X_DIR)_fault
 
 x-check-fault: cell-models
 	@rm -rf $(X_FAULT_DIR); mkdir -p $(X_FAULT_DIR)/rtl
-	@cp $(X_RTL) $(X_FAULT_DIR)/rtl/
+	@cp $(sort $(X_TOP_RTL) $(X_SLICE_RTL)) $(X_FAULT_DIR)/rtl/
 	@$(PYTHON_EXE) scripts/drop_reset.py rtl/rxs_top_axi.sv $(X_FAULT_DIR)/rtl/rxs_top_axi.sv s_axi_bvalid
-	@$(call x_run,$(addprefix $(X_FAULT_DIR)/,$(X_RTL)),$(X_FAULT_DIR)/x_check.log); \
-	if [ $$status -eq 0 ]; then echo "fault missed: the check passed"; exit 1; fi; \
-	grep -q "s_axi_bvalid.* is unknown" $(X_FAULT_DIR)/x_check.log || { echo "fault missed: s_axi_bvalid not reported"; exit 1; }; \
-	echo "fault found: the check failed as it should"
+	@$(call x_run,x_check_tb,$(X_TOP_FILES) $(addprefix $(X_FAULT_DIR)/,$(X_TOP_RTL)) tests/x_check_tb.sv,$(X_FAULT_DIR)/rxs_top.log); \
+	if [ $$status -eq 0 ] || ! grep -q "s_axi_bvalid.* is unknown" $(X_FAULT_DIR)/rxs_top.log; then \
+	  echo "fault missed in rxs_top"; exit 1; fi
+	@cp rtl/rxs_top_axi.sv $(X_FAULT_DIR)/rtl/
+	@$(PYTHON_EXE) scripts/drop_reset.py rtl/rxs_slice_queue_state.sv $(X_FAULT_DIR)/rtl/rxs_slice_queue_state.sv 'enable_flags[q]'
+	@$(call x_run,x_check_slice_tb,$(X_ICG) views/fakeram7_64x256.sv $(addprefix $(X_FAULT_DIR)/,$(X_SLICE_RTL)) \
+	  tests/x_check_slice_tb.sv,$(X_FAULT_DIR)/rxs_slice.log); \
+	if [ $$status -eq 0 ]; then echo "fault missed in rxs_slice"; exit 1; fi
+	@echo "fault found: both checks failed as they should"
 
 # ----------------------------------------------------------------------------
 # Every check on a bad input
