@@ -15,6 +15,7 @@ Run              Stage reached     WNS    TNS    Hold   Overflow DRC  Area
 slice-place-1    detailed place    +22.9  0      +18.9  158      --   27,831
 slice-place-2    detailed place    +8.9   0      +16.6  77       --   27,831
 slice-place-3    detailed place    +38.8  0      +21.2  763      --   27,831
+top-place-1      detailed place    +148.5 0      --     37       --   334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. Hold is read with ideal clocks before the tree

@@ -76,9 +76,8 @@ add_pdn_connect -grid sensor_pins -layers {M6 M7} -cut_pitch 0.078
 
 # ---------------------------------------------------------------- bumps
 # Rows of bumps 50 um apart, centred on the die. A bump whose 16 um pad would
-# reach into the sensor's keep-out is left out. Each bump feeds the two M9
-# straps under it, which the list gives as points 6 um apart along them for
-# the drop analysis.
+# reach into the sensor's keep-out is left out. The list gives each bump's
+# centre, and the drop analysis feeds the two M9 straps under its pad.
 set bump_rows [expr { int(($die_h - 16.0) / 50.0) + 1 }]
 set first_row [expr { ($die_h - 50.0 * ($bump_rows - 1)) / 2.0 }]
 set bumps [open $::env(REPORTS_DIR)/bumps.txt w]
