@@ -254,14 +254,24 @@ module rxs_top_axi
     end
   end
 
-  // Response data and codes
+  // Response data
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && (start_read || start_write)) begin
       s_axi_rdata <= local_hit ? local_data : '0;
+    end else if (state == STATE_BRIDGE) begin
+      s_axi_rdata <= core_reset_seen ? '0 : bridge_reply_data;
+    end
+  end
+
+  // Response codes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error  <= 1'b0;
+      write_error <= 1'b0;
+    end else if (state == STATE_IDLE && (start_read || start_write)) begin
       read_error  <= !local_hit;
       write_error <= !local_hit;
     end else if (state == STATE_BRIDGE) begin
-      s_axi_rdata <= core_reset_seen ? '0 : bridge_reply_data;
       read_error  <= core_reset_seen;
       write_error <= core_reset_seen;
     end

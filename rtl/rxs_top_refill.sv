@@ -157,7 +157,10 @@ module rxs_top_refill
   end
 
   always_ff @(posedge clk) begin
-    if (port_free && skid_valid) begin
+    if (!rst_n) begin
+      refill_req_qid  <= '0;
+      refill_req_pool <= '0;
+    end else if (port_free && skid_valid) begin
       refill_req_qid  <= skid_qid;
       refill_req_pool <= skid_pool;
     end else if (port_free && issue) begin

@@ -81,10 +81,9 @@ module x_check_tb;
   rxs_top dut (.*);
 
   // ---------------------------------------------------------------- checks
-  // Checking starts once every domain has left its first reset. The payload
-  // of a valid/ready port is checked only while its valid is high, because
-  // refill_req_qid, refill_req_pool, s_axi_bresp and s_axi_rresp have no
-  // reset. fabric_out is exempt for its first two fab_clk cycles after reset.
+  // Checking starts once every domain has left its first reset. The data
+  // buses rec_data and s_axi_rdata are checked only while their valid is
+  // high, and fabric_out only from its third fab_clk cycle after reset.
   bit checking;
   int fabric_settle;
   int edges_checked;
@@ -118,23 +117,19 @@ module x_check_tb;
         expect_known("rec_data", rec_data, RECORD_WIDTH);
       expect_known("pause_queue", pause_queue, QUEUES);
       expect_known("refill_req_valid", refill_req_valid, 1);
-      if (refill_req_valid === 1'b1) begin
-        expect_known("refill_req_qid", refill_req_qid, QID_WIDTH);
-        expect_known("refill_req_pool", refill_req_pool, 2);
-        expect_known("refill_req_tag", refill_req_tag, EPOCH_WIDTH);
-      end
+      expect_known("refill_req_qid", refill_req_qid, QID_WIDTH);
+      expect_known("refill_req_pool", refill_req_pool, 2);
+      expect_known("refill_req_tag", refill_req_tag, EPOCH_WIDTH);
       expect_known("refill_rsp_ready", refill_rsp_ready, 1);
       expect_known("s_axi_awready", s_axi_awready, 1);
       expect_known("s_axi_wready", s_axi_wready, 1);
       expect_known("s_axi_bvalid", s_axi_bvalid, 1);
-      if (s_axi_bvalid === 1'b1)
-        expect_known("s_axi_bresp", s_axi_bresp, 2);
+      expect_known("s_axi_bresp", s_axi_bresp, 2);
       expect_known("s_axi_arready", s_axi_arready, 1);
       expect_known("s_axi_rvalid", s_axi_rvalid, 1);
-      if (s_axi_rvalid === 1'b1) begin
+      expect_known("s_axi_rresp", s_axi_rresp, 2);
+      if (s_axi_rvalid === 1'b1)
         expect_known("s_axi_rdata", s_axi_rdata, 32);
-        expect_known("s_axi_rresp", s_axi_rresp, 2);
-      end
       if (fabric_settle == 2)
         expect_known("fabric_out", fabric_out, FABRIC_WIDTH);
       expect_known("droop_alarm", droop_alarm, 1);
