@@ -50,14 +50,30 @@ set gap [expr { 2 * $row_height }]
 set stack [expr { 3 * $sram_height + 2 * $gap }]
 set stack_ly [expr { $core_ly + floor(($core_uy - $core_ly - $stack) / 2.0 / $row_height) * $row_height }]
 
+# Read pins lie in the bottom quarter of an SRAM. Pool 2 stands upside down,
+# so its read pins face those of pool 1 and the read words of all three
+# pools meet in the middle of the band. Upright, it drew the read logic
+# below pool 1, and the words of pools 0 and 1 overflowed the band there.
+set orients { {MY R0} {MY R0} {R180 MX} }
+
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+
 for { set pool 0 } { $pool < 3 } { incr pool } {
   set y [expr { $stack_ly + (2 - $pool) * ($sram_height + $gap) }]
-  foreach half {0 1} x [list $outer_x $inner_x] orient {MY R0} {
+  foreach half {0 1} x [list $outer_x $inner_x] orient [lindex $orients $pool] {
     set inst [dict get $srams [expr { 2 * $pool + $half }]]
     $inst setOrient $orient
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+
+    # The router reaches a pin only on a track of its layer, so the SRAM
+    # moves down until its M4 pins sit on the M4 tracks
+    set pin_box [[$inst findITerm {rd_out[0]}] getBBox]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set offset [expr { ($pin_y - $m4_origin) % $m4_step }]
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) - $offset }]
     $inst setPlacementStatus FIRM
     utl::info FLW 922 [format "%-40s pool %d half %d at %8.3f %8.3f %s" \
-      [$inst getName] $pool $half $x $y $orient]
+      [$inst getName] $pool $half $x [expr { double([lindex [$inst getLocation] 1]) / $dbu }] $orient]
   }
 }

@@ -27,5 +27,5 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # The SRAM supply pins are M4 bars across the macro, and the core grid's M5
 # straps pass over them, so only the M4 to M5 vias are added here.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
-  -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+  -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}

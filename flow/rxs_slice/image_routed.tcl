@@ -1,0 +1,24 @@
+# ============================================================================
+# image_routed.tcl : picture of the routed slice
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(SLICE_DEF)
+
+# ---------------------------------------------------------------- picture
+# Rails, supply straps and fill hide the signal wires at this scale
+set options {}
+foreach {control value} {
+  Layers/M1           false
+  Nets/Power          false
+  Nets/Ground         false
+  Instances/Physical/Fill\ cell false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution 0.22 {*}$options $::env(SLICE_IMAGE)
