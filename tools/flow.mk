@@ -20,13 +20,23 @@ COMMON_FLOW_FILES := $(PROJECT_DIR)/flow/common
 
 # The stock flow redoes synthesis on every call unless its netlist is held
 # old with -o, so the netlist is copied in only when its content changes.
-SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+slice_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(1) \
   SYNTH_NETLIST_FILES=$(SLICE_RESULTS)/1_2_yosys.v SDC_FILE=$(SLICE_SDC) \
+  CTS_ARGS="$(SLICE_CTS_ARGS)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_MAKE = $(call slice_make,$(LAYOUT_THREADS))
 
-.PHONY: slice-inputs floorplan-slice place-slice route-trial-slice report-place-slice ci-place-slice check-floorplan-slice image-slice
+# The router scales to eight threads, the most that a slice run may take
+SLICE_ROUTE_THREADS ?= 8
+
+# The tree builder spends skew on timing unless it is bounded. Registers on
+# port paths must stay within 30 ps of the mean arrival.
+SLICE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25
+
+.PHONY: slice-inputs floorplan-slice place-slice route-trial-slice report-place-slice ci-place-slice check-floorplan-slice image-slice \
+  cts-slice grt-slice route-slice final-slice report-route-slice views-slice image-routed-slice
 
 # ---------------------------------------------------------------- stamps
 slice-inputs:
@@ -41,11 +51,16 @@ slice-inputs:
 	  "2_2_floorplan_macro::$(SLICE_FLOW_FILES)/macro_place.tcl" \
 	  "2_3_floorplan_tapcell::" \
 	  "2_4_floorplan_pdn::$(SLICE_FLOW_FILES)/pdn.tcl,$(SLICE_FLOW_FILES)/pins.tcl" \
-	  "3_1_place_gp_skip_io:placement:$(SLICE_FLOW_FILES)/scan_stitch.tcl" \
+	  "3_1_place_gp_skip_io:placement:$(SLICE_FLOW_FILES)/scan_stitch.tcl,$(SLICE_FLOW_FILES)/density_screen.tcl" \
 	  "3_2_place_iop::" \
-	  "3_3_place_gp::" \
+	  "3_3_place_gp::$(SLICE_FLOW_FILES)/density_screen_off.tcl" \
 	  "3_4_place_resized::" \
-	  "3_5_place_dp::"
+	  "3_5_place_dp::" \
+	  "4_1_cts:clock tree:$(SLICE_FLOW_FILES)/cts_pre.tcl,$(SLICE_FLOW_FILES)/cts_post.tcl" \
+	  "5_1_grt:global route:$(SLICE_FLOW_FILES)/route_layers.tcl" \
+	  "5_2_route::" \
+	  "5_3_fillcell::" \
+	  "6_1_fill::"
 
 # ---------------------------------------------------------------- stages
 floorplan-slice: slice-inputs
@@ -54,6 +69,49 @@ floorplan-slice: slice-inputs
 place-slice: slice-inputs
 	$(SLICE_MAKE) place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) report-place-slice check-floorplan-slice image-slice
+
+cts-slice: slice-inputs
+	$(SLICE_MAKE) cts
+
+grt-slice: slice-inputs
+	$(SLICE_MAKE) grt
+
+route-slice: slice-inputs
+	$(SLICE_MAKE) cts grt
+	$(call slice_make,$(SLICE_ROUTE_THREADS)) route
+	$(SLICE_MAKE) finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) final-slice report-route-slice image-routed-slice
+
+# ---------------------------------------------------------------- hand-off
+SLICE_FINAL := $(SLICE_WORK)/final
+SLICE_VIEWS := $(SLICE_WORK)/views
+
+# The DEF is written by the layout tool from its own database, and the GDS
+# gets its pin shapes on drawn metal too
+final-slice:
+	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/write_final.tcl RUN_LOG_NAME_STEM=6_write_final \
+	  SLICE_FINAL_DIR=$(SLICE_FINAL)
+	klayout -zz -rd in_gds=$(SLICE_RESULTS)/6_final.gds -rd out_gds=$(SLICE_FINAL)/rxs_slice.gds \
+	  -r $(SLICE_FLOW_FILES)/gds_pins.py
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/rxs_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/rxs_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/rxs_slice.sdc
+
+# One session for each corner
+views-slice:
+	for corner in slow typical fast; do \
+	  $(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/write_views.tcl RUN_LOG_NAME_STEM=6_view_$$corner \
+	    VIEW_CORNER=$$corner VIEW_FILE=$(SLICE_VIEWS)/rxs_slice_$$corner.lib RXS_NO_PORT_DRIVERS=1 || exit 1; \
+	done
+
+report-route-slice:
+	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route
+
+image-routed-slice:
+	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
+	  SLICE_DEF=$(SLICE_FINAL)/rxs_slice.def SLICE_IMAGE=$(SLICE_WORK)/rxs_slice_routed.png \
+	  openroad -exit -no_init $(SLICE_FLOW_FILES)/image_routed.tcl
+	convert $(SLICE_WORK)/rxs_slice_routed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_slice_routed.png
 
 route-trial-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/route_trial.tcl RUN_LOG_NAME_STEM=3_place_route_trial
