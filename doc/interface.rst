@@ -366,6 +366,99 @@ STALE_RESPONSES. A response held over up to 255 core resets can therefore
 never be taken for a newer request. After axi_rst_n alone, responses of
 requests made before it must have returned before the next core reset.
 
+5.10 Model-checked properties
+-----------------------------
+
+The rules of this section were checked in two Murphi models, a message model
+of the classifier, one slice and the DMA read engine, and a cycle model of
+the slice pipeline. Both use two queues of one slice, a small pool that
+falls back to a large pool, and a retry buffer of two entries. The ring of
+each queue and pool is scaled to four slots filled two at a time, so a pool
+above half its ring can always serve the largest packet, as at full size.
+The watermarks are 1 (small) and 2 (large), and the pause loop is one
+descriptor. A packet needs either one buffer (small, else large) or three
+large buffers. The 8-bit epoch is a count of at most two core resets.
+
+The models check the properties below.
+
+=============================== =============================================
+Property                        How it is checked
+=============================== =============================================
+no address given twice or lost  the addresses of each queue and pool carry
+                                labels in supply order, and every served
+                                packet must take the next label (a core reset
+                                or a disable restarts the count)
+records carry the supplied      the labels are read through the ring, the
+addresses                       SRAM words and the write buffer
+per-queue order                 a new packet may leave before a parked packet
+                                of its queue only with status retry full or
+                                drop policy, and a replay only as the oldest
+one record per descriptor       every descriptor gives a record or a retry
+                                entry, and every entry leaves
+freedom from deadlock           no state without a transition (messages)
+replay of parked packets        from every state, a state with no parked
+                                packet is reachable (messages), and a
+                                parked packet whose addresses are cached is
+                                granted a replay slot within 3 cycles
+                                (pipeline)
+refill ring and write buffer    a response never finds a ring without a free
+                                half, never overwrites a cached address, and
+                                never overflows the write buffer
+=============================== =============================================
+
+The models found four faults in the rules as first written. Each is kept as
+a switch of its model and becomes a bench test.
+
+#. Without the second refill condition of 5.2 the slice deadlocks. Both
+   queues hold two large addresses (the watermark) and a full small pool.
+   Each takes a three-buffer packet, which parks. No pool is below its
+   watermark, so no request is made and no response will wake the entries.
+   The condition as written in 5.2 is needed and sufficient in the model.
+
+#. A packet that parks behind its queue's parked packets can wait forever.
+   A one-buffer packet of queue 0 parks with all pools empty. Both responses
+   arrive, the first entry becomes ready, and a second packet of queue 0
+   from the pause loop parks behind it. The first entry replays and is
+   served. The pools now hold more than their watermarks, so no response
+   follows and the second entry is never ready. The rule must be: when a
+   replayed packet is served, the next parked packet of its queue becomes
+   ready.
+
+#. A response that arrives while a packet is between its buffer choice and
+   its retry buffer write is lost as a wake-up. A three-buffer packet of
+   queue 0 finds the large pool empty in the cycle in which a response is
+   accepted, so it sees the count before the response (5.8). The short
+   condition brings a second response in the next cycle, and the count
+   reaches four before the packet is written to the retry buffer as not
+   ready. No request follows and the entry waits forever with its
+   addresses cached. The same holds for a replay that fails while a
+   response arrives. The rule must be: a packet that parks, or returns after
+   a replay, is ready when a response for its queue was accepted in or
+   after the cycle of its buffer choice.
+
+#. A packet of a disabled queue that still has parked packets leaves before
+   them. Queue 0 has park policy and one parked packet. The queue is
+   disabled, and before the parked packet is flushed a descriptor of queue 0
+   from the pause loop gets status dropped at once. Its record precedes the
+   older parked packet's record, which 5.4 does not allow. The rule must be:
+   a packet of a disabled queue with parked packets parks behind them (or
+   gets retry full), and every one of them leaves with status dropped.
+
+The slice-wide pause of 5.6 leaves a weakness that is not a fault. A
+park-policy queue with a large pool at its watermark is not low, so it keeps
+running, and its three-buffer packets can park and meet a full retry buffer
+outside the pause loop. Such packets get status retry full. Counting a pool
+that was found short as low would pause them.
+
+The models leave out the medium pool, two-buffer packets, the error status,
+more than one slice (replay and refill round robin), the setting changes of
+5.8 and the control reset. The message model treats each slice step as
+atomic and allows one record in the record queue. The pipeline model has no
+core reset, no record credits (rec_ready stays high) and no pause loop (any
+queue can be presented in any cycle). Its write buffer has three entries and
+a full flag at one free entry, so the full-size skid of three responses is
+not checked.
+
 6. Resets of one domain
 =======================
 
