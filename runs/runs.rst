@@ -15,9 +15,16 @@ Run              Stage reached     WNS    TNS    Hold   Overflow DRC  Area
 slice-place-1    detailed place    +22.9  0      +18.9  158      --   27,831
 slice-place-2    detailed place    +8.9   0      +16.6  77       --   27,831
 slice-place-3    detailed place    +38.8  0      +21.2  763      --   27,831
+slice-route-1    global route      -29.8  -44.8  +10.0  --       --   27,046
+slice-route-2    routed, GDS       +18.6  0      +8.1   21       0    27,046
 top-place-1      detailed place    +148.5 0      --     37       --   334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
-WNS is the function mode's. Hold is read with ideal clocks before the tree
-is built. Overflow at placement comes from a trial global route, whose
-final figure depends on when it stops rerouting.
+WNS is the function mode's. At placement, hold is read with ideal clocks
+before the tree is built. Overflow at placement comes from a trial global
+route, whose final figure depends on when it stops rerouting. From
+slice-route-1 on, timing is read on the built tree at both corners. The
+figures of slice-route-1 are those after the tree's repair, in the flow
+mode, where that run stopped. Those of slice-route-2 are sign-off's, with
+hold at the worst of SS, TT and FF, and its overflow counts the edges over
+the derated capacity at the end of the flow's global route.
