@@ -293,14 +293,17 @@ dropped with status retry full.
 pause_queue[q] is high while queue ``q`` has a parked packet. While a slice
 has six or fewer free entries (the pause loop), it also pauses every
 park-policy queue of its own that is low: a queue is low when one of its
-pools holds fewer addresses than its watermark or has a refill outstanding.
-A queue whose pools are full keeps running.
+pools holds fewer addresses than its watermark, has a refill outstanding, or
+has been found short by a packet since its last request. A queue whose
+pools are full keeps running.
 
-A parked packet becomes ready to replay when a response is accepted for its
-queue. The oldest ready entry of a queue is replayed first, and only the
-oldest entry of each queue can replay. A replayed packet passes the buffer
-choice again. If it still cannot be served it returns to its place and waits
-for the next response.
+A parked packet becomes ready to replay in three cases: a response is
+accepted for its queue, a response for its queue was accepted in or after
+the cycle of the buffer choice that parked it (or that failed at its
+replay), or the packet parked before it in the same queue is served. Only
+the oldest entry of each queue can replay. A replayed packet passes the
+buffer choice again. If it still cannot be served it returns to its place
+and waits until it is ready again.
 
 A slice with a ready entry asks the top for a replay slot. The top grants
 one slot per cycle at most, round robin over the slices, and ahead of the
@@ -317,7 +320,10 @@ Every queue is enabled with drop policy after a core reset. Clearing a
 queue's enable flushes it: its cached addresses are discarded, its parked
 packets leave as records with status dropped, and a response that arrives
 for an outstanding refill is discarded and counted. Descriptors of a
-disabled queue give records with status dropped. QUEUE.idle is set once the
+disabled queue give records with status dropped. While a disabled queue
+still has parked packets, its new descriptors park behind them (or get
+status retry full when no entry is free), and leave with status dropped in
+their turn, so the queue's records keep their order. QUEUE.idle is set once the
 queue is disabled and has no parked packet and no refill outstanding.
 Software must wait for QUEUE.idle before it reclaims the queue's host
 buffers or enables it again.
