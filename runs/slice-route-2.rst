@@ -152,10 +152,27 @@ ports with their minimum delay of 0. With the SDC's drivers, sign-off finds
 hold met at every corner. The top must time these inputs with its own
 drivers against the views.
 
-7. Not checked
+7. Equivalence and repeat
+=========================
+
+Repair rebuilt 209 cones of logic after the tree, so the routed netlist was
+proved equal to the RTL with the function mode held (scan_en and test_mode
+at 0) by the equivalence check of the placed slice, pointed at the routed
+database:
+
+::
+
+   make eqcheck-slice-placed PLACED_DB=build/flow/rxs_slice/results/asap7/rxs_slice/base/6_final.odb \
+     CHECKS_DIR=build/flow/rxs_slice/checks PLACED_EQ_BUDGET_S=1200
+
+The flow was then made again from the committed scripts, from the macro
+placement on, and gave the same wire (477,461 um), slack and DRC count.
+
+8. Not checked
 ==============
 
 The whole sign-off (function, DRC, LVS, power and IR drop) was not run.
-The routed netlist was not proved equal to the RTL, although repair
-rebuilt 209 cones of logic. The LEF abstract was written but not read back
-by the top.
+The scan chain was not shifted through the routed netlist. Metal fill was
+not inserted. The LEF abstract was written but not read back by the top.
+In the flow mode, which leaves scan_en free and is not signed off, the
+flow's report shows -1.0 ps of hold at SS on u_refill.response_data[27].
