@@ -147,10 +147,12 @@ fast      233
 ========= ================================
 
 Without port drivers, the worst hold slack inside these sessions is -18.5
-ps (slow), -13.2 ps (typical) and -9.6 ps (fast), on paths from the input
-ports with their minimum delay of 0. With the SDC's drivers, sign-off finds
-hold met at every corner. The top must time these inputs with its own
-drivers against the views.
+ps (slow), -13.2 ps (typical) and -9.6 ps (fast). The paths run from
+refill_rsp_addr, with its minimum delay of 0, into the refill response
+register (u_refill.response_data, behind the refill data clock gate). With
+the SDC's drivers, sign-off finds hold met at every corner. The views carry
+these hold checks to the top, which must meet them with its own drivers
+and spine wires.
 
 7. Equivalence and repeat
 =========================
