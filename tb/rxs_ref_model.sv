@@ -14,6 +14,7 @@ package rxs_ref_model_pkg;
   localparam int RECORD_LATENCY    = 6;
 
   typedef struct {
+    int     qid;
     longint start_edge;
     longint end_edge;
     bit     enable;
@@ -56,8 +57,6 @@ package rxs_ref_model_pkg;
   // One queue: settings history, parked packets
   // ==========================================================================
   class rxs_queue;
-    setting_change_t changes [$];
-    rxs_packet       parked  [$];
     longint          flush_edge;
     bit              ever_park;
     longint          last_response_edge;
@@ -72,6 +71,11 @@ package rxs_ref_model_pkg;
     rxs_pool    pools  [QUEUES*POOLS];
     rxs_queue   queues [QUEUES];
     rxs_packet  pending [$];
+    rxs_packet  parked  [$];
+
+    // Changes of every queue live in one list, because per-queue lists inside the
+    // queue objects lost elements in Verilator
+    setting_change_t changes [$];
 
     int         small_size;
     int         medium_size;
@@ -138,14 +142,14 @@ package rxs_ref_model_pkg;
         pools[i].outstanding  = 1'b0;
       end
       for (int q = 0; q < QUEUES; q++) begin
-        queues[q].changes.delete();
-        queues[q].parked.delete();
         queues[q].flush_edge         = -1;
         queues[q].ever_park          = 1'b0;
         queues[q].last_response_edge = -1000;
         queues[q].last_replay_edge   = -1000;
       end
       pending.delete();
+      parked.delete();
+      changes.delete();
       small_size  = 256;
       medium_size = 2048;
       large_size  = 4096;
@@ -175,12 +179,13 @@ package rxs_ref_model_pkg;
     function void queue_setting(int q, bit enable, bit policy, longint start_edge, longint end_edge);
       setting_change_t change;
       bit [3:0] earlier;
+      change.qid        = q;
       change.start_edge = start_edge;
       change.end_edge   = end_edge;
       change.enable     = enable;
       change.policy     = policy;
       earlier = settings_at(q, start_edge);
-      queues[q].changes.push_back(change);
+      changes.push_back(change);
       if (policy) queues[q].ever_park = 1'b1;
       if (!enable && earlier[3:2] != 2'b00) queues[q].flush_edge = end_edge;
     endfunction
@@ -188,22 +193,32 @@ package rxs_ref_model_pkg;
     // Queue elements are replaced whole, because member writes into them are not kept by every simulator
     function void close_setting(int q, longint end_edge);
       setting_change_t change;
-      change = queues[q].changes[queues[q].changes.size() - 1];
-      queues[q].changes.delete(queues[q].changes.size() - 1);
+      int last = -1;
+      foreach (changes[i])
+        if (changes[i].qid == q) last = i;
+      change = changes[last];
       change.end_edge = end_edge;
-      queues[q].changes.push_back(change);
+      changes[last] = change;
       if (!change.enable) queues[q].flush_edge = end_edge;
+    endfunction
+
+    function bit last_change_enables(int q);
+      bit enable = 1'b1;
+      foreach (changes[i])
+        if (changes[i].qid == q) enable = changes[i].enable;
+      return enable;
     endfunction
 
     // Bit {enable, policy} of the result is set for every setting a packet may see
     function bit [3:0] settings_at(int q, longint at_edge);
       bit [3:0] mask;
       mask = 4'b0100;
-      foreach (queues[q].changes[i]) begin
-        if (at_edge >= queues[q].changes[i].end_edge)
-          mask = 4'b0001 << {queues[q].changes[i].enable, queues[q].changes[i].policy};
-        else if (at_edge >= queues[q].changes[i].start_edge)
-          mask |= 4'b0001 << {queues[q].changes[i].enable, queues[q].changes[i].policy};
+      foreach (changes[i]) begin
+        if (changes[i].qid != q) continue;
+        if (at_edge >= changes[i].end_edge)
+          mask = 4'b0001 << {changes[i].enable, changes[i].policy};
+        else if (at_edge >= changes[i].start_edge)
+          mask |= 4'b0001 << {changes[i].enable, changes[i].policy};
       end
       return mask;
     endfunction
@@ -275,8 +290,10 @@ package rxs_ref_model_pkg;
         return 1'b0;
       end
       pool.outstanding = 1'b0;
-      if (!enabled_surely(qid, at_edge) && !disabled_surely(qid, at_edge))
-        fail($sformatf("bench: response for queue %0d inside its setting window", qid));
+      // Inside a setting window the last change decides, because a request
+      // that follows an enable can only have come from the enabled queue
+      if (!enabled_surely(qid, at_edge) && !disabled_surely(qid, at_edge) && !last_change_enables(qid))
+        fail($sformatf("bench: response for queue %0d inside its disable window", qid));
       if (disabled_surely(qid, at_edge)) begin
         count[s][COUNT_DISCARDED]++;
         return 1'b0;
@@ -465,7 +482,7 @@ package rxs_ref_model_pkg;
         end
 
         // behind parked packets of its own queue
-        if (!replay && policy && queues[q].parked.size() > 0) begin
+        if (!replay && policy && parked_now(q) > 0) begin
           if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
           if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
           continue;
@@ -543,7 +560,7 @@ package rxs_ref_model_pkg;
       if (!evaluate(packet, no_record, 1'b1, 1'b0, packet.accept_edge, floor))
         fail($sformatf("descriptor queue %0d tag %h accepted at edge %0d gave no record in order",
                        q, packet.tag, packet.accept_edge));
-      queues[q].parked.push_back(packet);
+      parked.push_back(packet);
       slice_parked[s]++;
       if (!packet.counted_park) begin
         packet.counted_park = 1'b1;
@@ -616,6 +633,7 @@ package rxs_ref_model_pkg;
       rxs_packet   packet;
       string       name;
       int          floor [3];
+      int          older;
 
       records++;
       name = $sformatf("record queue %0d tag %h", qid, tag);
@@ -645,14 +663,14 @@ package rxs_ref_model_pkg;
           count_status(data);
           return;
         end
-        // parked and replayed earlier anything else left
+        // parked and replayed before anything else left
         if (!clean_in_time && can_park(packet)) begin
-          park(packet);
-          if (queues[q].parked[0] != packet) begin
+          if (parked_now(q) > 0) begin
             fail($sformatf("%s: replayed ahead of an older parked packet of its queue", name));
             return;
           end
-          void'(queues[q].parked.pop_front());
+          park(packet);
+          void'(parked.pop_back());
           slice_parked[s]--;
           void'(replay_record(packet, data, present_edge, last_stall_edge, 1'b1));
           count_status(data);
@@ -667,19 +685,23 @@ package rxs_ref_model_pkg;
 
       // a parked packet
       index = -1;
-      foreach (queues[q].parked[i])
-        if (queues[q].parked[i].tag == tag) begin
-          index = i;
-          break;
+      older = 0;
+      foreach (parked[i])
+        if (parked[i].qid == qid) begin
+          if (parked[i].tag == tag) begin
+            index = i;
+            break;
+          end
+          older++;
         end
       if (index < 0) begin
         fail($sformatf("%s: no such descriptor is waiting", name));
         return;
       end
-      packet = queues[q].parked[index];
-      if (index != 0)
-        fail($sformatf("%s: replayed ahead of %0d older parked packets of its queue", name, index));
-      queues[q].parked.delete(index);
+      packet = parked[index];
+      if (older != 0)
+        fail($sformatf("%s: replayed ahead of %0d older parked packets of its queue", name, older));
+      parked.delete(index);
       slice_parked[s]--;
       if (data[22:9] != packet.len)
         fail($sformatf("%s: len %0d, descriptor had %0d", name, data[22:9], packet.len));
@@ -689,13 +711,14 @@ package rxs_ref_model_pkg;
 
     // ------------------------------------------------------------ end of a run
     function int waiting();
-      int total = pending.size();
-      for (int q = 0; q < QUEUES; q++) total += queues[q].parked.size();
-      return total;
+      return pending.size() + parked.size();
     endfunction
 
     function int parked_now(int q);
-      return queues[q].parked.size();
+      int total = 0;
+      foreach (parked[i])
+        if (parked[i].qid == q) total++;
+      return total;
     endfunction
 
     function int pool_count(int q, int p);

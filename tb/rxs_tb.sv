@@ -194,6 +194,7 @@ module rxs_tb;
   // classifier
   int          traffic      = 0;      // 0 off, 1 random, 2 script
   int          offer_percent = 100;
+  bit          obey_pause    = 1'b1;
   int          length_mix   = 0;      // 0 uniform, 1 up to two buffers, 2 with three buffers
   int          length_low   = 1;
   int          length_high  = 256;
@@ -344,14 +345,14 @@ module rxs_tb;
     // ------------------------------------------------------------ classifier
     // The classifier acts on the pause bits it registered at the last rising
     // edge, which is the latest reaction that the pause loop allows.
-    if (presenting && pause_seen[desc_qid] === 1'b1) presenting = 1'b0;
+    if (obey_pause && presenting && pause_seen[desc_qid] === 1'b1) presenting = 1'b0;
     if (!presenting) begin
       offer       = traffic != 0 && $urandom_range(99, 0) < offer_percent;
       from_script = 1'b0;
       if (offer && traffic == 2) begin
         offer = 1'b0;
         foreach (script_qid[i])
-          if (!offer && pause_seen[script_qid[i]] !== 1'b1) begin
+          if (!offer && (!obey_pause || pause_seen[script_qid[i]] !== 1'b1)) begin
             offer        = 1'b1;
             script_index = i;
           end
@@ -1092,6 +1093,7 @@ module rxs_tb;
     int neighbour = 6;
     int parked_queue = 14;
     int flushed = 31;
+    int retry_full_before;
 
     hold_queue(5);
     hold_queue(13);
@@ -1101,7 +1103,9 @@ module rxs_tb;
     end
     hold_queue(parked_queue);
     hold_queue(flushed);
+    hold_queue(33);
     start_up();
+    model.replay_wait_checked = 1'b1;
 
     // two queues of slice 5, back to back
     set_queue(5, 1'b1, 1'b1);
@@ -1129,6 +1133,21 @@ module rxs_tb;
     wait_cycles(150);
     foreach (nine[i]) hold_pool[nine[i]*POOLS + 0] = 1'b0;
     wait_script();
+    wait_cycles(150);
+
+    // a classifier that ignores pause fills the retry buffer
+    set_queue(33, 1'b1, 1'b1);
+    wait_cycles(6);
+    retry_full_before = model.outcomes[STATUS_RETRY_FULL];
+    obey_pause = 1'b0;
+    add_script(33, 90, 14);
+    wait_script();
+    obey_pause = 1'b1;
+    wait_cycles(40);
+    if (model.outcomes[STATUS_RETRY_FULL] - retry_full_before != 14 - RETRY_ENTRIES)
+      fail($sformatf("%0d records with status retry full, expected %0d",
+                     model.outcomes[STATUS_RETRY_FULL] - retry_full_before, 14 - RETRY_ENTRIES));
+    hold_pool[33*POOLS + 0] = 1'b0;
     wait_cycles(150);
 
     // a queue with full pools keeps running beside a parked one
@@ -1161,12 +1180,9 @@ module rxs_tb;
     length_mix = 1;
     traffic    = 1;
     wait_cycles(300);
-    foreach (park_queues[i]) model.queues[park_queues[i]].changes.delete();
-    model.replay_wait_checked = 1'b1;
     for (int i = 0; i < QUEUES*POOLS; i++) hold_pool[i] = 1'b0;
     hold_queue(flushed);
     wait_cycles(600);
-    model.replay_wait_checked = 1'b0;
     $display("replay wait: longest %0d cycles from the response to the replay slot", model.replay_wait_max);
     traffic = 0;
     queue_choice.delete();
@@ -1243,6 +1259,8 @@ module rxs_tb;
     expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, 10'h2C5}, 32'h0001_03FF);
     expect_register(ADDR_ALARM, 0, 32'h3);
     for (int q = 0; q < QUEUES; q += 37) check_queue_register(q, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(503, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(504, 1'b1, 1'b0, 1'b0, 1'b0);
     check_queue_register(511, 1'b1, 1'b0, 1'b0, 1'b0);
 
     // address bits 1 and 0, write strobes
@@ -1597,7 +1615,8 @@ module rxs_tb;
   longint watchdog_cycles = 60000;
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
