@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/flow_top.mk
 include views/views.mk
 include tools/ci.mk
+include model/model.mk
 include tools/checks.mk
 
 # ---------------------------------------------------------------- entry points
