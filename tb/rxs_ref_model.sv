@@ -54,7 +54,7 @@ package rxs_ref_model_pkg;
   endclass
 
   // ==========================================================================
-  // One queue: settings history, parked packets
+  // One queue: flush and replay bookkeeping
   // ==========================================================================
   class rxs_queue;
     longint          flush_edge;
@@ -73,8 +73,8 @@ package rxs_ref_model_pkg;
     rxs_packet  pending [$];
     rxs_packet  parked  [$];
 
-    // Changes of every queue live in one list, because per-queue lists inside the
-    // queue objects lost elements in Verilator
+    // Parked packets and setting changes of all queues live in one list each,
+    // because per-queue lists inside the queue objects lost elements in Verilator
     setting_change_t changes [$];
 
     int         small_size;
@@ -98,7 +98,6 @@ package rxs_ref_model_pkg;
     string       first_error;
     int          records;
     int          latency_max;
-    int          latency_value;
     int          latency_slice_min [SLICES];
     int          latency_slice_max [SLICES];
     int          replay_wait_max;
@@ -114,7 +113,6 @@ package rxs_ref_model_pkg;
       errors            = 0;
       first_error       = "";
       latency_max       = 0;
-      latency_value     = -1;
       replay_wait_max   = 0;
       replay_wait_limit = 20;
       replay_wait_checked = 1'b0;
@@ -190,7 +188,8 @@ package rxs_ref_model_pkg;
       if (!enable && earlier[3:2] != 2'b00) queues[q].flush_edge = end_edge;
     endfunction
 
-    // Queue elements are replaced whole, because member writes into them are not kept by every simulator
+    // The element is replaced whole, because a member write into a queue element
+    // was not kept by Verilator
     function void close_setting(int q, longint end_edge);
       setting_change_t change;
       int last = -1;
@@ -444,8 +443,8 @@ package rxs_ref_model_pkg;
       end
     endfunction
 
-    // Tries every setting and visible count the packet may see.
-    // outcome: 0 record matches, 1 packet may park, also used with record = 'x
+    // Tries every setting and visible count the packet may see. With want_park
+    // set it asks whether the packet may have parked instead of giving a record.
     function bit evaluate(rxs_packet packet, logic [255:0] record, bit want_park, bit replay,
                           longint at_edge, output int floor [3]);
       int          q = packet.qid;

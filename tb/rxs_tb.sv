@@ -225,7 +225,6 @@ module rxs_tb;
   // ==========================================================================
   bit          powered        = 1'b0;
   int          reset_low_edges  = 0;
-  int          reset_high_edges = 0;
   longint      accepted       = 0;
   longint      delivered      = 0;
   longint      last_idle_edge  = 0;
@@ -238,7 +237,6 @@ module rxs_tb;
   longint      requests_seen  = 0;
   longint      responses_seen = 0;
   longint      ready_low_edges = 0;
-  longint      slot_edges     = 0;
   logic [QUEUES-1:0] pause_seen = '0;
   logic [15:0] tag_counter    = 16'h0;
   bit          presenting     = 1'b0;
@@ -316,11 +314,9 @@ module rxs_tb;
     // reset tracking
     if (!rst_n) begin
       reset_low_edges++;
-      reset_high_edges = 0;
       if (reset_low_edges >= 3) powered = 1'b1;
     end else begin
       reset_low_edges = 0;
-      reset_high_edges++;
     end
     in_reset = !rst_n;
 
@@ -485,7 +481,7 @@ module rxs_tb;
       end
       if (!refill_rsp_ready) ready_low_edges++;
 
-      // credits; the port register can hold one record beyond the record queue
+      // credits, with one record more in the port register than the record queue holds
       if (accepted - delivered > in_flight_max) in_flight_max = accepted - delivered;
       if (credit_check && accepted - delivered > RECORD_QUEUE_DEPTH + 1)
         fail($sformatf("%0d packets in flight, the record queue holds %0d",
