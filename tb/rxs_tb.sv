@@ -1255,9 +1255,9 @@ module rxs_tb;
     expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, 10'h2C5}, 32'h0001_03FF);
     expect_register(ADDR_ALARM, 0, 32'h3);
     for (int q = 0; q < QUEUES; q += 37) check_queue_register(q, 1'b1, 1'b0, 1'b0, 1'b0);
-    check_queue_register(503, 1'b1, 1'b0, 1'b0, 1'b0);
-    check_queue_register(504, 1'b1, 1'b0, 1'b0, 1'b0);
-    check_queue_register(511, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(QUEUES - 9, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(QUEUES - 8, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_queue_register(QUEUES - 1, 1'b1, 1'b0, 1'b0, 1'b0);
 
     // address bits 1 and 0, write strobes
     expect_register(16'h0003, ID_VALUE);
@@ -1308,6 +1308,13 @@ module rxs_tb;
         fail($sformatf("read of unmapped %h answered %0d with %h", unmapped[i], resp, data));
       axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp);
       if (resp !== RESP_SLVERR) fail($sformatf("write of unmapped %h answered %0d", unmapped[i], resp));
+    end
+
+    // queue numbers past the last queue have no register
+    for (int q = QUEUES; q < 512; q += 127 - SLICES) begin
+      axi_read(queue_address(q), data, resp);
+      if (resp !== RESP_SLVERR || data !== '0)
+        fail($sformatf("read of queue %0d, which does not exist, answered %0d with %h", q, resp, data));
     end
     expect_register(ADDR_ID, ID_VALUE);
 
