@@ -15,6 +15,7 @@ include views/views.mk
 include tools/ci.mk
 include model/model.mk
 include tools/checks.mk
+include tools/bench.mk
 
 # ---------------------------------------------------------------- entry points
 .PHONY: help synth place ci ci-function ci-early
