@@ -34,6 +34,19 @@ load_ff   = 5
 name  = "fakeram7_64x256"
 model = ["views/fakeram7_64x256.sv"]
 
+# The slice is tested where it stands in the top's bench, which also holds the sensor
+[[macro]]
+name  = "supply_sensor"
+lef   = "views/supply_sensor.lef"
+lib   = { slow = "views/supply_sensor_ss.lib", typical = "views/supply_sensor_tt.lib", fast = "views/supply_sensor_ff.lib" }
+model = ["tb/sensor_stimulus_pkg.sv", "views/supply_sensor.sv"]
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; test_mode stays on its ports so both levels carry the same scan interface"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
