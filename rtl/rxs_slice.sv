@@ -1,5 +1,5 @@
 // ============================================================================
-// rxs_slice.sv : one slice of 64 queues with its address cache
+// rxs_slice.sv : one slice of queues with its address cache
 // ============================================================================
 
 module rxs_slice
@@ -303,6 +303,7 @@ module rxs_slice
     .slice_number     (slice_number),
     .refill_candidate (refill_candidate),
     .enable_flags     (enable_flags),
+    .refill_pending   (|outstanding_flags),
     .request_fire     (request_fire),
     .request_choice   (request_choice),
     .refill_req_valid (refill_req_valid),
@@ -437,5 +438,9 @@ module rxs_slice
     .pause_queue       (pause_queue),
     .events            (events)
   );
+
+  // ---------------------------------------------------------------- checks
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   response_accept |-> (response_data == $past(refill_rsp_addr)));
 
 endmodule

@@ -13,6 +13,7 @@ module rxs_slice_refill
   // ---------------------------------------------------------------- request
   input  logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate,
   input  logic [QUEUES_PER_SLICE-1:0]       enable_flags,
+  input  logic                              refill_pending,
   output logic                              request_fire,
   output logic [POOLS*QUEUES_PER_SLICE-1:0] request_choice,
   output logic                              refill_req_valid,
@@ -50,7 +51,9 @@ module rxs_slice_refill
   logic [1:0]                  request_pool;
   logic [2:0]                  credits;
   logic                        grant_seen;
-  logic                        response_mine;
+  logic                        port_valid;
+  logic [QID_WIDTH-1:0]        port_qid;
+  logic                        data_enable;
   logic                        data_clk;
 
   // ---------------------------------------------------------------- candidates by queue
@@ -151,24 +154,32 @@ module rxs_slice_refill
   end
 
   // ---------------------------------------------------------------- response register
-  assign response_mine = refill_rsp_valid && (refill_rsp_qid[2:0] == slice_number);
-
+  // The broadcast is registered as it stands and the slice match is made
+  // behind the register, so no port drives logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_valid <= 1'b0;
+      port_valid <= 1'b0;
     end else begin
-      response_valid <= response_mine;
+      port_valid <= refill_rsp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    response_queue <= refill_rsp_qid[QID_WIDTH-1:3];
-    response_pool  <= refill_rsp_pool;
+    port_qid      <= refill_rsp_qid;
+    response_pool <= refill_rsp_pool;
   end
+
+  assign response_valid = port_valid && (port_qid[2:0] == slice_number);
+  assign response_queue = port_qid[QID_WIDTH-1:3];
+
+  // The data register is clocked in every cycle after which a refill of the
+  // slice is outstanding, because only such a response can be accepted.
+  // The enable thus comes from registers and not from the port.
+  assign data_enable = refill_pending || request_fire;
 
   rxs_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (response_mine),
+    .enable    (data_enable),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
