@@ -67,6 +67,7 @@ module rxs_slice_choice
   logic [1:0] tail_pool;
   logic       checked;
   logic       forced_park;
+  logic       disabled_park;
   logic       granted;
   logic       parks;
   logic       large_crosses;
@@ -97,10 +98,14 @@ module rxs_slice_choice
                          : (leading_ok && (tail_from_small || tail_from_medium || tail_from_large));
 
   // ---------------------------------------------------------------- outcome
-  assign checked     = in_valid && !in_error && queue_enable;
-  assign forced_park = !in_replay && queue_policy && queue_parked;
-  assign granted     = checked && served && !forced_park;
-  assign parks       = checked && queue_policy && (forced_park || !served);
+  // A disabled queue still replays its parked packets to drop them, so a new
+  // packet of that queue parks behind them to keep the queue's records in
+  // order.
+  assign checked       = in_valid && !in_error && queue_enable;
+  assign forced_park   = !in_replay && queue_policy && queue_parked;
+  assign disabled_park = in_valid && !in_error && !queue_enable && !in_replay && queue_parked;
+  assign granted       = checked && served && !forced_park;
+  assign parks         = (checked && queue_policy && (forced_park || !served)) || disabled_park;
 
   assign park_again    = parks && in_replay;
   assign park_new      = parks && !in_replay && entry_free;
@@ -111,8 +116,6 @@ module rxs_slice_choice
   always_comb begin
     if (in_error) begin
       status = STATUS_ERROR;
-    end else if (!queue_enable) begin
-      status = STATUS_DROPPED;
     end else if (granted) begin
       status = STATUS_OK;
     end else if (parks) begin
