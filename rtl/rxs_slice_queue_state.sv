@@ -223,7 +223,8 @@ module rxs_slice_queue_state
       for (int p = 0; p < POOLS; p++) begin
         refill_candidate[POOLS*q+p] = enable_flags[q] && !outstanding[q][p] && (count_bank[q][p] <= 4'd4)
                                       && ((count_bank[q][p] <= 4'(watermark_less_one[p])) || short_bank[q][p]);
-        low_flags[q] = low_flags[q] || (count_bank[q][p] <= 4'(watermark_less_one[p])) || outstanding[q][p];
+        low_flags[q] = low_flags[q] || (count_bank[q][p] <= 4'(watermark_less_one[p])) || outstanding[q][p]
+                       || short_bank[q][p];
       end
     end
 
