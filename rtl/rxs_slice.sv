@@ -208,6 +208,7 @@ module rxs_slice
   rxs_slice_queue_state u_queue_state (
     .clk               (clk),
     .rst_n             (reset_n),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .watermark         (watermark),
     .in_valid          (in_valid),
@@ -284,6 +285,7 @@ module rxs_slice
   rxs_slice_cache u_cache (
     .clk             (clk),
     .rst_n           (reset_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_queue      (in_queue),
@@ -299,6 +301,7 @@ module rxs_slice
   rxs_slice_refill u_refill (
     .clk              (clk),
     .rst_n            (reset_n),
+    .port_rst_n       (rst_n),
     .scan_en          (scan_en),
     .slice_number     (slice_number),
     .refill_candidate (refill_candidate),
@@ -324,6 +327,7 @@ module rxs_slice
   rxs_slice_retry u_retry (
     .clk             (clk),
     .rst_n           (reset_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .in_queue        (in_queue),
     .in_select       (in_select),
@@ -440,7 +444,10 @@ module rxs_slice
   );
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks here and in the units are held off by the reset pin as well
+  // as by the registered reset, because at the first clock edges the
+  // registered reset still holds its random start value.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
                    response_accept |-> (response_data == $past(refill_rsp_addr)));
 
 endmodule

@@ -7,6 +7,8 @@ module rxs_slice_cache
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  // slice reset pin, read by the checks only
+  input  logic                             port_rst_n,
   input  logic                             scan_en,
 
   // ---------------------------------------------------------------- packet reads
@@ -183,11 +185,11 @@ module rxs_slice_cache
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    push |-> level < LEVEL_W'(DEPTH));
 
   for (genvar k = 0; k < SRAMS; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                      $onehot0(bypass_match[k]));
   end
 

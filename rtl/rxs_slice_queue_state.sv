@@ -7,6 +7,8 @@ module rxs_slice_queue_state
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  // slice reset pin, read by the checks only
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
   input  logic [5:0]                        watermark,
 
@@ -232,10 +234,10 @@ module rxs_slice_queue_state
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    response_accept |-> (response_tail[1:0] == 2'd0) && (response_count <= 4'd4));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    $onehot0(request_choice));
 
 endmodule

@@ -7,6 +7,8 @@ module rxs_slice_refill
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  // slice reset pin, read by the checks only
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
   input  logic [2:0]                        slice_number,
 
@@ -189,7 +191,7 @@ module rxs_slice_refill
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    credits <= 3'(CREDITS));
 
 endmodule

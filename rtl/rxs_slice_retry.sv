@@ -7,6 +7,8 @@ module rxs_slice_retry
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  // slice reset pin, read by the checks only
+  input  logic                         port_rst_n,
   input  logic                         scan_en,
 
   // ---------------------------------------------------------------- packet in stage 1
@@ -238,10 +240,10 @@ module rxs_slice_retry
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    $onehot0(chosen));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
                    in_replay |-> entry_valid[in_entry]);
 
 endmodule
