@@ -305,7 +305,7 @@ module rxs_slice
     .scan_en          (scan_en),
     .slice_number     (slice_number),
     .refill_candidate (refill_candidate),
-    .enable_flags     (enable_flags),
+    .queue_flush      (write_valid && !write_enable ? write_select : '0),
     .refill_pending   (|outstanding_flags),
     .request_fire     (request_fire),
     .request_choice   (request_choice),

@@ -231,6 +231,9 @@ module rxs_slice_queue_state
     end
 
     assign outstanding_flags[q] = |outstanding[q];
+
+    assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+                     (request_choice[POOLS*q +: POOLS] & outstanding[q]) == '0);
   end
 
   // ---------------------------------------------------------------- checks

@@ -14,7 +14,7 @@ module rxs_slice_refill
 
   // ---------------------------------------------------------------- request
   input  logic [POOLS*QUEUES_PER_SLICE-1:0] refill_candidate,
-  input  logic [QUEUES_PER_SLICE-1:0]       enable_flags,
+  input  logic [QUEUES_PER_SLICE-1:0]       queue_flush,
   input  logic                              refill_pending,
   output logic                              request_fire,
   output logic [POOLS*QUEUES_PER_SLICE-1:0] request_choice,
@@ -34,62 +34,89 @@ module rxs_slice_refill
   output logic [RECORD_WIDTH-1:0]           response_data
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS    = 4;
+  localparam int MEMBER_W   = 3;
+  localparam int GROUP_SIZE = 1 << MEMBER_W;
+  localparam int GROUPS     = (QUEUES_PER_SLICE + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_W    = LOCAL_QID_WIDTH - MEMBER_W;
 
   logic [POOLS*QUEUES_PER_SLICE-1:0] candidate_seen;
-  logic [POOLS*QUEUES_PER_SLICE-1:0] candidate;
-  logic [QUEUES_PER_SLICE-1:0] last_select;
-  logic [1:0]                  last_pool;
-  logic [QUEUES_PER_SLICE-1:0] wants;
-  logic [QUEUES_PER_SLICE-1:0] masked;
-  logic                        any_masked;
-  logic [QUEUES_PER_SLICE-1:0] below_masked;
-  logic [QUEUES_PER_SLICE-1:0] below_wants;
-  logic [QUEUES_PER_SLICE-1:0] priority_mask;
-  logic [QUEUES_PER_SLICE-1:0] request_select;
-  logic [POOLS-1:0]            pool_pick [QUEUES_PER_SLICE];
-  logic [1:0]                  pool_choice [QUEUES_PER_SLICE];
-  logic [LOCAL_QID_WIDTH-1:0]  request_queue;
-  logic [1:0]                  request_pool;
-  logic [2:0]                  credits;
-  logic                        grant_seen;
-  logic                        port_valid;
-  logic [QID_WIDTH-1:0]        port_qid;
-  logic                        data_enable;
-  logic                        data_clk;
+  logic [POOLS-1:0]                  pool_pick   [QUEUES_PER_SLICE];
+  logic [1:0]                        pool_choice [QUEUES_PER_SLICE];
+
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_wants;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_mask;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_masked;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_below_masked;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_below_wants;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_pick;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] member_next_mask;
+  logic [GROUPS-1:0][MEMBER_W-1:0]   member_index;
+  logic [GROUPS-1:0][1:0]            member_pool;
+
+  logic [GROUPS-1:0]                 group_candidate;
+  logic [GROUPS-1:0]                 group_ready;
+  logic [GROUPS-1:0]                 group_wants;
+  logic [GROUPS-1:0]                 group_mask;
+  logic [GROUPS-1:0]                 group_masked;
+  logic                              group_any_masked;
+  logic [GROUPS-1:0]                 group_below_masked;
+  logic [GROUPS-1:0]                 group_below_wants;
+  logic [GROUPS-1:0]                 group_select;
+
+  logic [QUEUES_PER_SLICE-1:0]       request_select;
+  logic [GROUP_W-1:0]                request_group;
+  logic [MEMBER_W-1:0]               request_member;
+  logic [1:0]                        request_pool;
+  logic [2:0]                        credits;
+  logic [2:0]                        credits_next;
+  logic                              credit_left;
+  logic                              grant_seen;
+  logic                              port_valid;
+  logic [QID_WIDTH-1:0]              port_qid;
+  logic                              data_enable;
+  logic                              data_clk;
 
   // ---------------------------------------------------------------- candidates by queue
-  // The candidates are registered to keep the arbiter off the watermark
-  // compares. The register is one cycle old, so the queue and pool granted in
-  // the last cycle are masked, and so are queues disabled since then.
+  // The candidates are registered to keep the pick off the watermark
+  // compares. The queue state shows a granted pool as outstanding, and a
+  // disabled queue as disabled, only one cycle later, so both are taken out
+  // as the register loads.
+  //
+  // Each group's wish is registered beside them without that correction, so
+  // the group level starts from registers. A group whose only candidate was
+  // granted or disabled in the last cycle can thus win a cycle in which
+  // nothing fires. After a grant the round robin has just passed that group,
+  // so the cycle is lost only when no other group has a candidate.
+  always_comb begin
+    group_candidate = '0;
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      group_candidate[q / GROUP_SIZE] = group_candidate[q / GROUP_SIZE] | (|refill_candidate[POOLS*q +: POOLS]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_seen <= '0;
-      last_select    <= '0;
-      last_pool      <= '0;
+      group_wants    <= '0;
     end else begin
-      candidate_seen <= refill_candidate;
-      last_select    <= request_select;
-      last_pool      <= request_pool;
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
-      for (int p = 0; p < POOLS; p++) begin
-        candidate[POOLS*q+p] = candidate_seen[POOLS*q+p] && enable_flags[q] && !(last_select[q] && (last_pool == 2'(p)));
+      for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+        candidate_seen[POOLS*q +: POOLS] <= refill_candidate[POOLS*q +: POOLS] & ~request_choice[POOLS*q +: POOLS]
+                                            & {POOLS{!queue_flush[q]}};
       end
+      group_wants <= group_candidate;
     end
   end
 
   always_comb begin
+    member_wants = '0;
     for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
-      wants[q] = |candidate[POOLS*q +: POOLS];
+      member_wants[q / GROUP_SIZE][q % GROUP_SIZE] = |candidate_seen[POOLS*q +: POOLS];
       pool_pick[q] = '0;
-      if (candidate[POOLS*q+int'(POOL_SMALL)]) begin
+      if (candidate_seen[POOLS*q+int'(POOL_SMALL)]) begin
         pool_pick[q][POOL_SMALL] = 1'b1;
         pool_choice[q]           = POOL_SMALL;
-      end else if (candidate[POOLS*q+int'(POOL_MEDIUM)]) begin
+      end else if (candidate_seen[POOLS*q+int'(POOL_MEDIUM)]) begin
         pool_pick[q][POOL_MEDIUM] = 1'b1;
         pool_choice[q]            = POOL_MEDIUM;
       end else begin
@@ -99,45 +126,90 @@ module rxs_slice_refill
     end
   end
 
-  // ---------------------------------------------------------------- round robin over queues
-  // The lowest candidate above the last granted queue wins, else the lowest
-  // candidate. Both prefix ORs run side by side in doubling steps, to keep
-  // them at log depth. Because the grant is the lowest choice, its prefix
-  // also marks the queues above it, which the next choice prefers.
-  assign masked     = wants & priority_mask;
-  assign any_masked = |masked;
-
+  // ---------------------------------------------------------------- round robin in two levels
+  // Groups of eight queues are picked in turn, and each group picks its own
+  // queues in turn, so no path crosses all queues in one chain. At each level
+  // the lowest candidate above the last grant wins, else the lowest one. The
+  // prefix ORs run in doubling steps, and because the grant is the lowest
+  // choice, its prefix also marks the positions above it.
   always_comb begin
-    below_masked = masked << 1;
-    below_wants  = wants << 1;
-    for (int step = 1; step < QUEUES_PER_SLICE; step = step * 2) begin
-      below_masked = below_masked | (below_masked << step);
-      below_wants  = below_wants | (below_wants << step);
+    for (int g = 0; g < GROUPS; g++) begin
+      member_masked[g]       = member_wants[g] & member_mask[g];
+      member_below_masked[g] = member_masked[g] << 1;
+      member_below_wants[g]  = member_wants[g] << 1;
+      for (int step = 1; step < GROUP_SIZE; step = step * 2) begin
+        member_below_masked[g] = member_below_masked[g] | (member_below_masked[g] << step);
+        member_below_wants[g]  = member_below_wants[g] | (member_below_wants[g] << step);
+      end
+      if (|member_masked[g]) begin
+        member_pick[g]      = member_masked[g] & ~member_below_masked[g];
+        member_next_mask[g] = member_below_masked[g];
+      end else begin
+        member_pick[g]      = member_wants[g] & ~member_below_wants[g];
+        member_next_mask[g] = member_below_wants[g];
+      end
+      group_ready[g] = |member_wants[g];
     end
   end
 
-  assign request_fire   = (credits != 3'd0) && (|wants);
-  assign request_select = !request_fire ? '0 : (any_masked ? (masked & ~below_masked) : (wants & ~below_wants));
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      member_index[g] = '0;
+      member_pool[g]  = '0;
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        if (g * GROUP_SIZE + i < QUEUES_PER_SLICE) begin
+          member_index[g] = member_index[g] | (member_pick[g][i] ? MEMBER_W'(i) : '0);
+          member_pool[g]  = member_pool[g] | (member_pick[g][i] ? pool_choice[g * GROUP_SIZE + i] : 2'd0);
+        end
+      end
+    end
+  end
+
+  assign group_masked     = group_wants & group_mask;
+  assign group_any_masked = |group_masked;
+
+  always_comb begin
+    group_below_masked = group_masked << 1;
+    group_below_wants  = group_wants << 1;
+    for (int step = 1; step < GROUPS; step = step * 2) begin
+      group_below_masked = group_below_masked | (group_below_masked << step);
+      group_below_wants  = group_below_wants | (group_below_wants << step);
+    end
+  end
+
+  assign credit_left  = credits != 3'd0;
+  assign group_select = !credit_left ? '0 : (group_any_masked ? (group_masked & ~group_below_masked)
+                                                              : (group_wants & ~group_below_wants));
+  assign request_fire = |(group_select & group_ready);
 
   always_comb begin
     for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      request_select[q]                = group_select[q / GROUP_SIZE] && member_pick[q / GROUP_SIZE][q % GROUP_SIZE];
       request_choice[POOLS*q +: POOLS] = request_select[q] ? pool_pick[q] : '0;
     end
   end
 
   always_comb begin
-    request_queue = '0;
-    request_pool  = '0;
-    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
-      request_queue = request_queue | (request_select[q] ? LOCAL_QID_WIDTH'(q) : '0);
-      request_pool  = request_pool | (request_select[q] ? pool_choice[q] : 2'd0);
+    request_group  = '0;
+    request_member = '0;
+    request_pool   = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      request_group  = request_group | (group_select[g] ? GROUP_W'(g) : '0);
+      request_member = request_member | (group_select[g] ? member_index[g] : '0);
+      request_pool   = request_pool | (group_select[g] ? member_pool[g] : 2'd0);
     end
   end
 
   // ---------------------------------------------------------------- request register and credits
+  // The count is formed for both outcomes of the late request, which only
+  // selects one.
+  assign credits_next = request_fire ? (grant_seen ? credits : credits - 3'd1)
+                                     : (grant_seen ? credits + 3'd1 : credits);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask    <= '0;
+      group_mask       <= '0;
+      member_mask      <= '0;
       refill_req_valid <= 1'b0;
       refill_req_queue <= '0;
       refill_req_pool  <= '0;
@@ -146,11 +218,16 @@ module rxs_slice_refill
     end else begin
       refill_req_valid <= request_fire;
       grant_seen       <= refill_req_grant;
-      credits          <= credits - 3'(request_fire) + 3'(grant_seen);
+      credits          <= credits_next;
       if (request_fire) begin
-        priority_mask    <= any_masked ? below_masked : below_wants;
-        refill_req_queue <= request_queue;
+        group_mask       <= group_any_masked ? group_below_masked : group_below_wants;
+        refill_req_queue <= {request_group, request_member};
         refill_req_pool  <= request_pool;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_select[g] && group_ready[g]) begin
+          member_mask[g] <= member_next_mask[g];
+        end
       end
     end
   end
