@@ -14,18 +14,31 @@ export PLATFORM        = asap7
 RXS_TOP_NETLIST ?= $(BUILD_ROOT)/synth/rxs_top/synth.v
 RXS_TOP_SDC     ?= $(PROJECT_ROOT)/constraints/rxs_top.sdc
 RXS_SLICE_LEF   ?= $(BUILD_ROOT)/flow/rxs_slice/rxs_slice.lef
-RXS_SLICE_LIB   ?=
+RXS_SLICE_VIEWS ?= $(BUILD_ROOT)/flow/rxs_slice/views
 RXS_SENSOR_LEF  ?= $(PROJECT_ROOT)/views/supply_sensor.lef
 RXS_SENSOR_LIB  ?= $(PROJECT_ROOT)/views/supply_sensor_ss.lib
 
 export SYNTH_NETLIST_FILES = $(RXS_TOP_NETLIST)
 export SDC_FILE            = $(RXS_TOP_SDC)
 export ADDITIONAL_LEFS     = $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)
-export ADDITIONAL_LIBS     = $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB)
+export ADDITIONAL_LIBS     = $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
 
-# Timing is read at SS, the corner of the specification's clock
+# The hooks after placement read the SDC again, when SDC_FILE is unset
+export RXS_TOP_SDC
+
+# ---------------------------------------------------------------- libraries
+# Timing is read at SS, the corner of the specification's clock. Repair
+# and reports see the fast corner too, with the macros' own views in both.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/supply_sensor_ff.lib \
+                        $(RXS_SLICE_VIEWS)/rxs_slice_fast.lib
+
+# The drop analysis reads the typical corner, as sign-off does
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/supply_sensor_tt.lib \
+                           $(RXS_SLICE_VIEWS)/rxs_slice_typical.lib
 
 # DFFHQx4 has no scan twin, so it stays out of every repair. The platform
 # assigns this list with '=', which only 'override' survives.
@@ -100,6 +113,7 @@ export MAX_ROUTING_LAYER     = M7
 # ---------------------------------------------------------------- placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # The top's cells fill the strips and a few spots of the spine, so the
@@ -107,6 +121,43 @@ export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------- clock tree
+# The clk trunk is placed by hand before the tree is built, and the tree
+# builder makes only the register trees below it. Timing repair runs after
+# the tree, once the SDC is read again on it.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Trunk buffers and the longest wire between two of them, in um. At the
+# least width that the route gives, 150 um of M5 or M7 costs about what a
+# buffer does.
+export RXS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export RXS_TRUNK_STEP = 150
+
+# Slice latency from its clk pin to its registers at SS, in ps. Left empty,
+# it is read from the slice's slow view (max_clock_tree_path).
+export RXS_SLICE_INSERTION ?=
+
+# In ps. Hold is repaired at both corners and binds at the fast one. The
+# repair after routing reads it under its own name, since the flow clears
+# HOLD_SLACK_MARGIN in that step.
+export HOLD_SLACK_MARGIN = 10
+export RXS_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# ---------------------------------------------------------------- finish
+# The GDS takes in the slices' and the sensor's own layouts
+export ADDITIONAL_GDS = $(BUILD_ROOT)/flow/rxs_slice/final/rxs_slice.gds $(BUILD_ROOT)/views/supply_sensor.gds
+
+# The drop is analysed on the real bumps by the report after routing, and
+# not by the final step's own model of them
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # ---------------------------------------------------------------- reports
 export SKIP_REPORT_METRICS = 1

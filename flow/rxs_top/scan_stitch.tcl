@@ -28,7 +28,25 @@ foreach {chain clock} {8 clk 9 axi_clk 10 fab_clk 11 sns_clk} {
       lappend flops [dict get $scan_flops $name]
     }
   }
-  set order [scan::order_by_location $flops "scan_in\[$chain\]" 10.0]
+  # Flops behind one clock gate stay together in the chain, which keeps
+  # each shift path within one branch of the tree. Across branches the
+  # skew between them needed hold buffers on nearly every shift path.
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {branch members} $branches {
+    set y_sum 0
+    foreach inst $members {
+      incr y_sum [lindex [$inst getLocation] 1]
+    }
+    lappend ranked [list [expr { $y_sum / [llength $members] }] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 $ranked] {
+    lappend order {*}[scan::order_by_location [lindex $item 1] "scan_in\[$chain\]" 10.0]
+  }
   scan::stitch "scan_in\[$chain\]" "scan_out\[$chain\]" $order
   incr chained [llength $flops]
 }
