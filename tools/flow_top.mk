@@ -17,11 +17,16 @@ TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rxs_top/base
 TOP_FLOW_FILES := $(PROJECT_DIR)/flow/rxs_top
 
 # Abstracts and views that the top's database holds
-RXS_SLICE_LEF  ?= $(PROJECT_DIR)/build/flow/rxs_slice/rxs_slice.lef
-RXS_SLICE_LIB  ?=
-RXS_SENSOR_LEF ?= $(PROJECT_DIR)/views/supply_sensor.lef
-RXS_SENSOR_LIB ?= $(PROJECT_DIR)/views/supply_sensor_ss.lib
-TOP_VIEWS = $(strip $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF) $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB))
+RXS_SLICE_LEF   ?= $(PROJECT_DIR)/build/flow/rxs_slice/rxs_slice.lef
+RXS_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/rxs_slice/views
+RXS_SENSOR_LEF  ?= $(PROJECT_DIR)/views/supply_sensor.lef
+RXS_SENSOR_LIB  ?= $(PROJECT_DIR)/views/supply_sensor_ss.lib
+TOP_VIEWS = $(RXS_SLICE_LEF) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib $(RXS_SLICE_VIEWS)/rxs_slice_fast.lib \
+  $(RXS_SENSOR_LEF) $(RXS_SENSOR_LIB) $(PROJECT_DIR)/views/supply_sensor_ff.lib
+
+# The tree builder spends skew on timing unless it is bounded. Registers on
+# port paths must stay within 30 ps of the mean arrival.
+TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 empty :=
 space := $(empty) $(empty)
@@ -31,12 +36,15 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
-  RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_LIB="$(RXS_SLICE_LIB)" \
+  RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_VIEWS=$(RXS_SLICE_VIEWS) \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
-  PRE_RESIZE_TCL=$(PROJECT_DIR)/tools/rxs_top_alarm.tcl \
+  PRE_RESIZE_TCL=$(PROJECT_DIR)/tools/rxs_top_resize.tcl \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/rxs_top_routed.tcl \
+  CTS_ARGS="$(TOP_CTS_ARGS)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-inputs floorplan-top place-top route-trial-top report-top image-top
+.PHONY: top-inputs floorplan-top place-top route-trial-top report-top image-top cts-top grt-top route-top \
+  final-top power-sources-top report-route-top image-routed-top
 
 # ---------------------------------------------------------------- stamps
 top-inputs:
@@ -47,16 +55,21 @@ top-inputs:
 	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(TOP_RESULTS) $(TOP_CONFIG) \
-	  "1_synth:inputs:$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_2_yosys.sdc,$(subst $(space),$(comma),$(TOP_VIEWS))" \
+	  "1_synth:inputs|libraries:$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_2_yosys.sdc,$(subst $(space),$(comma),$(TOP_VIEWS))" \
 	  "2_1_floorplan:floorplan:$(TOP_FLOW_FILES)/floorplan.tcl,$(TOP_FLOW_FILES)/pins.tcl,$(TOP_FLOW_FILES)/scan_swap.tcl,$(COMMON_FLOW_FILES)/scan.tcl" \
 	  "2_2_floorplan_macro::$(TOP_FLOW_FILES)/macro_place.tcl,$(TOP_FLOW_FILES)/blockages.tcl" \
 	  "2_3_floorplan_tapcell::" \
 	  "2_4_floorplan_pdn::$(TOP_FLOW_FILES)/pdn.tcl" \
 	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
 	  "3_2_place_iop::" \
-	  "3_3_place_gp:placement:" \
-	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_alarm.tcl" \
-	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl"
+	  "3_3_place_gp:placement:$(TOP_FLOW_FILES)/place_release.tcl" \
+	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_resize.tcl" \
+	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl" \
+	  "4_1_cts:clock tree:$(TOP_FLOW_FILES)/cts_pre.tcl,$(TOP_FLOW_FILES)/cts_post.tcl,$(TOP_MAKEFILE)" \
+	  "5_1_grt:global route:$(TOP_FLOW_FILES)/route_layers.tcl" \
+	  "5_2_route::$(PROJECT_DIR)/tools/rxs_top_routed.tcl" \
+	  "5_3_fillcell::" \
+	  "6_1_fill:finish:"
 
 # ---------------------------------------------------------------- stages
 floorplan-top: top-inputs
@@ -66,6 +79,63 @@ place-top: top-inputs
 	$(TOP_MAKE) place
 	$(MAKE) -f $(TOP_MAKEFILE) report-top image-top
 
+cts-top: top-inputs
+	$(TOP_MAKE) cts
+
+grt-top: top-inputs
+	$(TOP_MAKE) grt
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_FILES)/report_grt.tcl RUN_LOG_NAME_STEM=5_1_grt_report
+
+route-top: grt-top
+	$(TOP_MAKE) route
+	$(TOP_MAKE) finish
+	$(MAKE) -f $(TOP_MAKEFILE) final-top report-route-top image-routed-top
+
+# ---------------------------------------------------------------- hand-off
+TOP_FINAL := $(TOP_WORK)/final
+
+# The DEF is the one that the final step writes from its database. The GDS
+# is the merge of the top with the slice, sensor and cell layouts, with the
+# top's port shapes on drawn metal too.
+final-top:
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rxs_top.def
+	klayout -zz -rd in_gds=$(TOP_RESULTS)/6_final.gds -rd out_gds=$(TOP_FINAL)/rxs_top.gds \
+	  -r $(TOP_FLOW_FILES)/gds_pins.py
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rxs_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/rxs_top.spef
+
+# The sign-off drop check is fed at the bumps. Their feed points replace the
+# power table at the end of the sign-off configuration.
+TOP_SIGNOFF := $(PROJECT_DIR)/signoff/rxs_top.toml
+TOP_POWER_TITLE := \# ---------------------------------------------------------------- power
+
+power-sources-top:
+	mkdir -p $(TOP_FINAL)
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_BUMPS=$(TOP_REPORTS)/bumps.txt TOP_SOURCES=$(TOP_FINAL)/power_sources.toml \
+	  $(LAYOUT_EXE) -exit -no_init $(TOP_FLOW_FILES)/power_sources.tcl
+	sed '/^$(TOP_POWER_TITLE)$$/,$$d' $(TOP_SIGNOFF) > $(TOP_FINAL)/rxs_top.toml
+	{ echo '$(TOP_POWER_TITLE)'; \
+	  echo '# Feed points at the bumps, written by power_sources.tcl (make power-sources-top)'; \
+	  cat $(TOP_FINAL)/power_sources.toml; } >> $(TOP_FINAL)/rxs_top.toml
+	signoff validate $(TOP_FINAL)/rxs_top.toml
+	cp $(TOP_FINAL)/rxs_top.toml $(TOP_SIGNOFF)
+
+report-route-top:
+	for mode in func shift; do \
+	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_FILES)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route_$$mode \
+	    RXS_REPORT_MODE=$$mode || exit 1; \
+	done
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_FILES)/report_ir.tcl RUN_LOG_NAME_STEM=6_report_ir
+
+# A 32-colour palette keeps the picture small
+image-routed-top:
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
+	  TOP_DEF=$(TOP_FINAL)/rxs_top.def TOP_LEFS="$(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)" \
+	  TOP_IMAGE=$(TOP_WORK)/rxs_top_routed.png \
+	  openroad -threads $(LAYOUT_THREADS) -exit -no_init $(TOP_FLOW_FILES)/image_routed.tcl
+	convert $(TOP_WORK)/rxs_top_routed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_top_routed.png
+
 # The trial route reads the congestion and the spine's cross-section at the
 # sensor, and saves no database
 route-trial-top:
@@ -74,7 +144,7 @@ route-trial-top:
 # ---------------------------------------------------------------- reports
 # SS Liberty of every threshold voltage that the netlist may use, then the macros
 TOP_SS_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)) \
-  $(RXS_SENSOR_LIB) $(RXS_SLICE_LIB)
+  $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
 
 report-top:
 	cd $(TOP_WORK) && TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_RESULTS)/3_place.sdc \
