@@ -19,7 +19,7 @@ foreach net_name {VDD VSS VDDA VSSA} {
       if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } {
         continue
       }
-      dict lappend straps $net_name [list [expr { ($box xMin + [$box xMax]) / 2.0 / $dbu }] \
+      dict lappend straps $net_name [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
         [expr { [$box yMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
     }
   }
