@@ -61,6 +61,7 @@ package rxs_ref_model_pkg;
     bit              ever_park;
     longint          last_response_edge;
     longint          last_replay_edge;
+    longint          parked_until;
   endclass
 
   // ==========================================================================
@@ -96,6 +97,7 @@ package rxs_ref_model_pkg;
     // results
     int          errors;
     string       first_error;
+    string       phase;
     int          records;
     int          latency_max;
     int          latency_slice_min [SLICES];
@@ -112,6 +114,7 @@ package rxs_ref_model_pkg;
       for (int q = 0; q < QUEUES; q++) queues[q] = new();
       errors            = 0;
       first_error       = "";
+      phase             = "";
       latency_max       = 0;
       replay_wait_max   = 0;
       replay_wait_limit = 20;
@@ -124,10 +127,12 @@ package rxs_ref_model_pkg;
       reset_core(8'd0);
     endfunction
 
+    // Failures inside a directed phase carry its name
     function void fail(string message);
+      string text = phase == "" ? message : {phase, ": ", message};
       errors++;
-      if (first_error == "") first_error = message;
-      if (errors <= 20) $display("ERROR %0t: %s", $time, message);
+      if (first_error == "") first_error = text;
+      if (errors <= 20) $display("ERROR %0t: %s", $time, text);
     endfunction
 
     // ------------------------------------------------------------ core reset
@@ -144,6 +149,7 @@ package rxs_ref_model_pkg;
         queues[q].ever_park          = 1'b0;
         queues[q].last_response_edge = -1000;
         queues[q].last_replay_edge   = -1000;
+        queues[q].parked_until       = -1000;
       end
       pending.delete();
       parked.delete();
@@ -475,13 +481,19 @@ package rxs_ref_model_pkg;
           if (!enable && !want_park && status == STATUS_DROPPED) matched = 1'b1;
           continue;
         end
+        // a disabled queue with parked packets parks its new ones behind them
         if (!enable) begin
+          if (!replay && parked_behind(q, at_edge)) begin
+            if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
+            if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
+            continue;
+          end
           if (!want_park && status == STATUS_DROPPED) matched = 1'b1;
           continue;
         end
 
         // behind parked packets of its own queue
-        if (!replay && policy && parked_now(q) > 0) begin
+        if (!replay && policy && parked_behind(q, at_edge)) begin
           if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
           if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
           continue;
@@ -591,6 +603,7 @@ package rxs_ref_model_pkg;
       bit     matched;
       string  name = $sformatf("replayed record queue %0d tag %h", q, packet.tag);
 
+      if (slot_edge > queues[q].parked_until) queues[q].parked_until = slot_edge;
       apply_flush(q, slot_edge);
       if (record[40:39] == STATUS_DROPPED && record[254:41] == '0) begin
         bit [3:0] mask = settings_at(q, slot_edge);
@@ -655,7 +668,9 @@ package rxs_ref_model_pkg;
         apply_flush(q, packet.accept_edge);
         clean_in_time = last_stall_edge < packet.idle_edge &&
                         present_edge - packet.accept_edge == RECORD_LATENCY;
-        if (evaluate(packet, data, 1'b0, 1'b0, packet.accept_edge, floor)) begin
+        // a late record with the port free was parked, whatever its packet could have seen
+        if ((clean_in_time || last_stall_edge >= packet.idle_edge) &&
+            evaluate(packet, data, 1'b0, 1'b0, packet.accept_edge, floor)) begin
           commit_floor(q, floor, packet.accept_edge);
           consume(data, name);
           note_latency(packet, present_edge, last_stall_edge);
@@ -711,6 +726,12 @@ package rxs_ref_model_pkg;
     // ------------------------------------------------------------ end of a run
     function int waiting();
       return pending.size() + parked.size();
+    endfunction
+
+    // A packet of q that left the retry buffer after this edge was still
+    // parked when a packet accepted at the edge met the buffer choice
+    function bit parked_behind(int q, longint at_edge);
+      return parked_now(q) > 0 || queues[q].parked_until > at_edge;
     endfunction
 
     function int parked_now(int q);
