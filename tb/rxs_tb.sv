@@ -261,6 +261,39 @@ module rxs_tb;
   longint      address_counter = 1;
   logic [255:0] last_record_of [QUEUES];
 
+  // ==========================================================================
+  // Traces of the queues that a directed phase watches
+  // ==========================================================================
+  typedef struct {
+    logic [8:0]  qid;
+    logic [15:0] tag;
+    logic [1:0]  status;
+    logic [1:0]  pool;
+    longint      at_edge;
+  } trace_t;
+
+  bit          watched [QUEUES];
+  bit          slots_watched = 1'b0;
+  trace_t      accept_trace   [$];
+  trace_t      record_trace   [$];
+  trace_t      request_trace  [$];
+  trace_t      response_trace [$];
+  longint      slot_trace     [$];
+  bit          stale_address  [logic [63:0]];
+  int          stale_of_epoch [256];
+  int          pushes_of [SLICES];
+
+  function automatic trace_t make_trace(logic [8:0] qid, logic [15:0] tag, logic [1:0] status,
+                                        logic [1:0] pool, longint at_edge);
+    trace_t entry;
+    entry.qid     = qid;
+    entry.tag     = tag;
+    entry.status  = status;
+    entry.pool    = pool;
+    entry.at_edge = at_edge;
+    return entry;
+  endfunction
+
   function automatic logic [63:0] fresh_address();
     logic [63:0] address;
     address[63:48] = 16'($urandom_range(16'hffff, 0));
@@ -418,6 +451,7 @@ module rxs_tb;
       // descriptor
       if (desc_valid && desc_ready) begin
         model.descriptor(desc_qid, desc_len, desc_tag, edge_next, last_idle_edge);
+        if (watched[desc_qid]) accept_trace.push_back(make_trace(desc_qid, desc_tag, 2'd0, 2'd0, edge_next));
         accepted++;
         presenting = 1'b0;
         if (from_script) begin
@@ -437,6 +471,13 @@ module rxs_tb;
         end
         if (rec_ready) begin
           model.take_record(rec_data, record_present_edge, stall_at_present);
+          if (watched[rec_data[8:0]])
+            record_trace.push_back(make_trace(rec_data[8:0], rec_data[38:23], rec_data[40:39],
+                                              rec_data[REC_BUFFER0_LSB + 64 +: 2], record_present_edge));
+          for (int i = 0; i < 3; i++)
+            if (i < rec_data[42:41] && stale_address.exists(rec_data[REC_BUFFER0_LSB + REC_BUFFER_SIZE*i +: 64]))
+              fail($sformatf("record queue %0d tag %h gives address %h of a discarded response", rec_data[8:0],
+                             rec_data[38:23], rec_data[REC_BUFFER0_LSB + REC_BUFFER_SIZE*i +: 64]));
           last_record_of[rec_data[8:0]] = rec_data;
           delivered++;
           record_seen        = 1'b0;
@@ -461,6 +502,8 @@ module rxs_tb;
           epoch_known = 1'b1;
         end
         model.request(refill_req_qid, refill_req_pool, refill_req_tag, edge_next);
+        if (watched[refill_req_qid])
+          request_trace.push_back(make_trace(refill_req_qid, 16'(refill_req_tag), 2'd0, refill_req_pool, edge_next));
         if (refill_req_pool < 3) requests_of[refill_req_qid*POOLS + refill_req_pool]++;
         entry.qid           = refill_req_qid;
         entry.pool          = refill_req_pool;
@@ -474,12 +517,22 @@ module rxs_tb;
 
       // refill response
       if (response_presenting && refill_rsp_ready) begin
-        void'(model.response(response_now.qid, response_now.pool, response_now.tag,
-                             response_now.addresses, edge_next));
+        if (response_now.tag !== model.epoch) begin
+          stale_of_epoch[response_now.tag]++;
+          for (int i = 0; i < REFILL_ADDRESSES; i++) stale_address[response_now.addresses[64*i +: 64]] = 1'b1;
+        end
+        if (watched[response_now.qid])
+          response_trace.push_back(make_trace(response_now.qid, 16'(response_now.tag), 2'd0, response_now.pool,
+                                              edge_next));
+        if (model.response(response_now.qid, response_now.pool, response_now.tag, response_now.addresses, edge_next))
+          pushes_of[response_now.qid[2:0]]++;
         response_presenting = 1'b0;
         responses_seen++;
       end
       if (!refill_rsp_ready) ready_low_edges++;
+
+      // replay slots, seen as desc_ready low while credits are plenty
+      if (slots_watched && desc_ready === 1'b0) slot_trace.push_back(cycle);
 
       // credits, with one record more in the port register than the record queue holds
       if (accepted - delivered > in_flight_max) in_flight_max = accepted - delivered;
@@ -767,16 +820,16 @@ module rxs_tb;
   endtask
 
   // Waits until no refill is waiting or presented for a while
-  task automatic wait_refills_quiet(int limit = 6000);
+  task automatic wait_refills_quiet(int limit = 6000, int settle = 40);
     int quiet  = 0;
     int waited = 0;
-    while (quiet < 40 && waited < limit) begin
+    while (quiet < settle && waited < limit) begin
       @(negedge clk);
       waited++;
       if (response_presenting || refill_req_valid || refills_waiting() > 0) quiet = 0;
       else quiet++;
     end
-    if (quiet < 40) fail("refill traffic did not settle");
+    if (quiet < settle) fail("refill traffic did not settle");
   endtask
 
   // Stops traffic, answers every request and waits for every record
@@ -871,9 +924,110 @@ module rxs_tb;
     #(0.1ns) rst_n = 1'b0;
     model.abandon_pending();
     model.reset_core(model.epoch + 8'd1);
+    for (int s = 0; s < SLICES; s++) pushes_of[s] = 0;
     for (int q = 0; q < QUEUES; q++) last_record_of[q] = '0;
     wait_cycles(length);
     #(0.2ns) rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Directed phase helpers
+  // ==========================================================================
+  localparam int REPLAY_BOUND = 20;
+  localparam int ONE_LARGE    = 3000;
+  localparam int THREE_LARGE  = 2 * LARGE_RESET + 3000;
+
+  function automatic void clear_traces();
+    accept_trace.delete();
+    record_trace.delete();
+    request_trace.delete();
+    response_trace.delete();
+    slot_trace.delete();
+  endfunction
+
+  function automatic void watch(int q);
+    for (int i = 0; i < QUEUES; i++) watched[i] = 1'b0;
+    if (q >= 0) watched[q] = 1'b1;
+    clear_traces();
+  endfunction
+
+  // A record later than the fixed latency belongs to a packet that parked
+  function automatic bit parked_trace(int i);
+    if (i >= accept_trace.size() || i >= record_trace.size()) return 1'b0;
+    return record_trace[i].at_edge - accept_trace[i].at_edge > RECORD_LATENCY;
+  endfunction
+
+  function automatic longint last_response_edge();
+    return response_trace.size() > 0 ? response_trace[response_trace.size() - 1].at_edge : -1000000;
+  endfunction
+
+  // The watched queue gives one record per descriptor, in order and with one
+  // status. With bounded set, a parked packet must leave within the replay
+  // bound of the last response or of the record before it.
+  function automatic void check_records(logic [1:0] status, bit bounded);
+    longint previous = -1000000;
+    longint response_edge = last_response_edge();
+    if (record_trace.size() != accept_trace.size())
+      fail($sformatf("%0d descriptors gave %0d records", accept_trace.size(), record_trace.size()));
+    foreach (record_trace[i]) begin
+      longint limit;
+      if (i >= accept_trace.size()) break;
+      if (record_trace[i].tag !== accept_trace[i].tag)
+        fail($sformatf("record %0d of queue %0d carries tag %h, descriptor %0d had tag %h", i,
+                       record_trace[i].qid, record_trace[i].tag, i, accept_trace[i].tag));
+      if (record_trace[i].status !== status)
+        fail($sformatf("queue %0d tag %h: status %0d, expected %0d", record_trace[i].qid, record_trace[i].tag,
+                       record_trace[i].status, status));
+      limit = accept_trace[i].at_edge + RECORD_LATENCY;
+      if (response_edge + REPLAY_BOUND + RECORD_LATENCY > limit)
+        limit = response_edge + REPLAY_BOUND + RECORD_LATENCY;
+      if (previous + REPLAY_BOUND > limit) limit = previous + REPLAY_BOUND;
+      if (bounded && record_trace[i].at_edge > limit)
+        fail($sformatf("queue %0d tag %h: record at edge %0d, accepted at %0d, last response at %0d, bound %0d",
+                       record_trace[i].qid, record_trace[i].tag, record_trace[i].at_edge,
+                       accept_trace[i].at_edge, response_edge, limit));
+      previous = record_trace[i].at_edge;
+    end
+  endfunction
+
+  // Drives between a rising and a falling edge, so the falling-edge engines
+  // act on it at once and the transfer lands on the next rising edge
+  task automatic drive_point();
+    @(posedge clk);
+    #(100ps);
+  endtask
+
+  // Step 0 is the next drive point. Packets of queue q go out from
+  // packet_step at the given gap, one more of other_len at other_step, and
+  // the held pools are released at their steps and held again once their
+  // response is taken.
+  task automatic timed_steps(int q, int len, int packets, int packet_step, int gap,
+                             int pool_a, int release_a, int pool_b = -1, int release_b = -1,
+                             int other_len = 0, int other_step = -1);
+    int  last = packet_step + gap * (packets - 1);
+    int  responses = response_trace.size();
+    int  expected = pool_b >= 0 ? 2 : 1;
+    int  waited = 0;
+    if (release_a > last) last = release_a;
+    if (pool_b >= 0 && release_b > last) last = release_b;
+    if (other_step > last) last = other_step;
+
+    for (int step = 0; step <= last || (response_trace.size() < responses + expected && waited < 100); step++) begin
+      drive_point();
+      if (step > last) waited++;
+      foreach (response_trace[i])
+        if (i >= responses) hold_pool[q*POOLS + response_trace[i].pool] = 1'b1;
+      if (step == release_a) hold_pool[q*POOLS + pool_a] = 1'b0;
+      if (pool_b >= 0 && step == release_b) hold_pool[q*POOLS + pool_b] = 1'b0;
+      for (int i = 0; i < packets; i++)
+        if (step == packet_step + gap * i) add_script(q, len);
+      if (step == other_step) add_script(q, other_len);
+    end
+    if (response_trace.size() < responses + expected)
+      fail($sformatf("queue %0d: %0d of %0d released responses taken", q, response_trace.size() - responses,
+                     expected));
+    hold_pool[q*POOLS + pool_a] = 1'b1;
+    if (pool_b >= 0) hold_pool[q*POOLS + pool_b] = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1013,13 +1167,72 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ write buffer bypass
+  // The small responses of two queues of a slice whose local numbers differ
+  // in bit 1 come back to back while packets of the first arrive every
+  // cycle. Reads of the word keep its refill in the write buffer, which must
+  // serve it, and the second refill of the same SRAM must not hide the
+  // first. Six pairs a slice, with held refills of local queue 16 as filler,
+  // put the first refill at each place of the six-entry buffer.
+  task automatic phase_bypass();
+    int pairs [6] = '{4, 5, 8, 9, 12, 13};
+    model.phase = "bypass";
+    traffic = 2;
+    for (int s = 0; s < SLICES; s++) begin
+      int filler = 16 * SLICES + s;
+      int fillers_left = POOLS;
+      bit placed [6];
+      foreach (placed[k]) placed[k] = 1'b0;
+
+      foreach (pairs[i]) begin
+        int first  = pairs[i] * SLICES + s;
+        int second = (pairs[i] + 2) * SLICES + s;
+        int from_small = 0;
+
+        // one filler refill moves the next place on by one
+        wait_refills_quiet(2000, 10);
+        while (placed[pushes_of[s] % 6] && fillers_left > 0) begin
+          int pushes_before = pushes_of[s];
+          fillers_left--;
+          hold_pool[filler*POOLS + fillers_left] = 1'b0;
+          for (int wait_count = 0; wait_count < 50 && pushes_of[s] == pushes_before; wait_count++) @(negedge clk);
+          wait_refills_quiet(2000, 10);
+        end
+        placed[pushes_of[s] % 6] = 1'b1;
+
+        watch(first);
+        for (int step = 0; step < 8; step++) begin
+          drive_point();
+          if (step == 0) hold_pool[first*POOLS + POOL_SMALL] = 1'b0;
+          if (step == 1) hold_pool[second*POOLS + POOL_SMALL] = 1'b0;
+          add_script(first, 100);
+        end
+        wait_script();
+        wait_cycles(20);
+        foreach (record_trace[j])
+          if (record_trace[j].status == STATUS_OK && record_trace[j].pool == POOL_SMALL) from_small++;
+        if (from_small != REFILL_ADDRESSES)
+          fail($sformatf("queue %0d: %0d packets served from the refilled small pool", first, from_small));
+      end
+
+      foreach (placed[k])
+        if (!placed[k]) fail($sformatf("slice %0d: no first refill at place %0d of the write buffer", s, k));
+      for (int p = 0; p < POOLS; p++) hold_pool[filler*POOLS + p] = 1'b0;
+    end
+    watch(-1);
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ refill stress
   task automatic test_refill();
     longint low_before;
     int     queue_z = 100;
     int     requests_before;
     int     large_now;
+    for (int q = 4 * SLICES; q < 16 * SLICES; q++) hold_pool[q*POOLS + POOL_SMALL] = 1'b1;
+    for (int q = 16 * SLICES; q < 17 * SLICES; q++) hold_queue(q);
     start_up();
+    phase_bypass();
 
     // reordered, delayed and withdrawn responses
     response_reorder      = 1'b1;
@@ -1037,18 +1250,22 @@ module rxs_tb;
     response_delay_low    = 0;
     response_delay_high   = 0;
 
-    // back-to-back responses into slice 3 while its SRAMs are read every cycle
-    for (int q = 3; q < QUEUES; q += SLICES) queue_choice.push_back(q);
+    // back-to-back responses into each slice while its SRAMs are read every cycle
     length_mix  = 0;
     length_low  = LARGE_RESET + 1;
     length_high = LARGE_RESET + SMALL_RESET;
-    low_before  = ready_low_edges;
-    hold_slice[3] = 1'b1;
-    traffic       = 1;
-    wait_cycles(150);
-    hold_slice[3] = 1'b0;
-    wait_cycles(600);
-    if (ready_low_edges == low_before) fail("refill_rsp_ready never fell under back-to-back responses");
+    for (int s = 0; s < SLICES; s++) begin
+      queue_choice.delete();
+      for (int q = s; q < QUEUES; q += SLICES) queue_choice.push_back(q);
+      low_before    = ready_low_edges;
+      hold_slice[s] = 1'b1;
+      traffic       = 1;
+      wait_cycles(120);
+      hold_slice[s] = 1'b0;
+      wait_cycles(250);
+      if (ready_low_edges == low_before)
+        fail($sformatf("slice %0d: refill_rsp_ready never fell under back-to-back responses", s));
+    end
     drain();
     queue_choice.delete();
     check_refill_levels();
@@ -1076,10 +1293,268 @@ module rxs_tb;
     wait_cycles(30);
     if (last_record_of[queue_z][40:39] !== STATUS_OK || last_record_of[queue_z][42:41] !== 2'd3)
       fail($sformatf("queue %0d: three-buffer packet not served after the refill", queue_z));
+    drain();
+    phase_model_1(101, 109);
 
     drain();
     check_refill_levels();
     check_counters();
+  endtask
+
+  // ------------------------------------------------------------------ model 2
+  // Packet A parks with the large pool empty, and B of the same queue follows
+  // in the pause loop. B fits the full small pool, so only A keeps it back.
+  // Trials sweep A's acceptance against the large response (A - response
+  // from -2 to 0 edges) and B's gap to A (1 to 3), so that B parks after the
+  // last response in some of them. No later response reaches the queue, and
+  // B must still follow A within the replay bound.
+  task automatic phase_model_2(int first_queue);
+    int trial  = 0;
+    int behind = 0;
+    model.phase = "model 2";
+    for (int offset = -2; offset <= 0; offset++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        int q = first_queue + trial;
+        watch(q);
+        timed_steps(q, ONE_LARGE, 1, offset < 0 ? 0 : offset, 1, POOL_LARGE, offset < 0 ? -offset : 0,
+                    -1, -1, 100, (offset < 0 ? 0 : offset) + gap);
+        wait_cycles(80);
+        check_records(STATUS_OK, 1'b1);
+        if (parked_trace(0) && parked_trace(1) && accept_trace[1].at_edge > last_response_edge()) behind++;
+        trial++;
+      end
+    $display("model 2: %0d of %0d trials parked the second packet after the last response", behind, trial);
+    if (behind == 0) fail("no trial parked the second packet after the last response");
+    watch(-1);
+    model.phase = "";
+  endtask
+
+  // ------------------------------------------------------------------ model 3
+  // A three-buffer packet that needs three large buffers meets the large
+  // response near its buffer choice (packet - response from -2 to 2 edges).
+  // Then a parked one is woken by a small response, and its replay fails
+  // while the large response comes 1 to 12 edges after the small one.
+  task automatic phase_model_3(int first_queue, int replay_queue);
+    int same_edge   = 0;
+    int in_flight   = 0;
+    int first_slot;
+    model.phase = "model 3";
+    for (int offset = -2; offset <= 2; offset++) begin
+      int q = first_queue + offset + 2;
+      watch(q);
+      timed_steps(q, THREE_LARGE, 1, offset < 0 ? 0 : offset, 1, POOL_LARGE, offset < 0 ? -offset : 0);
+      wait_cycles(80);
+      check_records(STATUS_OK, 1'b1);
+      if (parked_trace(0) && accept_trace[0].at_edge >= last_response_edge()) same_edge++;
+    end
+    if (same_edge == 0) fail("no packet parked when accepted at or after the response edge");
+
+    slots_watched = 1'b1;
+    for (int delay = 1; delay <= 12; delay++) begin
+      int q = replay_queue + delay - 1;
+      watch(q);
+      drive_point();
+      add_script(q, THREE_LARGE);
+      wait_cycles(12);
+      timed_steps(q, THREE_LARGE, 0, 0, 1, POOL_SMALL, 0, POOL_LARGE, delay);
+      wait_cycles(80);
+      check_records(STATUS_OK, 1'b1);
+      first_slot = -1;
+      foreach (slot_trace[i])
+        if (first_slot < 0 && slot_trace[i] > response_trace[0].at_edge) first_slot = slot_trace[i];
+      if (first_slot >= 0 && first_slot < last_response_edge() && first_slot + 3 >= last_response_edge())
+        in_flight++;
+    end
+    slots_watched = 1'b0;
+    $display("model 3: %0d of 12 failed replays had their slot up to 3 edges before the large response", in_flight);
+    if (in_flight == 0) fail("no failed replay was in flight when the large response came");
+    watch(-1);
+    model.phase = "";
+  endtask
+
+  // ------------------------------------------------------------------ model 4
+  // A parks with every pool empty, and B1 to B3 follow in the pause loop
+  // while the queue is being disabled. The descriptors start 0 to 11 cycles
+  // after the disable write. Every record must keep its order and be dropped,
+  // and the late responses are discarded before QUEUE.idle rises. The trials
+  // take the queues first_queue to first_queue + 7 in turn, one a slice.
+  task automatic phase_model_4(int first_queue);
+    int in_window = 0;
+    model.phase = "model 4";
+    for (int delay = 0; delay < 12; delay++) begin
+      int q = first_queue + delay % SLICES;
+      watch(q);
+      hold_queue(q);
+      set_queue(q, 1'b1, 1'b1);
+      wait_cycles(20);
+      clear_traces();
+      fork
+        set_queue(q, 1'b0, 1'b1);
+        begin
+          wait_cycles(delay);
+          drive_point();
+          add_script(q, 100, 4);
+        end
+      join
+      wait_script();
+      wait_cycles(60);
+      check_records(STATUS_DROPPED, 1'b0);
+      if (parked_trace(0) && accept_trace.size() > 1 && accept_trace[1].at_edge <= axi_end_edge + 4) in_window++;
+
+      for (int p = 0; p < POOLS; p++) hold_pool[q*POOLS + p] = 1'b0;
+      wait_refills_quiet();
+      check_queue_register(q, 1'b0, 1'b1, 1'b1, 1'b0);
+    end
+    $display("model 4: %0d of 12 trials parked the first packet with the next inside the disable window", in_window);
+    if (in_window == 0) fail("no trial parked the first packet with the next inside the disable window");
+    watch(-1);
+    model.phase = "";
+  endtask
+
+  // ------------------------------------------------------------------ E2
+  // A park-policy queue without host buffers fills the retry buffer. A
+  // park-policy neighbour of the same slice with its pools at or above their
+  // watermarks keeps running: it is never paused and no packet of it parks.
+  task automatic phase_e2(int starved, int neighbour);
+    int retry_full_before;
+    model.phase = "E2";
+    watch(neighbour);
+    set_queue(starved, 1'b1, 1'b1);
+    set_queue(neighbour, 1'b1, 1'b1);
+    wait_cycles(6);
+    never_pause[neighbour] = 1'b1;
+    retry_full_before = model.outcomes[STATUS_RETRY_FULL];
+
+    obey_pause = 1'b0;
+    add_script(starved, 100, RETRY_ENTRIES + 2);
+    wait_script();
+    wait_cycles(10);
+    if (pause_queue[starved] !== 1'b1) fail($sformatf("queue %0d not paused with parked packets", starved));
+    add_script(neighbour, 100, 2);
+    add_script(neighbour, 1000, 2);
+    add_script(neighbour, ONE_LARGE, 2);
+    wait_script();
+    wait_cycles(30);
+    obey_pause = 1'b1;
+    check_records(STATUS_OK, 1'b1);
+    if (model.outcomes[STATUS_RETRY_FULL] - retry_full_before != 2)
+      fail($sformatf("%0d records with status retry full, expected 2",
+                     model.outcomes[STATUS_RETRY_FULL] - retry_full_before));
+
+    for (int p = 0; p < POOLS; p++) hold_pool[starved*POOLS + p] = 1'b0;
+    wait_cycles(150);
+    if (model.parked_now(starved) != 0) fail($sformatf("queue %0d still holds parked packets", starved));
+    never_pause[neighbour] = 1'b0;
+    watch(-1);
+    model.phase = "";
+  endtask
+
+  // ------------------------------------------------------------------ model 1
+  // Two park-policy queues of one slice hold exactly the large watermark (2)
+  // with no refill outstanding, so neither is below its watermark. Each takes
+  // a packet that needs three large buffers and parks. The short pool must
+  // still ask for a refill, and both packets must then be served.
+  task automatic phase_model_1(int first, int second);
+    int queues [2] = '{first, second};
+    model.phase = "model 1";
+    set_queue(first, 1'b1, 1'b1);
+    set_queue(second, 1'b1, 1'b1);
+    wait_cycles(6);
+    traffic = 2;
+
+    // large pools down to the watermark; a refill on the way starts again
+    foreach (queues[i])
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        int extra = model.pool_count(queues[i], POOL_LARGE) - model.watermark[POOL_LARGE];
+        if (extra == 0 && !model.pool_outstanding(queues[i], POOL_LARGE)) break;
+        if (extra > 0) add_script(queues[i], ONE_LARGE, extra);
+        wait_script();
+        wait_refills_quiet();
+      end
+    foreach (queues[i])
+      if (model.pool_count(queues[i], POOL_LARGE) != 2 || model.pool_outstanding(queues[i], POOL_LARGE))
+        fail($sformatf("queue %0d: large pool holds %0d, setup failed", queues[i],
+                       model.pool_count(queues[i], POOL_LARGE)));
+
+    foreach (queues[i]) begin
+      watched[queues[i]] = 1'b1;
+      add_script(queues[i], THREE_LARGE);
+    end
+    clear_traces();
+    wait_script();
+    wait_cycles(200);
+
+    if (record_trace.size() != 2) fail($sformatf("%0d of 2 three-buffer packets left", record_trace.size()));
+    foreach (record_trace[i]) begin
+      int     q = record_trace[i].qid;
+      int     asked = 0;
+      longint accept_edge = record_trace[i].at_edge;
+      foreach (accept_trace[j])
+        if (accept_trace[j].qid == q && accept_trace[j].tag == record_trace[i].tag)
+          accept_edge = accept_trace[j].at_edge;
+      if (record_trace[i].at_edge - accept_edge <= RECORD_LATENCY)
+        fail($sformatf("queue %0d: three-buffer packet with two large buffers did not park", q));
+      if (record_trace[i].status !== STATUS_OK || last_record_of[q][42:41] !== 2'd3)
+        fail($sformatf("queue %0d: parked three-buffer packet not served", q));
+      foreach (request_trace[j])
+        if (request_trace[j].qid == q && request_trace[j].pool == POOL_LARGE && request_trace[j].at_edge > accept_edge)
+          asked++;
+      if (asked == 0) fail($sformatf("queue %0d: no large refill after its packet parked", q));
+    end
+    watch(-1);
+    model.phase = "";
+  endtask
+
+  // ------------------------------------------------------------------ pause limit
+  // In each slice a starved park-policy queue parks packets one at a time
+  // beside a low park-policy queue (small refill held). With one entry taken
+  // the low queue runs, and with two (six free) it is paused. Rewriting the
+  // starved queue's setting unchanged must not wake its entry. Then the
+  // buffer fills and one packet gets status retry full.
+  task automatic phase_pause_limit(int first_starved, int first_low);
+    model.phase = "pause limit";
+    for (int s = 0; s < SLICES; s++) begin
+      int starved = first_starved + s;
+      int low     = first_low + s;
+      int retry_full_before = model.outcomes[STATUS_RETRY_FULL];
+      set_queue(starved, 1'b1, 1'b1);
+      set_queue(low, 1'b1, 1'b1);
+      wait_cycles(6);
+
+      add_script(starved, 100);
+      wait_script();
+      wait_cycles(12);
+      if (pause_queue[low] !== 1'b0) fail($sformatf("queue %0d paused with seven free entries", low));
+
+      slots_watched = 1'b1;
+      slot_trace.delete();
+      set_queue(starved, 1'b1, 1'b1);
+      wait_cycles(30);
+      if (slot_trace.size() != 0)
+        fail($sformatf("replay slot at edge %0d after an unchanged setting of queue %0d", slot_trace[0], starved));
+      slots_watched = 1'b0;
+
+      obey_pause = 1'b0;
+      add_script(starved, 100);
+      wait_script();
+      wait_cycles(12);
+      if (pause_queue[low] !== 1'b1) fail($sformatf("low queue %0d not paused with six free entries", low));
+
+      add_script(starved, 100, RETRY_ENTRIES - 1);
+      wait_script();
+      obey_pause = 1'b1;
+      wait_cycles(12);
+      if (model.outcomes[STATUS_RETRY_FULL] - retry_full_before != 1)
+        fail($sformatf("slice %0d: %0d records with status retry full, expected 1", s,
+                       model.outcomes[STATUS_RETRY_FULL] - retry_full_before));
+
+      for (int p = 0; p < POOLS; p++) hold_pool[starved*POOLS + p] = 1'b0;
+      wait_cycles(120);
+      if (model.parked_now(starved) != 0) fail($sformatf("queue %0d still holds parked packets", starved));
+      if (pause_queue[low] !== 1'b0) fail($sformatf("queue %0d still paused with the retry buffer empty", low));
+      hold_pool[low*POOLS + POOL_SMALL] = 1'b0;
+    end
+    model.phase = "";
   endtask
 
   // ------------------------------------------------------------------ park and replay
@@ -1090,6 +1565,17 @@ module rxs_tb;
     int parked_queue = 14;
     int flushed = 31;
     int retry_full_before;
+    logic [31:0] discarded_before;
+    int late_refills;
+    bit directed [QUEUES];
+
+    // queues of the directed phases, kept out of the random traffic
+    for (int q = 200; q < 272; q++) directed[q] = 1'b1;
+    for (int q = 200; q < 214; q++) hold_pool[q*POOLS + POOL_LARGE] = 1'b1;
+    for (int q = 214; q < 226; q++) hold_queue(q);
+    for (int q = 232; q < 241; q++) hold_queue(q);
+    for (int q = 256; q < 264; q++) hold_queue(q);
+    for (int q = 264; q < 272; q++) hold_pool[q*POOLS + POOL_SMALL] = 1'b1;
 
     hold_queue(5);
     hold_queue(13);
@@ -1102,6 +1588,16 @@ module rxs_tb;
     hold_queue(33);
     start_up();
     model.replay_wait_checked = 1'b1;
+
+    // directed cases
+    for (int q = 200; q < 226; q++) set_queue(q, 1'b1, 1'b1);
+    traffic = 2;
+    phase_model_2(200);
+    phase_model_3(209, 214);
+    phase_model_4(232);
+    phase_e2(240, 248);
+    phase_pause_limit(256, 264);
+    for (int q = 200; q < 226; q++) hold_pool[q*POOLS + POOL_LARGE] = 1'b0;
 
     // two queues of slice 5, back to back
     set_queue(5, 1'b1, 1'b1);
@@ -1170,7 +1666,7 @@ module rxs_tb;
     end
     wait_cycles(6);
     for (int q = 0; q < QUEUES; q++)
-      if (q != flushed) queue_choice.push_back(q);
+      if (q != flushed && !directed[q]) queue_choice.push_back(q);
     for (int copy = 0; copy < 30; copy++)
       foreach (park_queues[i]) queue_choice.push_back(park_queues[i]);
     length_mix = 1;
@@ -1185,6 +1681,7 @@ module rxs_tb;
     wait_cycles(100);
 
     // queue disable flushes parked packets and discards the late refill
+    model.phase = "E5";
     set_queue(flushed, 1'b1, 1'b1);
     wait_cycles(6);
     traffic = 2;
@@ -1198,11 +1695,18 @@ module rxs_tb;
     check_queue_register(flushed, 1'b0, 1'b1, 1'b0, 1'b0);
     add_script(flushed, 700, 2);
     wait_script();
+    read_register(counter_address(flushed % SLICES, COUNT_DISCARDED), discarded_before);
+    late_refills = 0;
+    foreach (refills[i])
+      if (refills[i].qid == flushed) late_refills++;
+    if (late_refills == 0) fail("no refill of the disabled queue outstanding");
     release_holds();
     wait_refills_quiet();
     wait_cycles(20);
     check_queue_register(flushed, 1'b0, 1'b1, 1'b1, 1'b0);
+    expect_register(counter_address(flushed % SLICES, COUNT_DISCARDED), discarded_before + late_refills);
     set_queue(flushed, 1'b1, 1'b0);
+    model.phase = "";
 
     drain();
     if (pause_queue !== '0) fail("pause bits left high with nothing parked");
@@ -1355,6 +1859,9 @@ module rxs_tb;
     logic [1:0]  small_resp;
     logic [1:0]  write_resp;
     int          held_count;
+    logic [7:0]  two_back;
+    int          held_over_both;
+    int          stale_before;
 
     start_up();
     length_mix = 1;
@@ -1408,25 +1915,49 @@ module rxs_tb;
     check_refill_levels();
     check_counters();
 
-    // two core resets with a response held over both
+    // two core resets with responses held over both
+    model.phase = "E4";
     traffic = 1;
     wait_cycles(300);
     hold_all = 1'b1;
     wait_cycles(150);
-    if (refills.size() == 0) fail("no refill in flight before the second core reset");
+    two_back     = model.epoch;
+    stale_before = stale_of_epoch[two_back];
     core_reset();
+    held_over_both = 0;
+    foreach (refills[i])
+      if (refills[i].tag == two_back) held_over_both++;
+    if (held_over_both == 0) fail("no refill in flight before the two core resets");
     wait_cycles(60);
     core_reset();
-    wait_cycles(60);
-    traffic  = 0;
+    traffic = 0;
+
+    // every pool asks again first, so each old response finds a refill outstanding
+    begin
+      int quiet  = 0;
+      int waited = 0;
+      while (quiet < 40 && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+        quiet = refill_req_valid ? 0 : quiet + 1;
+      end
+      if (quiet < 40) fail("refill requests did not settle after the core reset");
+    end
     hold_all = 1'b0;
     wait_refills_quiet(8000);
     expect_register(ADDR_EPOCH, epoch_before + 3, 32'hFF);
+    if (stale_of_epoch[two_back] - stale_before != held_over_both)
+      fail($sformatf("%0d of %0d responses of epoch %0d came back", stale_of_epoch[two_back] - stale_before,
+                     held_over_both, two_back));
     read_register(ADDR_STALE, data);
-    if (data !== model.stale_responses && data !== model.stale_since_reset)
-      fail($sformatf("STALE_RESPONSES reads %0d, expected %0d", data, model.stale_since_reset));
+    if (data !== model.stale_since_reset)
+      fail($sformatf("STALE_RESPONSES reads %0d, expected %0d since the last core reset", data,
+                     model.stale_since_reset));
 
+    // traffic that would take any address of a discarded response
+    traffic = 1;
     wait_cycles(300);
+    model.phase = "";
     drain();
     check_refill_levels();
     check_counters();
