@@ -654,9 +654,11 @@ module rxs_tb;
     s_axi_rready  = 1'b0;
   endtask
 
-  // data_lead > 0 presents the data that many cycles before the address, < 0 after
+  // data_lead > 0 presents the data that many cycles before the address, < 0 after.
+  // ready_delay > 0 holds bready or rready low for that many cycles of a
+  // valid response, which must stay as it is.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] resp, input int data_lead = 0);
+                           output logic [1:0] resp, input int data_lead = 0, input int ready_delay = 0);
     bit address_done = 1'b0;
     bit data_done    = 1'b0;
     int step         = 0;
@@ -680,7 +682,7 @@ module rxs_tb;
       if (data_done)    s_axi_wvalid  = 1'b0;
       step++;
     end
-    s_axi_bready = 1'b1;
+    s_axi_bready = ready_delay == 0;
     while (!s_axi_bvalid) begin
       axi_step();
       if (axi_abort) begin
@@ -688,13 +690,23 @@ module rxs_tb;
         return;
       end
     end
+    if (ready_delay > 0) begin
+      logic [1:0] held_resp = s_axi_bresp;
+      repeat (ready_delay) begin
+        axi_step();
+        if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_resp)
+          fail("write response fell or changed while bready was low");
+      end
+      s_axi_bready = 1'b1;
+    end
     resp = s_axi_bresp;
     axi_end_edge = cycle + 1;
     axi_step();
     s_axi_bready = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          input int ready_delay = 0);
     data = 'x;
     resp = 2'bxx;
     axi_step();
@@ -711,13 +723,23 @@ module rxs_tb;
     axi_address_edge = cycle + 1;
     axi_step();
     s_axi_arvalid = 1'b0;
-    s_axi_rready  = 1'b1;
+    s_axi_rready  = ready_delay == 0;
     while (!s_axi_rvalid) begin
       axi_step();
       if (axi_abort) begin
         axi_idle();
         return;
       end
+    end
+    if (ready_delay > 0) begin
+      logic [31:0] held_data = s_axi_rdata;
+      logic [1:0]  held_resp = s_axi_rresp;
+      repeat (ready_delay) begin
+        axi_step();
+        if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held_data || s_axi_rresp !== held_resp)
+          fail("read response fell or changed while rready was low");
+      end
+      s_axi_rready = 1'b1;
     end
     data = s_axi_rdata;
     resp = s_axi_rresp;
@@ -1775,10 +1797,17 @@ module rxs_tb;
     expect_register(ADDR_MEDIUM_SIZE, MEDIUM_RESET, 32'h3FFF);
     write_register(ADDR_LARGE_SIZE, 32'h0000_3FFF);
     expect_register(ADDR_LARGE_SIZE, 32'h3FFF, 32'h3FFF);
+    write_register(ADDR_LARGE_SIZE, 32'h0000_1234, 4'b0010);
+    expect_register(ADDR_LARGE_SIZE, 32'h12FF, 32'h3FFF);
+    write_register(ADDR_LARGE_SIZE, 32'h0000_2156, 4'b0001);
+    expect_register(ADDR_LARGE_SIZE, 32'h1256, 32'h3FFF);
     write_register(ADDR_WATERMARK, 32'h0003_0200);
     expect_register(ADDR_WATERMARK, 32'h0003_0200, 32'h0003_0303);
     write_register(ADDR_WATERMARK, 32'h0000_0003, 4'b0001);
     expect_register(ADDR_WATERMARK, 32'h0003_0203, 32'h0003_0303);
+    write_register(ADDR_WATERMARK, 32'h0001_0102, 4'b0110);
+    expect_register(ADDR_WATERMARK, 32'h0001_0103, 32'h0003_0303);
+    write_register(ADDR_WATERMARK, 32'h0003_0203);
 
     // data before address, address before data
     axi_write(ADDR_MEDIUM_SIZE, 32'h0000_0900, 4'hF, resp, 3);
@@ -1804,6 +1833,21 @@ module rxs_tb;
     check_epoch();
     write_register(ADDR_STALE, 32'h5);
     expect_register(ADDR_STALE, 0);
+
+    // responses held while the master is not ready
+    axi_read(ADDR_CONFIG, data, resp, 3);
+    if (resp !== RESP_OKAY || data[11:0] !== {4'(SLICES), 8'(QUEUES_PER_SLICE)})
+      fail($sformatf("read of CONFIG with rready late answered %0d with %h", resp, data));
+    axi_read(ADDR_STALE, data, resp, 2);
+    if (resp !== RESP_OKAY || data !== '0)
+      fail($sformatf("read of STALE_RESPONSES with rready late answered %0d with %h", resp, data));
+    axi_read(16'h0008, data, resp, 2);
+    if (resp !== RESP_SLVERR || data !== '0)
+      fail($sformatf("read of unmapped 0008 with rready late answered %0d", resp));
+    axi_write(ADDR_ALARM, 32'h0, 4'hF, resp, 0, 3);
+    if (resp !== RESP_OKAY) fail($sformatf("write of ALARM with bready late answered %0d", resp));
+    axi_write(16'h0008, 32'h0, 4'hF, resp, 0, 2);
+    if (resp !== RESP_SLVERR) fail($sformatf("write of unmapped 0008 with bready late answered %0d", resp));
 
     // unmapped addresses
     foreach (unmapped[i]) begin
@@ -2113,6 +2157,28 @@ module rxs_tb;
       sensor_stimulus_pkg::sensor_code = codes[i];
       repeat (4) @(negedge sns_clk);
       expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, codes[i]}, 32'h0001_03FF);
+    end
+
+    // a code held only between rising sns_clk edges is never captured
+    begin
+      bit          done = 1'b0;
+      logic [31:0] data;
+      fork
+        begin
+          repeat (3) begin
+            @(posedge sns_clk);
+            #(5ns) sensor_stimulus_pkg::sensor_code = 10'h3C3;
+            #(25ns) sensor_stimulus_pkg::sensor_code = 10'h0F0;
+          end
+          repeat (4) @(negedge sns_clk);
+          done = 1'b1;
+        end
+        while (!done) begin
+          read_register(ADDR_SENSOR, data);
+          if (data[9:0] === 10'h3C3) fail("SENSOR holds a code that was never present at a rising sns_clk edge");
+        end
+      join
+      if (data[9:0] !== 10'h0F0) fail($sformatf("SENSOR reads %h after the between-edge codes", data));
     end
 
     // alarm level and sticky bit
