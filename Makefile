@@ -16,6 +16,7 @@ include tools/ci.mk
 include model/model.mk
 include tools/checks.mk
 include tools/bench.mk
+include tools/targets.mk
 
 # ---------------------------------------------------------------- entry points
 .PHONY: help synth place ci ci-function ci-early
