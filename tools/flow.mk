@@ -2,7 +2,8 @@
 # flow.mk : slice layout through the stock flow on laypnr
 # ============================================================================
 
-PROJECT_DIR   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR   ?= $(abspath $(dir $(SLICE_MAKEFILE))/..)
 FLOW_HOME     ?= /opt/orfs/flow
 LAYOUT_EXE    ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 4
@@ -68,7 +69,7 @@ floorplan-slice: slice-inputs
 
 place-slice: slice-inputs
 	$(SLICE_MAKE) place
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) report-place-slice check-floorplan-slice image-slice
+	$(MAKE) -f $(SLICE_MAKEFILE) report-place-slice check-floorplan-slice image-slice
 
 cts-slice: slice-inputs
 	$(SLICE_MAKE) cts
@@ -80,7 +81,7 @@ route-slice: slice-inputs
 	$(SLICE_MAKE) cts grt
 	$(call slice_make,$(SLICE_ROUTE_THREADS)) route
 	$(SLICE_MAKE) finish
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) final-slice report-route-slice image-routed-slice
+	$(MAKE) -f $(SLICE_MAKEFILE) final-slice report-route-slice image-routed-slice
 
 # ---------------------------------------------------------------- hand-off
 SLICE_FINAL := $(SLICE_WORK)/final
