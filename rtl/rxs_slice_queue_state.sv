@@ -220,15 +220,21 @@ module rxs_slice_queue_state
     end
 
     // ---------------------------------------------------------------- refill candidates and level
+    logic [POOLS-1:0] candidate_of_queue;
+    logic             low_of_queue;
+
     always_comb begin
-      low_flags[q] = 1'b0;
+      low_of_queue = 1'b0;
       for (int p = 0; p < POOLS; p++) begin
-        refill_candidate[POOLS*q+p] = enable_flags[q] && !outstanding[q][p] && (count_bank[q][p] <= 4'd4)
-                                      && ((count_bank[q][p] <= 4'(watermark_less_one[p])) || short_bank[q][p]);
-        low_flags[q] = low_flags[q] || (count_bank[q][p] <= 4'(watermark_less_one[p])) || outstanding[q][p]
+        candidate_of_queue[p] = enable_flags[q] && !outstanding[q][p] && (count_bank[q][p] <= 4'd4)
+                                && ((count_bank[q][p] <= 4'(watermark_less_one[p])) || short_bank[q][p]);
+        low_of_queue = low_of_queue || (count_bank[q][p] <= 4'(watermark_less_one[p])) || outstanding[q][p]
                        || short_bank[q][p];
       end
     end
+
+    assign refill_candidate[POOLS*q +: POOLS] = candidate_of_queue;
+    assign low_flags[q] = low_of_queue;
 
     assign outstanding_flags[q] = |outstanding[q];
 
