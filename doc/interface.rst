@@ -269,9 +269,10 @@ of up to three buffers.
 ------------
 
 Records of one queue leave in the order in which the descriptors were
-accepted, with two exceptions: a record with status retry full can leave
-before records of its queue's parked packets, and after a policy change from
-park to drop new packets can overtake the queue's parked packets. Records of
+accepted, with three exceptions: a record with status retry full or error
+can leave before records of its queue's parked packets, and after a policy
+change from park to drop new packets can overtake the queue's parked
+packets. Records of
 different queues leave in acceptance order when nothing is parked. The
 order of a replayed record against other queues is free.
 
