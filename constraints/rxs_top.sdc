@@ -137,11 +137,17 @@ set_output_delay {*}$fabric -min 0   [get_ports fabric_out*]
 # ----------------------------------------------------------------------------
 
 # Each reset is asserted asynchronously and released through a synchronizer
-# of its own clock. Its paths are bounded to one period of that clock in
-# place of a recovery check, and their hold checks are dropped.
-foreach {reset clock} {rst_n clk  axi_rst_n axi_clk  fab_rst_n fab_clk  sns_rst_n sns_clk} {
+# of its own clock. The path into the synchronizer is bounded to one period
+# of that clock in place of a recovery check. Beyond it, the asserting edge
+# passes the synchronizer's asynchronous clear to every register of the
+# domain across the die. A reset is held for at least eight cycles, so that
+# edge gets four periods and still acts for four; the releasing edge is
+# timed as an ordinary path from the second stage. Hold checks are dropped.
+foreach {reset clock synchronizer} {rst_n clk u_core_reset  axi_rst_n axi_clk u_axi_reset
+                                    fab_rst_n fab_clk u_fab_reset  sns_rst_n sns_clk u_sns_reset} {
   set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $reset]
-  set_max_delay $period($clock) -ignore_clock_latency -from [get_ports $reset]
+  set_max_delay [expr {4 * $period($clock)}] -ignore_clock_latency -from [get_ports $reset]
+  set_max_delay $period($clock) -ignore_clock_latency -from [get_ports $reset] -to [get_cells $synchronizer.*]
   set_false_path -hold -from [get_ports $reset]
 }
 
