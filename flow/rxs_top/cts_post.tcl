@@ -91,9 +91,9 @@ proc pad_net { net_name groups target } {
   set added 0
   set arrival [latest_arrival $groups]
   while { $target - $arrival > $step / 2.0 } {
-    set name ${net_name}_pad$added
     global_route -start_incremental
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -buffer_name $name -net_name $name \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -buffer_name ${net_name}_pad$added \
+      -net_name ${net_name}_padded$added \
       -location [list [to_um $x] [to_um $y]]
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
@@ -163,19 +163,35 @@ dict for {branch pins} $branches {
 # axi_clk is padded at the root of its tree
 set bottom_pins [clock_sinks [lindex [dict get $::rxs_register_roots bottom] 0]]
 set axi_target [mean_arrival $bottom_pins]
-incr padding [pad_net axi_clk_root [list [clock_sinks axi_clk_root]] $axi_target]
+incr padding [pad_net axi_clk_root_out [list [clock_sinks axi_clk_root_out]] $axi_target]
 
 # The lower fabric stage is padded to the upper one
-set upper [mean_arrival [clock_sinks fab_stage2_root]]
-incr padding [pad_net fab_stage1_root [list [clock_sinks fab_stage1_root]] $upper]
+set upper [mean_arrival [clock_sinks fab_stage2_root_out]]
+incr padding [pad_net fab_stage1_root_out [list [clock_sinks fab_stage1_root_out]] $upper]
 
 utl::info FLW 945 "clock balance: $padding buffers"
 detailed_placement
 
 # ---------------------------------------------------------------- constraints
 # Port delays count from the mean arrival at the registers, which only the
-# built tree gives
+# built tree gives. From here on the steps work in the sign-off modes. The
+# SDC's flow mode bounds scan_en and test_mode by a period less that mean
+# arrival, about 170 ps for wires that cross the die, and with those ends
+# far out of reach repair spent little on the rest. The shift mode is read
+# first and its hold repaired, which covers the scan paths. The function
+# mode read after it replaces its clocks, port delays and case analysis,
+# and stays for setup and hold in every later step.
 set ::clock_tree_built 1
+global_route -congestion_iterations 30 -allow_congestion
+
+set ::SIGNOFF_MODE shift
+read_sdc $::env(RXS_TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+detailed_placement
+
+set ::SIGNOFF_MODE func
 read_sdc $::env(RXS_TOP_SDC)
 set_propagated_clock [all_clocks]
 global_route -congestion_iterations 30 -allow_congestion

@@ -20,7 +20,7 @@ proc trunk_buffer { name input x y } {
   $inst setLocation [expr { round(($x - [to_um [$master getWidth]] / 2.0) * $dbu) }] \
     [expr { round(($y - 0.135) * $dbu) }]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -119,7 +119,7 @@ foreach half {low high} half_y [list $low_y $high_y] pairs {{0 1} {2 3}} {
 # built.
 set below_middle [lindex [lsort -dictionary [lsearch -all -inline $::rxs_trunk_cells clk_trunk_up_*]] end]
 set below_middle_y [expr { [to_um [lindex [[$block findInst $below_middle] getLocation] 1]] + 0.135 }]
-set feeds [dict create bottom [list $below_middle $below_middle_y] top [list clk_trunk_middle $middle_y]]
+set feeds [dict create bottom [list ${below_middle}_out $below_middle_y] top [list clk_trunk_middle_out $middle_y]]
 set ::rxs_register_roots {}
 foreach strip {bottom top} {
   set x_sum 0.0
@@ -143,7 +143,7 @@ foreach strip {bottom top} {
   $free setLocation [expr { round(($root_x + 2.0) * $dbu) }] [expr { round($root_y * $dbu) }]
   $free setPlacementStatus PLACED
   [$free findITerm A] connect $root
-  set free_net [odb::dbNet_create $block clk_${strip}_free]
+  set free_net [odb::dbNet_create $block clk_${strip}_free_out]
   $free_net setSigType CLOCK
   [$free findITerm Y] connect $free_net
 
@@ -236,7 +236,7 @@ foreach stage {1 2} {
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach name $::rxs_trunk_cells {
   if { ![string match clk_tap? $name] } {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net ${name}_out
   }
 }
 # The register roots and their nets are left free, since the register
@@ -245,7 +245,7 @@ set register_roots {^(clk_bottom|clk_top|axi_clk|fab_stage1|fab_stage2)_root$}
 set_dont_touch [get_cells [lsearch -all -inline -not -regexp $::rxs_trunk_cells $register_roots]]
 foreach name $::rxs_trunk_cells {
   if { ![regexp $register_roots $name] } {
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets ${name}_out]
   }
 }
 utl::info FLW 931 [format "clk trunk: %d buffers, taps at y %s um" [llength $::rxs_trunk_cells] \
@@ -260,7 +260,7 @@ dict for {strip roots} $::rxs_register_roots {
   lassign $roots root free gates
   lappend tree_nets $root $free {*}$gates
 }
-lappend tree_nets axi_clk_root fab_stage1_root fab_stage2_root
+lappend tree_nets axi_clk_root_out fab_stage1_root_out fab_stage2_root_out
 foreach port {fab_clk sns_clk} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }

@@ -91,3 +91,6 @@ foreach stage [list [lsort -unique $first_stage] [lsort -unique $second_stage]] 
   set ury [snap [expr { $centre_y + $height / 2.0 }] 0.27]
   make_region fabric_stage$stage_number [list [list $region_llx $lly $region_urx $ury]] $stage
 }
+
+# ---------------------------------------------------------------- droop alarm
+source [file join [file dirname [info script]] alarm.tcl]
