@@ -60,7 +60,7 @@ top-inputs:
 	  "2_2_floorplan_macro::$(TOP_FLOW_FILES)/macro_place.tcl,$(TOP_FLOW_FILES)/blockages.tcl" \
 	  "2_3_floorplan_tapcell::" \
 	  "2_4_floorplan_pdn::$(TOP_FLOW_FILES)/pdn.tcl" \
-	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
+	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/alarm.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
 	  "3_2_place_iop::" \
 	  "3_3_place_gp:placement:$(TOP_FLOW_FILES)/place_release.tcl" \
 	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_resize.tcl" \
