@@ -50,7 +50,18 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pools",
+      "+test=three_buffer",
+      "+test=refill",
+      "+test=park",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=fabric_reset",
+      "+test=sensor_reset",
+      "+test=fabric_sensor"
     ],
     "timescale": "1ns/1ps"
   },
