@@ -19,7 +19,7 @@ include tools/bench.mk
 include tools/targets.mk
 
 # ---------------------------------------------------------------- entry points
-.PHONY: help synth place ci ci-function ci-early
+.PHONY: help synth place ci ci-function ci-early signoff handoff
 
 help:
 	@echo "make ci        checks of every landing (bench, mutants, slice placement, equivalence, early sign-off)"
@@ -50,3 +50,35 @@ ci-function:
 ci-early: ci-def-slice
 	signoff run signoff/rxs_slice.toml --early build/ci/rxs_slice_gp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-slice
 	signoff run signoff/rxs_top.toml --early build/synth/rxs_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-top
+
+# ---------------------------------------------------------------- sign-off of every level
+SIGNOFF_CHECKS := eqcheck-slice-placed scan-shift-slice scan-shift-top x-check flat-timing targets
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) place-slice
+	$(MAKE) route-slice
+	$(MAKE) views-slice
+	$(MAKE) sensor-gds
+	$(MAKE) place-top
+	$(MAKE) route-top
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/rxs_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rxs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# ---------------------------------------------------------------- hand-off views
+HANDOFF := build/handoff
+SLICE_OUT := build/flow/rxs_slice
+TOP_OUT := build/flow/rxs_top
+
+handoff:
+	mkdir -p $(HANDOFF)/rxs_slice $(HANDOFF)/rxs_top $(HANDOFF)/supply_sensor
+	cp $(SLICE_OUT)/final/rxs_slice.gds $(SLICE_OUT)/final/rxs_slice.v $(SLICE_OUT)/final/rxs_slice.spef \
+	   $(SLICE_OUT)/rxs_slice.lef $(SLICE_OUT)/views/rxs_slice_*.lib $(SLICE_OUT)/pin_order.csv $(HANDOFF)/rxs_slice/
+	cp constraints/rxs_slice.sdc $(HANDOFF)/rxs_slice/
+	cp $(TOP_OUT)/final/rxs_top.gds $(TOP_OUT)/final/rxs_top.v $(TOP_OUT)/final/rxs_top.spef $(HANDOFF)/rxs_top/
+	cp constraints/rxs_top.sdc $(HANDOFF)/rxs_top/
+	cp views/supply_sensor.lef views/supply_sensor_*.lib build/views/supply_sensor.gds $(HANDOFF)/supply_sensor/
