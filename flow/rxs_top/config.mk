@@ -140,11 +140,15 @@ export RXS_TRUNK_STEP = 150
 # it is read from the slice's slow view (max_clock_tree_path).
 export RXS_SLICE_INSERTION ?=
 
-# In ps. Hold is repaired at both corners and binds at the fast one. The
-# repair after routing reads it under its own name, since the flow clears
-# HOLD_SLACK_MARGIN in that step.
-export HOLD_SLACK_MARGIN = 10
-export RXS_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+# In ps. Hold is repaired at both corners and binds at the fast one.
+# Sign-off's extraction read about 50 ps more than the flow's on the worst
+# paths at SS (the alarm 298 ps against 255), so setup repair aims that far
+# past the target. The repair after routing reads both margins under names
+# of their own, since the flow clears them in that step.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 50
+export RXS_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
+export RXS_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
