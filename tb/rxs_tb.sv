@@ -1757,6 +1757,75 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ queue register sweep
+  // Every local queue of slice 0 is written and read back in two passes, the
+  // second the complement of the first, so each enable and policy bit takes
+  // both values. After each pass a starved drop-policy queue of the slice
+  // must still drop beside its park-policy neighbours, and after the second
+  // a starved park-policy queue must park. Local queue 1 comes in held empty
+  // from reset.
+  function automatic bit sweep_enable(int local_index, int pass);
+    return local_index[0] ^ pass[0];
+  endfunction
+
+  function automatic bit sweep_policy(int local_index, int pass);
+    return local_index[1] ^ pass[0];
+  endfunction
+
+  task automatic phase_queue_sweep();
+    int starved_drop [2] = '{1 * SLICES, 2 * SLICES};
+    int starved_park = 0;
+    model.phase = "queue sweep";
+    traffic = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // Local queue 1 is refilled before this pass disables it, so it reads
+      // idle at once. Local queues 0 and 2 are held while disabled, so they
+      // come back empty.
+      if (pass == 1) begin
+        for (int p = 0; p < POOLS; p++) hold_pool[starved_drop[0]*POOLS + p] = 1'b0;
+        wait_refills_quiet();
+        hold_queue(starved_drop[1]);
+        hold_queue(starved_park);
+      end
+
+      // settings, rising then falling
+      for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
+        int local_index = pass == 0 ? i : QUEUES_PER_SLICE - 1 - i;
+        set_queue(local_index * SLICES, sweep_enable(local_index, pass), sweep_policy(local_index, pass));
+      end
+      wait_cycles(6);
+
+      // starved queues
+      watch(starved_drop[pass]);
+      add_script(starved_drop[pass], 100, 3);
+      if (pass == 1) add_script(starved_park, 100);
+      wait_script();
+      wait_cycles(20);
+      check_records(STATUS_DROPPED, 1'b0);
+
+      // read back
+      for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
+        int q       = i * SLICES;
+        bit enable  = sweep_enable(i, pass);
+        bit parked  = pass == 1 && q == starved_park;
+        bit pending = 1'b0;
+        for (int p = 0; p < POOLS; p++) pending |= model.pool_outstanding(q, p);
+        check_queue_register(q, enable, sweep_policy(i, pass), !enable && !pending && !parked, parked);
+      end
+    end
+
+    // the parked packet leaves once its queue is refilled
+    release_holds();
+    wait_refills_quiet();
+    wait_cycles(20);
+    if (last_record_of[starved_park][40:39] !== STATUS_OK)
+      fail($sformatf("queue %0d: parked packet not served after its refill", starved_park));
+    check_queue_register(starved_park, 1'b1, 1'b1, 1'b0, 1'b0);
+    watch(-1);
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ registers
   task automatic test_registers();
     logic [31:0] data;
@@ -1767,6 +1836,7 @@ module rxs_tb;
     logic [15:0] unmapped [14] = '{16'h0008, 16'h000C, 16'h0028, 16'h002C, 16'h0038, 16'h003C, 16'h0040,
                                    16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2100, 16'h3000, 16'hFFFC};
     sensor_stimulus_pkg::sensor_code = 10'h2C5;
+    hold_queue(1 * SLICES);
     start_up();
 
     // identity and reset values
@@ -1883,6 +1953,7 @@ module rxs_tb;
     check_queue_register(77, 1'b0, 1'b0, 1'b1, 1'b0);
     set_queue(77, 1'b1, 1'b0);
     check_queue_register(77, 1'b1, 1'b0, 1'b0, 1'b0);
+    phase_queue_sweep();
 
     // counters after traffic
     length_mix = 1;
