@@ -1167,9 +1167,46 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ short pools
+  // One queue of each local index, spread over the slices, is held empty from
+  // reset with its first refills outstanding. A small packet then finds all
+  // three pools short. When the first responses land, each pool holds four
+  // addresses, not below its watermark, and must still ask exactly once more.
+  function automatic int short_queue(int local_index);
+    return local_index * SLICES + local_index % SLICES;
+  endfunction
+
+  task automatic phase_short_pools();
+    int asked [QUEUES_PER_SLICE][POOLS];
+    model.phase = "short pools";
+    traffic = 2;
+    for (int i = 0; i < QUEUES_PER_SLICE; i++) add_script(short_queue(i), 100);
+    wait_script();
+    wait_cycles(20);
+    for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
+      int q = short_queue(i);
+      if (last_record_of[q][40:39] !== STATUS_DROPPED)
+        fail($sformatf("queue %0d: packet with every pool empty not dropped", q));
+      for (int p = 0; p < POOLS; p++) asked[i][p] = requests_of[q*POOLS + p];
+    end
+
+    release_holds();
+    wait_refills_quiet();
+    for (int i = 0; i < QUEUES_PER_SLICE; i++) begin
+      int q = short_queue(i);
+      for (int p = 0; p < POOLS; p++)
+        if (requests_of[q*POOLS + p] - asked[i][p] != 1 || model.pool_count(q, p) != SLOTS)
+          fail($sformatf("queue %0d pool %0d: %0d requests after its first response, %0d addresses", q, p,
+                         requests_of[q*POOLS + p] - asked[i][p], model.pool_count(q, p)));
+    end
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ three buffers
   task automatic test_three_buffer();
+    for (int i = 0; i < QUEUES_PER_SLICE; i++) hold_queue(short_queue(i));
     start_up();
+    phase_short_pools();
     length_mix = 2;
     traffic    = 1;
     wait_cycles(2000);
