@@ -1616,6 +1616,55 @@ module rxs_tb;
     model.phase = "";
   endtask
 
+  // ------------------------------------------------------------------ policy change
+  // A packet of a park-policy queue parks for want of a large buffer, and the
+  // queue then turns to drop policy. The queue stays paused while the packet
+  // is parked. A small packet must now be served ahead of it and a large one
+  // dropped, and the parked packet is served once the large refill lands.
+  task automatic phase_policy_change(int q);
+    int order [3] = '{1, 2, 0};
+    model.phase = "policy change";
+    watch(q);
+    set_queue(q, 1'b1, 1'b1);
+    wait_cycles(6);
+    add_script(q, ONE_LARGE);
+    wait_script();
+    wait_cycles(20);
+    if (pause_queue[q] !== 1'b1) fail($sformatf("queue %0d not paused with a parked packet", q));
+
+    set_queue(q, 1'b1, 1'b0);
+    wait_cycles(6);
+    if (pause_queue[q] !== 1'b1)
+      fail($sformatf("queue %0d not paused with a parked packet after the policy change", q));
+
+    // The parked packet keeps the queue paused, so the classifier ignores pause here
+    obey_pause = 1'b0;
+    add_script(q, 100);
+    add_script(q, ONE_LARGE);
+    wait_script();
+    obey_pause = 1'b1;
+    wait_cycles(20);
+
+    hold_pool[q*POOLS + POOL_LARGE] = 1'b0;
+    wait_refills_quiet();
+    wait_cycles(20);
+    if (record_trace.size() != 3 || accept_trace.size() != 3) begin
+      fail($sformatf("queue %0d: %0d records for %0d descriptors", q, record_trace.size(), accept_trace.size()));
+    end else begin
+      foreach (order[i])
+        if (record_trace[i].tag !== accept_trace[order[i]].tag)
+          fail($sformatf("queue %0d: record %0d carries tag %h, expected %h", q, i, record_trace[i].tag,
+                         accept_trace[order[i]].tag));
+      if (record_trace[0].status !== STATUS_OK || record_trace[1].status !== STATUS_DROPPED ||
+          record_trace[2].status !== STATUS_OK)
+        fail($sformatf("queue %0d: statuses %0d %0d %0d, expected ok, dropped, ok", q, record_trace[0].status,
+                       record_trace[1].status, record_trace[2].status));
+    end
+    if (pause_queue[q] !== 1'b0) fail($sformatf("queue %0d still paused with nothing parked", q));
+    watch(-1);
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ park and replay
   task automatic test_park();
     int nine [9];
@@ -1623,6 +1672,7 @@ module rxs_tb;
     int neighbour = 6;
     int parked_queue = 14;
     int flushed = 31;
+    int policy_queue = 280;
     int retry_full_before;
     logic [31:0] discarded_before;
     int late_refills;
@@ -1635,6 +1685,8 @@ module rxs_tb;
     for (int q = 232; q < 241; q++) hold_queue(q);
     for (int q = 256; q < 264; q++) hold_queue(q);
     for (int q = 264; q < 272; q++) hold_pool[q*POOLS + POOL_SMALL] = 1'b1;
+    directed[policy_queue] = 1'b1;
+    hold_pool[policy_queue*POOLS + POOL_LARGE] = 1'b1;
 
     hold_queue(5);
     hold_queue(13);
@@ -1656,6 +1708,7 @@ module rxs_tb;
     phase_model_4(232);
     phase_e2(240, 248);
     phase_pause_limit(256, 264);
+    phase_policy_change(policy_queue);
     for (int q = 200; q < 226; q++) hold_pool[q*POOLS + POOL_LARGE] = 1'b0;
 
     // two queues of slice 5, back to back
