@@ -1826,6 +1826,82 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ pause of parked packets
+  // Each slice parks one packet of each of eight park-policy queues, one queue
+  // to an entry. The record port is then stalled until the record queue is
+  // full, so that no entry can replay, and the large refills are let through.
+  // With every pool full again no queue is low, and its pause bit must come
+  // from its parked packet alone. The rounds move each queue through every
+  // entry, and the slices together take every local index.
+  function automatic int parked_pause_queue(int s, int k);
+    return ((6 * k + s) % QUEUES_PER_SLICE) * SLICES + s;
+  endfunction
+
+  task automatic phase_parked_pause();
+    int filler = 1;
+    model.phase = "parked pause";
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < RETRY_ENTRIES; k++) set_queue(parked_pause_queue(s, k), 1'b1, 1'b1);
+    wait_cycles(6);
+
+    // Slice-wide pause would hold back the later packets of a round, so it is ignored
+    traffic    = 2;
+    obey_pause = 1'b0;
+
+    for (int round = 0; round < RETRY_ENTRIES; round++) begin
+
+      // large pools emptied, their refills held
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < RETRY_ENTRIES; k++) begin
+          int q          = parked_pause_queue(s, k);
+          int held_large = model.pool_count(q, POOL_LARGE);
+          hold_pool[q*POOLS + POOL_LARGE] = 1'b1;
+          add_script(q, THREE_LARGE, held_large / 3);
+          add_script(q, ONE_LARGE, held_large % 3);
+        end
+      wait_script();
+      wait_cycles(20);
+
+      // In the order of the entries, queue k of a slice takes entry (k - round) mod 8
+      for (int e = 0; e < RETRY_ENTRIES; e++)
+        for (int s = 0; s < SLICES; s++)
+          add_script(parked_pause_queue(s, (e + round) % RETRY_ENTRIES), ONE_LARGE);
+      wait_script();
+
+      // record queue full, then the refills
+      record_stall = 1'b1;
+      add_script(filler, 100, RECORD_QUEUE_DEPTH + 4);
+      wait_cycles(60);
+      if (desc_ready !== 1'b0) fail("desc_ready high with the record port stalled and the record queue full");
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < RETRY_ENTRIES; k++) hold_pool[parked_pause_queue(s, k)*POOLS + POOL_LARGE] = 1'b0;
+      wait_refills_quiet();
+      wait_cycles(10);
+      for (int e = 0; e < RETRY_ENTRIES; e++)
+        for (int s = 0; s < SLICES; s++) begin
+          int q = parked_pause_queue(s, (e + round) % RETRY_ENTRIES);
+          if (model.pool_count(q, POOL_LARGE) != SLOTS)
+            fail($sformatf("queue %0d: large pool holds %0d with its packet parked", q,
+                           model.pool_count(q, POOL_LARGE)));
+          if (pause_queue[q] !== 1'b1)
+            fail($sformatf("queue %0d not paused with its packet parked in entry %0d", q, e));
+        end
+
+      // replays
+      record_stall = 1'b0;
+      wait_script();
+      for (int waited = 0; waited < 1000 && model.waiting() > 0; waited++) @(negedge clk);
+      wait_cycles(20);
+      if (model.waiting() > 0) fail($sformatf("%0d packets still waiting after the replays", model.waiting()));
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < RETRY_ENTRIES; k++)
+          if (pause_queue[parked_pause_queue(s, k)] !== 1'b0)
+            fail($sformatf("queue %0d still paused after its replay", parked_pause_queue(s, k)));
+    end
+    obey_pause = 1'b1;
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ record backpressure
   task automatic test_backpressure();
     start_up();
@@ -1843,6 +1919,7 @@ module rxs_tb;
     $display("records in flight: at most %0d", in_flight_max);
     drain();
     credit_check = 1'b0;
+    phase_parked_pause();
     check_refill_levels();
     check_counters();
   endtask
