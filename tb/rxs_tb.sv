@@ -1282,6 +1282,37 @@ module rxs_tb;
     model.phase = "";
   endtask
 
+  // ------------------------------------------------------------------ request turns
+  // In slice 0 the lowest queue of each group of eight takes a packet in
+  // every cycle while the DMA read engine takes one request in ten, so that
+  // it asks for a refill at every turn of its group. The highest queue of
+  // each group is then drained below its small watermark and must still be
+  // given a request while its low neighbour keeps asking.
+  task automatic phase_request_turns();
+    int groups = QUEUES_PER_SLICE / 8;
+    int asked [QUEUES_PER_SLICE / 8];
+    model.phase = "request turns";
+    traffic = 2;
+    request_ready_percent = 10;
+    for (int i = 0; i < 300; i++) add_script((i % groups) * 8 * SLICES, 100);
+    wait_script();
+
+    for (int g = 0; g < groups; g++) begin
+      int top = (8 * g + 7) * SLICES;
+      asked[g] = requests_of[top*POOLS + POOL_SMALL];
+      add_script(top, 100, model.pool_count(top, POOL_SMALL) - 1);
+    end
+    for (int i = 0; i < 600; i++) add_script((i % groups) * 8 * SLICES, 100);
+    wait_script();
+    for (int g = 0; g < groups; g++) begin
+      int top = (8 * g + 7) * SLICES;
+      if (requests_of[top*POOLS + POOL_SMALL] == asked[g])
+        fail($sformatf("queue %0d: no small refill with one address left beside a busy neighbour", top));
+    end
+    request_ready_percent = 100;
+    model.phase = "";
+  endtask
+
   // ------------------------------------------------------------------ refill stress
   task automatic test_refill();
     longint low_before;
@@ -1355,6 +1386,8 @@ module rxs_tb;
     drain();
     phase_model_1(101, 109);
 
+    drain();
+    phase_request_turns();
     drain();
     check_refill_levels();
     check_counters();
