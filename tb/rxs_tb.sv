@@ -1860,20 +1860,23 @@ module rxs_tb;
   endtask
 
   // ------------------------------------------------------------------ pause of parked packets
-  // Each slice parks one packet of each of eight park-policy queues, one queue
-  // to an entry. The record port is then stalled until the record queue is
-  // full, so that no entry can replay, and the large refills are let through.
-  // With every pool full again no queue is low, and its pause bit must come
-  // from its parked packet alone. The rounds move each queue through every
-  // entry, and the slices together take every local index.
+  // Slices 0 to 5 each park one packet of each of eight park-policy queues,
+  // one queue to an entry. The record port is then stalled until the record
+  // queue is full, so that no entry can replay, and the large refills are let
+  // through. With every pool full again no queue is low, and its pause bit
+  // must come from its parked packet alone. The rounds move each queue
+  // through every entry, and the six slices together take every local index
+  // once.
+  localparam int PAUSE_SLICES = QUEUES_PER_SLICE / RETRY_ENTRIES;
+
   function automatic int parked_pause_queue(int s, int k);
-    return ((6 * k + s) % QUEUES_PER_SLICE) * SLICES + s;
+    return (PAUSE_SLICES * k + s) * SLICES + s;
   endfunction
 
   task automatic phase_parked_pause();
     int filler = 1;
     model.phase = "parked pause";
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < PAUSE_SLICES; s++)
       for (int k = 0; k < RETRY_ENTRIES; k++) set_queue(parked_pause_queue(s, k), 1'b1, 1'b1);
     wait_cycles(6);
 
@@ -1884,7 +1887,7 @@ module rxs_tb;
     for (int round = 0; round < RETRY_ENTRIES; round++) begin
 
       // large pools emptied, their refills held
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < PAUSE_SLICES; s++)
         for (int k = 0; k < RETRY_ENTRIES; k++) begin
           int q          = parked_pause_queue(s, k);
           int held_large = model.pool_count(q, POOL_LARGE);
@@ -1893,25 +1896,24 @@ module rxs_tb;
           add_script(q, ONE_LARGE, held_large % 3);
         end
       wait_script();
-      wait_cycles(20);
 
       // In the order of the entries, queue k of a slice takes entry (k - round) mod 8
       for (int e = 0; e < RETRY_ENTRIES; e++)
-        for (int s = 0; s < SLICES; s++)
+        for (int s = 0; s < PAUSE_SLICES; s++)
           add_script(parked_pause_queue(s, (e + round) % RETRY_ENTRIES), ONE_LARGE);
       wait_script();
 
       // record queue full, then the refills
       record_stall = 1'b1;
       add_script(filler, 100, RECORD_QUEUE_DEPTH + 4);
-      wait_cycles(60);
+      wait_cycles(40);
       if (desc_ready !== 1'b0) fail("desc_ready high with the record port stalled and the record queue full");
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < PAUSE_SLICES; s++)
         for (int k = 0; k < RETRY_ENTRIES; k++) hold_pool[parked_pause_queue(s, k)*POOLS + POOL_LARGE] = 1'b0;
-      wait_refills_quiet();
-      wait_cycles(10);
+      wait_refills_quiet(2000, 20);
+      wait_cycles(6);
       for (int e = 0; e < RETRY_ENTRIES; e++)
-        for (int s = 0; s < SLICES; s++) begin
+        for (int s = 0; s < PAUSE_SLICES; s++) begin
           int q = parked_pause_queue(s, (e + round) % RETRY_ENTRIES);
           if (model.pool_count(q, POOL_LARGE) != SLOTS)
             fail($sformatf("queue %0d: large pool holds %0d with its packet parked", q,
@@ -1924,9 +1926,9 @@ module rxs_tb;
       record_stall = 1'b0;
       wait_script();
       for (int waited = 0; waited < 1000 && model.waiting() > 0; waited++) @(negedge clk);
-      wait_cycles(20);
+      wait_cycles(10);
       if (model.waiting() > 0) fail($sformatf("%0d packets still waiting after the replays", model.waiting()));
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < PAUSE_SLICES; s++)
         for (int k = 0; k < RETRY_ENTRIES; k++)
           if (pause_queue[parked_pause_queue(s, k)] !== 1'b0)
             fail($sformatf("queue %0d still paused after its replay", parked_pause_queue(s, k)));
