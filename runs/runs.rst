@@ -18,6 +18,9 @@ slice-place-3    detailed place    +38.8  0      +21.2  763      --   27,831
 slice-route-1    global route      -29.8  -44.8  +10.0  --       --   27,046
 slice-route-2    routed, GDS       +18.6  0      +8.1   21       0    27,046
 top-place-1      detailed place    +148.5 0      --     37       --   334,539
+top-route-1      routed, GDS       -525.5 -68300 +10.6  23       0    334,539
+top-route-2      routed, GDS       -84.3  -13900 +10.0  23       0    334,539
+top-route-3      routed, GDS       -97.5  -3776  +6.6   29       0    334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
@@ -27,4 +30,6 @@ slice-route-1 on, timing is read on the built tree at both corners. The
 figures of slice-route-1 are those after the tree's repair, in the flow
 mode, where that run stopped. Those of slice-route-2 are sign-off's, with
 hold at the worst of SS, TT and FF, and its overflow counts the edges over
-the derated capacity at the end of the flow's global route.
+the derated capacity at the end of the flow's global route. The top's
+routed runs give sign-off's figures in the same way, with the slices timed
+by their views.
