@@ -44,7 +44,7 @@ ci:
 	$(MAKE) ci-early
 
 ci-function:
-	signoff run signoff/rxs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
+	signoff run signoff/rxs_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 	signoff run signoff/rxs_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-slice
 
 ci-early: ci-def-slice

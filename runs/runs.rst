@@ -33,3 +33,16 @@ hold at the worst of SS, TT and FF, and its overflow counts the edges over
 the derated capacity at the end of the flow's global route. The top's
 routed runs give sign-off's figures in the same way, with the slices timed
 by their views.
+
+2. RTL freeze
+=============
+
+The RTL is frozen at commit 8e12352. The first full pass through both
+levels asked for the last changes: the refill response registered at the
+slice's pins (the routed slice's worst path, slice-route-2), the wake-up and
+flush rules that the protocol models found, resets on four outputs that the
+unknown-value check saw unknown, and one process per queue for the refill
+candidates (a second writer that the four-state simulator reported). From
+here on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. Coverage is part of the landing checks from
+this commit on.
