@@ -141,7 +141,7 @@ export RXS_TRUNK_STEP = 150
 export RXS_SLICE_INSERTION ?=
 
 # In ps. Hold is repaired at both corners and binds at the fast one.
-# Sign-off's extraction read about 50 ps more than the flow's on the worst
+# Sign-off's timing read about 50 ps more than the flow's on the worst
 # paths at SS (the alarm 298 ps against 255), so setup repair aims that far
 # past the target. The repair after routing reads both margins under names
 # of their own, since the flow clears them in that step.
@@ -153,6 +153,12 @@ export RXS_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# In percent of each limit. Sign-off's extraction read slews of up to 350
+# ps where the flow read them under the 320 ps limit, so repairs keep 15%
+# in hand. The repair after routing reads it under its own name.
+export SLEW_MARGIN     = 15
+export RXS_SLEW_MARGIN = $(SLEW_MARGIN)
 
 # ---------------------------------------------------------------- finish
 # The GDS takes in the slices' and the sensor's own layouts
