@@ -7,4 +7,5 @@
 # route's estimates. repair_routed_timing is laypnr's own command: it
 # repairs on extracted wires, routes its changes and undoes rounds that lose.
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -setup_margin $::env(RXS_SETUP_MARGIN) -hold_margin $::env(RXS_HOLD_MARGIN)
+  -setup_margin $::env(RXS_SETUP_MARGIN) -hold_margin $::env(RXS_HOLD_MARGIN) \
+  -design_args [list -slew_margin $::env(RXS_SLEW_MARGIN)]
