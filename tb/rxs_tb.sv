@@ -1283,31 +1283,37 @@ module rxs_tb;
   endtask
 
   // ------------------------------------------------------------------ request turns
-  // In slice 0 the lowest queue of each group of eight takes a packet in
-  // every cycle while the DMA read engine takes one request in ten, so that
-  // it asks for a refill at every turn of its group. The highest queue of
-  // each group is then drained below its small watermark and must still be
-  // given a request while its low neighbour keeps asking.
+  // Slice s works on group s mod 6 of its local queues, in groups of eight.
+  // The two lowest queues of the group take every eighth packet between them
+  // while the DMA read engine takes one request in ten. Their six pools then
+  // keep asking for refills beyond the four requests that a slice may have
+  // under way. The highest queue of the group is drained below its small
+  // watermark and must still be given a request beside them. The window is
+  // long because its request can wait behind the four of its slice, each
+  // taking about 80 cycles to be accepted.
+  function automatic int turn_queue(int s, int member);
+    return (8 * (s % (QUEUES_PER_SLICE / 8)) + member) * SLICES + s;
+  endfunction
+
   task automatic phase_request_turns();
-    int groups = QUEUES_PER_SLICE / 8;
-    int asked [QUEUES_PER_SLICE / 8];
+    int asked [SLICES];
     model.phase = "request turns";
     traffic = 2;
     request_ready_percent = 10;
-    for (int i = 0; i < 300; i++) add_script((i % groups) * 8 * SLICES, 100);
+    for (int i = 0; i < 800; i++) add_script(turn_queue(i % SLICES, (i / SLICES) % 2), 100);
     wait_script();
 
-    for (int g = 0; g < groups; g++) begin
-      int top = (8 * g + 7) * SLICES;
-      asked[g] = requests_of[top*POOLS + POOL_SMALL];
+    for (int s = 0; s < SLICES; s++) begin
+      int top = turn_queue(s, 7);
+      asked[s] = requests_of[top*POOLS + POOL_SMALL];
       add_script(top, 100, model.pool_count(top, POOL_SMALL) - 1);
     end
-    for (int i = 0; i < 600; i++) add_script((i % groups) * 8 * SLICES, 100);
+    for (int i = 0; i < 1200; i++) add_script(turn_queue(i % SLICES, (i / SLICES) % 2), 100);
     wait_script();
-    for (int g = 0; g < groups; g++) begin
-      int top = (8 * g + 7) * SLICES;
-      if (requests_of[top*POOLS + POOL_SMALL] == asked[g])
-        fail($sformatf("queue %0d: no small refill with one address left beside a busy neighbour", top));
+    for (int s = 0; s < SLICES; s++) begin
+      int top = turn_queue(s, 7);
+      if (requests_of[top*POOLS + POOL_SMALL] == asked[s])
+        fail($sformatf("queue %0d: no small refill with one address left beside busy neighbours", top));
     end
     request_ready_percent = 100;
     model.phase = "";
