@@ -21,6 +21,7 @@ top-place-1      detailed place    +148.5 0      --     37       --   334,539
 top-route-1      routed, GDS       -525.5 -68300 +10.6  23       0    334,539
 top-route-2      routed, GDS       -84.3  -13900 +10.0  23       0    334,539
 top-route-3      routed, GDS       -97.5  -3776  +6.6   29       0    334,539
+top-route-4      routed, GDS       -92.1  -8994  +8.3   11       0    334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
