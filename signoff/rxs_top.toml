@@ -5,6 +5,10 @@
 include = "signoff/rxs_top.limits.toml"
 design  = "designs/rxs_top.json"
 
+# axi_clk is clk divided by two outside the block, with rising edges aligned
+# at the ports, and the constraints time the two together
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/synth/rxs_top/synth.v"
 def   = "build/flow/rxs_top/final/rxs_top.def"
@@ -58,6 +62,69 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops and the chains are put in by the layout flow after the floorplan"
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "core reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
+reason = "control reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.first_stage", "u_fab_reset.second_stage"]
+reason = "fabric reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sns_rst_n"]
+to     = ["u_sns_reset.first_stage", "u_sns_reset.second_stage"]
+reason = "sensor reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_sns_reset.second_stage"]
+reason = "the sensor domain's reset state, synchronized into axi_clk to clear SENSOR.valid"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n", "fab_rst_n", "sns_rst_n"]
+reason = "a synchronizer's asynchronous clear passes the asserting edge to the registers of its domain, which take the reset synchronously and see it for at least eight cycles; the releasing edge comes from the second stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor_status.capture_toggle"]
+reason = "toggle of each sensor capture, two stages on axi_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor_status.capture", "u_sensor_status.capture_valid"]
+to     = ["u_sensor_status.code", "u_sensor_status.code_valid"]
+reason = "sensor code held on sns_clk and loaded into axi_clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor.alarm"]
+to     = ["u_sensor_status.u_alarm_sync.first_stage"]
+reason = "droop alarm into its two-stage synchronizer for ALARM.seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_sensor.alarm"]
+to     = ["droop_alarm"]
+reason = "the alarm leaves the block unregistered for clock stretching, bounded at 250 ps by the constraints"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "chain inputs shift only in the shift mode; in the function mode scan_en holds every scan flop on its data input"
+
 # ---------------------------------------------------------------- power
 # Feed points at the bumps, written by power_sources.tcl (make power-sources-top)
 [power]
