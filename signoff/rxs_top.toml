@@ -62,6 +62,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops and the chains are put in by the layout flow after the floorplan"
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored as the interface manual says"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies in these data bits or in the top byte"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10)"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
@@ -94,7 +110,7 @@ reason = "the sensor domain's reset state, synchronized into axi_clk to clear SE
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "axi_rst_n", "fab_rst_n", "sns_rst_n"]
+from   = ["rst_n", "axi_rst_n", "sns_rst_n"]
 reason = "a synchronizer's asynchronous clear passes the asserting edge to the registers of its domain, which take the reset synchronously and see it for at least eight cycles; the releasing edge comes from the second stage"
 
 [[crossing]]
