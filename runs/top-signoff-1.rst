@@ -52,6 +52,10 @@ and its best sign-off figure at SS is 288 ps, from top-route-3.
 4. Not checked
 ==============
 
+The DRC deck, which takes most of a top run, had not reported after 60
+minutes, so drc, levels and the goals of this run are unknown and stand
+for the next whole run.
+
 The scan chains of the top were not simulated. The figures rest on the
 slice's timing views, not on its layout, and flat timing is the project's
 own script (make flat-timing).
