@@ -176,6 +176,22 @@ reset synchronizers, with one chain per slice and one per clock domain of
 the top. Clock gates are ASAP7 ICG cells behind rxs_clock_gate, with their
 test enable on scan_en.
 
+Chain k of chains 0 to 7 runs from the top's scan_in[k] through the chain
+of slice k to scan_out[k]. Chains 8 to 11 are stitched by the layout flow
+in the top. The table below gives the lengths of the routed netlists as
+the chain tracer writes them into its report. They change with each
+layout, and the shift simulation takes them from the report.
+
+====== ======================= ======== ============
+Chain  Runs through            Clock    Length
+====== ======================= ======== ============
+0 to 7 slice k                 clk      5,217 each
+8      top                     clk      5,645
+9      top                     axi_clk  149
+10     top                     fab_clk  1,152
+11     top                     sns_clk  12
+====== ======================= ======== ============
+
 7. Floorplan
 ============
 

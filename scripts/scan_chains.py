@@ -194,22 +194,30 @@ def tokenize(text):
 
 
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, tokens, start):
+        self.name = tokens[start + 1]
         self.ports = {}
         self.instances = {}
-        self.aliases = {}
+        self.aliases = []
+        self.inlined = {}
+        self.parse(tokens, start)
+
+    @classmethod
+    def read(cls, path, top):
         with open(path) as handle:
             tokens = tokenize(handle.read())
-        self.parse(tokens, top)
+        for index, token in enumerate(tokens):
+            if token == "module" and tokens[index + 1] == top:
+                return cls(tokens, index)
+        sys.exit(f"module {top} not found in {path}")
 
-    def parse(self, tokens, top):
-        index = 0
-        while index < len(tokens):
-            if tokens[index] == "module" and tokens[index + 1] == top:
-                break
-            index += 1
-        else:
-            sys.exit(f"module {top} not found in the netlist")
+    @classmethod
+    def read_all(cls, path):
+        with open(path) as handle:
+            tokens = tokenize(handle.read())
+        return [cls(tokens, index) for index, token in enumerate(tokens) if token == "module"]
+
+    def parse(self, tokens, index):
         index = tokens.index(";", index) + 1
 
         while tokens[index] != "endmodule":
@@ -229,7 +237,7 @@ class Netlist:
                             self.ports[name] = (keyword, width)
             elif keyword == "assign":
                 equal = statement.index("=")
-                self.aliases[self.net(statement[1:equal])] = self.net(statement[equal + 1:])
+                self.aliases.append((self.net(statement[1:equal]), self.net(statement[equal + 1:])))
             else:
                 self.parse_instance(statement)
 
@@ -290,6 +298,31 @@ class Netlist:
         step = 1 if high >= low else -1
         return [f"{name}[{bit}]" for bit in range(low, high + step, step)]
 
+    def inline(self, modules):
+        """Replace instances of the given modules by their contents, named INSTANCE/NAME."""
+        for name, (cell, pins) in list(self.instances.items()):
+            module = modules.get(cell)
+            if module is None:
+                continue
+            del self.instances[name]
+            self.inlined[name] = cell
+
+            outer = {}
+            for port in module.ports:
+                for bit in module.port_bits(port):
+                    if bit in pins:
+                        outer[bit] = pins[bit]
+                    elif port in pins and bit != port:
+                        outer[bit] = pins[port] + bit[len(port):]
+
+            def local(net):
+                return outer.get(net, f"{name}/{net}")
+
+            for inner, (inner_cell, inner_pins) in module.instances.items():
+                self.instances[f"{name}/{inner}"] = (inner_cell, {pin: local(net) for pin, net in inner_pins.items()})
+            for net, other in module.aliases:
+                self.aliases.append((local(net), local(other)))
+
 
 # ----------------------------------------------------------------------------
 # Connectivity
@@ -300,7 +333,7 @@ class Graph:
         self.netlist = netlist
         self.cells = cells
         self.root = {}
-        for net, other in netlist.aliases.items():
+        for net, other in netlist.aliases:
             self.union(net, other)
         self.loads = defaultdict(list)
         self.driver = {}
@@ -513,6 +546,7 @@ def write_testbench(path, netlist, top, chains, args):
     add("  bit pattern [CHAINS][CYCLES];")
     add("  int mismatches [CHAINS];")
     add("  int checked [CHAINS];")
+    add("  int failed;")
     add("")
 
     add("  // Pseudo-random bits, one stream a chain")
@@ -565,12 +599,16 @@ def write_testbench(path, netlist, top, chains, args):
         add(f"      {name} = 1'b0;")
     add("    end")
     add("")
+    add("    // Every chain sees at least MARGIN bits, the shorter ones more")
     for index, chain in enumerate(chains):
+        add(f"    if (mismatches[{index}] != 0 || checked[{index}] != CYCLES - latency[{index}]) failed++;")
         add(f"    $display(\"chain {index}: {chain['scan_in']} to {chain['scan_out']}, {len(chain['flops'])} flops, "
-            f"latency %0d, %0d bits checked, %0d wrong\", latency[{index}], checked[{index}], mismatches[{index}]);")
-        add(f"    if (mismatches[{index}] != 0 || checked[{index}] != MARGIN)")
-        add(f"      $error(\"chain {index} does not shift\");")
-    add("    $display(\"scan shift done\");")
+            f"latency %0d, %0d bits checked, %0d wrong, %s\", latency[{index}], checked[{index}], mismatches[{index}],")
+        add(f"             mismatches[{index}] == 0 && checked[{index}] == CYCLES - latency[{index}] ? \"pass\" : \"FAIL\");")
+    add("    if (failed == 0)")
+    add("      $display(\"scan shift done\");")
+    add("    else")
+    add("      $error(\"%0d of %0d chains do not shift\", failed, CHAINS);")
     add("    $finish;")
     add("  end")
     add("")
@@ -590,6 +628,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chain", nargs=2, action="append", metavar=("SCAN_IN", "SCAN_OUT"), required=True,
                         help="port bits at the ends of one chain")
+    parser.add_argument("--chain-clock", nargs="+", default=[], metavar="CLOCK",
+                        help="clock port of every flop of each chain, in the order of --chain")
+    parser.add_argument("--modules", nargs="+", default=[],
+                        help="netlists whose modules are traced through where the top instantiates them")
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--clock", nargs="+", default=["clk"])
     parser.add_argument("--high", nargs="*", default=[], help="inputs held at 1 during the shift")
@@ -600,7 +642,13 @@ def main():
     parser.add_argument("--testbench", required=True)
     args = parser.parse_args()
 
-    netlist = Netlist(args.netlist, args.top)
+    netlist = Netlist.read(args.netlist, args.top)
+    modules = {module.name: module for path in args.modules for module in Netlist.read_all(path)}
+    while any(cell in modules for cell, _ in netlist.instances.values()):
+        netlist.inline(modules)
+    if args.chain_clock and len(args.chain_clock) != len(args.chain):
+        sys.exit(f"{len(args.chain_clock)} chain clocks given for {len(args.chain)} chains")
+
     used = {cell for cell, _ in netlist.instances.values()}
     cells = read_liberty(args.liberty, used)
     graph = Graph(netlist, cells)
@@ -610,8 +658,13 @@ def main():
 
     chains = []
     errors = []
-    for scan_in, scan_out in args.chain:
+    for index, (scan_in, scan_out) in enumerate(args.chain):
         flops, inversions, chain_errors = trace_chain(graph, scan_in, scan_out, enable_pins)
+        if args.chain_clock:
+            foreign = [f for f in flops if f["clock"] != args.chain_clock[index]]
+            if foreign:
+                chain_errors.append(f"{len(foreign)} flops not clocked by {args.chain_clock[index]}, "
+                                    f"such as {foreign[0]['name']} on {foreign[0]['clock']}")
         errors += [f"{scan_in}: {error}" for error in chain_errors]
         chains.append({
             "scan_in": scan_in,
@@ -630,6 +683,8 @@ def main():
 
     report = {
         "netlist": args.netlist,
+        "modules": args.modules,
+        "inlined": netlist.inlined,
         "scan_flops": len(scan_flops),
         "chains": [{
             "scan_in": c["scan_in"],
@@ -649,7 +704,8 @@ def main():
         json.dump(report, handle, indent=2)
     for chain in report["chains"]:
         print(f"chain {chain['scan_in']} to {chain['scan_out']}: {chain['length']} flops, "
-              f"latency {chain['latency_cycles']} cycles, output {'inverted' if chain['inversions_odd'] else 'true'}")
+              f"clock {' '.join(chain['clocks'])}, latency {chain['latency_cycles']} cycles, "
+              f"output {'inverted' if chain['inversions_odd'] else 'true'}")
     for error in errors:
         print(f"error: {error}")
 
