@@ -5,8 +5,8 @@
 CHECKS_DIR     ?= build/checks
 
 .PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault cell-models \
-        scan-shift-slice scan-shift-top scan-shift-slice-fault x-check x-check-slice-placed x-check-fault \
-        check-faults
+        scan-shift-slice scan-shift-top-netlists scan-shift-top scan-shift-slice-fault scan-shift-top-fault \
+        x-check x-check-slice-placed x-check-fault check-faults
 
 # ----------------------------------------------------------------------------
 # Placed slice netlist
@@ -52,10 +52,12 @@ eqcheck-slice-placed-fault: placed-netlist-slice
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
-# The kit models only the RVT cells, so each other threshold gets a renamed copy
+# The kit models only the RVT cells, so each other threshold gets a renamed
+# copy. The top's repairs also place SLVT cells, which synthesis does not use.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MODELS_DIR  := $(CHECKS_DIR)/cells
-VT_SUFFIX   := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(SYNTH_VT))))
+MODEL_VT    := $(sort $(SYNTH_VT) SLVT)
+VT_SUFFIX   := $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(MODEL_VT))))
 
 cell-models:
 	@mkdir -p $(MODELS_DIR)
@@ -86,10 +88,36 @@ scan-shift-slice: placed-netlist-slice cell-models
 	exit $$status
 
 # Chains 0 to 7 run through the slices, which the top's netlist holds as
-# black boxes, so the top needs its netlist and the slices' together.
-scan-shift-top:
-	@echo "scan-shift-top: no netlist of rxs_top joined with the placed slices holds chains 0 to 11 yet"
-	@exit 1
+# black boxes, so the tracer and the simulator read the routed slice too.
+# The four clocks shift in phase from one 10 ns clock. The four-state
+# simulator runs the whole top in seconds, so no two-state build is needed.
+TOP_SCAN_NETLIST   := $(TOP_FINAL)/rxs_top.v
+SLICE_SCAN_NETLIST := $(SLICE_FINAL)/rxs_slice.v
+TOP_SCAN_LIBERTY    = $(filter-out %FAKE.lib,$(wildcard $(NLDM)/asap7sc7p5t_*VT_SS_*.lib*)) $(NLDM)/fakeram7_64x256.lib
+TOP_SCAN_FILES     := tests/x_check_sensor_pkg.sv views/supply_sensor.sv
+TOP_CHAINS         := 0 1 2 3 4 5 6 7 8 9 10 11
+TOP_CHAIN_CLOCKS   := clk clk clk clk clk clk clk clk clk axi_clk fab_clk sns_clk
+
+TOP_TRACE = $(PYTHON_EXE) scripts/scan_chains.py --top rxs_top --liberty $(TOP_SCAN_LIBERTY) \
+  $(foreach k,$(TOP_CHAINS),--chain 'scan_in[$(k)]' 'scan_out[$(k)]') --chain-clock $(TOP_CHAIN_CLOCKS) \
+  --clock clk axi_clk fab_clk sns_clk --high rst_n axi_rst_n fab_rst_n sns_rst_n scan_en test_mode \
+  --margin $(SHIFT_MARGIN)
+
+scan-shift-top-netlists:
+	@for netlist in $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST); do \
+	  test -f $$netlist || { echo "$$netlist is missing: route both levels first"; exit 1; }; \
+	done
+
+scan-shift-top: scan-shift-top-netlists cell-models
+	@mkdir -p $(SCAN_DIR)/rxs_top
+	@$(TOP_TRACE) $(TOP_SCAN_NETLIST) --modules $(SLICE_SCAN_NETLIST) --report $(SCAN_DIR)/rxs_top/chains.json \
+	  --testbench $(SCAN_DIR)/rxs_top/scan_shift_tb.sv
+	@echo "shift simulation of the routed top with its slices, log in $(SCAN_DIR)/rxs_top/shift.log"
+	@$(SHIFT_SIM) $(TOP_SCAN_FILES) $(SCAN_DIR)/rxs_top/scan_shift_tb.sv $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) \
+	  > $(SCAN_DIR)/rxs_top/shift.log 2>&1; status=$$?; \
+	grep -E "^chain|ERROR" $(SCAN_DIR)/rxs_top/shift.log; \
+	grep -q "^scan shift done" $(SCAN_DIR)/rxs_top/shift.log || status=1; \
+	exit $$status
 
 # A chain cut in its middle must fail both the tracer and the simulation
 scan-shift-slice-fault: scan-shift-slice
@@ -103,6 +131,45 @@ scan-shift-slice-fault: scan-shift-slice
 	  > $(SCAN_DIR)/rxs_slice_fault/shift.log 2>&1; then \
 	  echo "fault missed by the simulation"; exit 1; fi
 	@grep -E "^chain|ERROR" $(SCAN_DIR)/rxs_slice_fault/shift.log
+	@echo "fault found: tracer and simulation failed as they should"
+
+# Chain 8 is cut in the top and chain 3 in a copy of the slice that only
+# u_slice3 uses, and both must fail while the other chains still pass. The
+# tracer must also refuse chains 9 and 10 when given each other's clock.
+TOP_FAULT_DIR    := $(SCAN_DIR)/rxs_top_fault
+TOP_FAULT_CHAINS := 8 3
+TOP_FAULT_CLOCKS := clk clk clk clk clk clk clk clk clk fab_clk axi_clk sns_clk
+
+scan-shift-top-fault: scan-shift-top
+	@mkdir -p $(TOP_FAULT_DIR)
+	@$(PYTHON_EXE) scripts/break_chain_hier.py $(SCAN_DIR)/rxs_top/chains.json $(TOP_SCAN_NETLIST) \
+	  $(TOP_FAULT_DIR)/rxs_top.v --chain $(TOP_FAULT_CHAINS) \
+	  --module $(SLICE_SCAN_NETLIST) $(TOP_FAULT_DIR)/rxs_slice_cut.v
+	@$(TOP_TRACE) $(TOP_FAULT_DIR)/rxs_top.v --modules $(SLICE_SCAN_NETLIST) $(TOP_FAULT_DIR)/rxs_slice_cut.v \
+	  --report $(TOP_FAULT_DIR)/chains.json --testbench $(TOP_FAULT_DIR)/unused_tb.sv \
+	  > $(TOP_FAULT_DIR)/trace.log 2>&1; status=$$?; \
+	grep "^error" $(TOP_FAULT_DIR)/trace.log; \
+	for k in $(TOP_FAULT_CHAINS); do \
+	  grep -q "^error: scan_in\[$$k\]: chain breaks" $(TOP_FAULT_DIR)/trace.log || status=0; \
+	done; \
+	if [ $$status -ne 1 ]; then echo "fault missed by the tracer"; exit 1; fi
+	@if $(SHIFT_SIM) $(TOP_SCAN_FILES) $(SCAN_DIR)/rxs_top/scan_shift_tb.sv $(TOP_FAULT_DIR)/rxs_top.v \
+	  $(SLICE_SCAN_NETLIST) $(TOP_FAULT_DIR)/rxs_slice_cut.v > $(TOP_FAULT_DIR)/shift.log 2>&1; then \
+	  echo "fault missed by the simulation"; exit 1; fi
+	@grep -E "^chain|ERROR" $(TOP_FAULT_DIR)/shift.log
+	@failed=$$(grep -c "^chain [0-9]*: .*FAIL$$" $(TOP_FAULT_DIR)/shift.log); \
+	for k in $(TOP_FAULT_CHAINS); do \
+	  grep -q "^chain $$k: .*FAIL$$" $(TOP_FAULT_DIR)/shift.log || failed=0; \
+	done; \
+	if [ $$failed -ne $(words $(TOP_FAULT_CHAINS)) ]; then echo "fault missed by the simulation"; exit 1; fi
+	@$(TOP_TRACE) $(TOP_SCAN_NETLIST) --modules $(SLICE_SCAN_NETLIST) --chain-clock $(TOP_FAULT_CLOCKS) \
+	  --report $(TOP_FAULT_DIR)/clocks.json --testbench $(TOP_FAULT_DIR)/unused_tb.sv \
+	  > $(TOP_FAULT_DIR)/clocks.log 2>&1; status=$$?; \
+	grep "^error" $(TOP_FAULT_DIR)/clocks.log; \
+	for k in 9 10; do \
+	  grep -q "^error: scan_in\[$$k\]: .* not clocked by" $(TOP_FAULT_DIR)/clocks.log || status=0; \
+	done; \
+	if [ $$status -ne 1 ]; then echo "wrong chain clocks missed by the tracer"; exit 1; fi
 	@echo "fault found: tracer and simulation failed as they should"
 
 # ----------------------------------------------------------------------------
@@ -158,4 +225,4 @@ x-check-fault: cell-models
 # Every check on a bad input
 # ----------------------------------------------------------------------------
 
-check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault x-check-fault
+check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault
