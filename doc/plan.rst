@@ -172,8 +172,9 @@ and every reset state that another domain reads pass through two-stage
 synchronizers.
 
 The modes are func and shift. Full scan covers every flop except the
-reset synchronizers, with one chain per slice and one per clock domain of
-the top. Clock gates are ASAP7 ICG cells behind rxs_clock_gate, with their
+first stage of each synchronizer and both stages of the reset
+synchronizers, with one chain per slice and one per clock domain of the
+top. Clock gates are ASAP7 ICG cells behind rxs_clock_gate, with their
 test enable on scan_en.
 
 Chain k of chains 0 to 7 runs from the top's scan_in[k] through the chain
