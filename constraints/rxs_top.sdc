@@ -159,13 +159,11 @@ set_max_delay $period(axi_clk) -ignore_clock_latency -from [get_ports sns_rst_n]
 # sns_clk: supply sensor
 # ----------------------------------------------------------------------------
 
-set_output_delay 0 -clock sns_clk [get_ports droop_alarm]
-
 # The alarm is only buffered to its port, which the specification bounds
-# at 250 ps from the sensor pin. The sensor pin has no arc, so the path is
-# asynchronous and has no hold check.
+# at 250 ps from the sensor pin. It belongs to no clock, so the port has no
+# output delay and the bound carries no clock uncertainty. The sensor pin
+# has no arc, so the path has no hold check.
 set_max_delay 250 -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
-set_false_path -hold -from [get_pins u_sensor/alarm] -to [get_ports droop_alarm]
 
 # The captured code crosses to axi_clk beside a toggle that is synchronized
 # in two stages, and the alarm crosses through a synchronizer of its own.

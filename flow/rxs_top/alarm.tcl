@@ -2,13 +2,14 @@
 # alarm.tcl : droop alarm repeaters from the sensor to its port
 # ============================================================================
 
-# The alarm has 215 ps from the sensor pin to droop_alarm once the SDC's
-# uncertainty is taken off the 250 ps bound. Left to repair, the 520 um
-# came out as ten small inverters and 382 ps after routing. Four fixed
-# repeaters down the spine under the alarm pin and a port buffer carry it
-# instead, and repair keeps off them. They took 269 ps after routing,
-# nearly all of it in the 129 um of M7 between them. BUFx24 took 297 ps,
-# since its input loads each wire more than its drive gains.
+# The alarm has 250 ps from the sensor pin to droop_alarm. Left to repair,
+# the 520 um came out as ten small inverters and 382 ps after routing.
+# Fixed repeaters down the spine under the alarm pin and a port buffer
+# carry it instead, and repair keeps off them. Four repeaters on minimum
+# M7 took 260 ps in the flow and 323 ps at sign-off, nearly all of it in
+# the wire. On the routed top, a 0.16 um wire (the next width that M7
+# allows) at 0.16 um spacing with three repeaters read 169 ps, the best of
+# the rules, widths and repeater counts tried (top-route-5).
 # Needs floorplan.tcl.
 proc alarm_buffer { name input x y {output ""} } {
   set block  [ord::get_db_block]
@@ -69,9 +70,9 @@ set net [odb::dbNet_create $block alarm_pin]
 $alarm_pin connect $net
 
 set first_y  [expr { [lindex $keepout 1] - 1.0 }]
-set step     [expr { ($first_y - 1.0) / 4.0 }]
+set step     [expr { ($first_y - 1.0) / 3.0 }]
 set alarm_nets [list alarm_pin]
-for {set stage 0} {$stage < 4} {incr stage} {
+for {set stage 0} {$stage < 3} {incr stage} {
   set net [alarm_buffer alarm_repeater$stage $net $alarm_x [expr { $first_y - $stage * $step }]]
   lappend alarm_nets [$net getName]
 }
@@ -85,4 +86,10 @@ alarm_buffer alarm_port $net $alarm_x 1.0 $port_net
 
 set_dont_touch [get_cells {alarm_repeater* alarm_port}]
 set_dont_touch [get_nets [concat $alarm_nets [$port_net getName]]]
-utl::info FLW 918 [format "droop alarm: 4 repeaters %.1f um apart and a port buffer" $step]
+
+# ---------------------------------------------------------------- wire rule
+create_ndr -name alarm_wide -width {M7 0.16} -spacing {M7 0.16}
+foreach name [concat $alarm_nets [$port_net getName]] {
+  assign_ndr -ndr alarm_wide -net $name
+}
+utl::info FLW 918 [format "droop alarm: 3 repeaters %.1f um apart and a port buffer" $step]

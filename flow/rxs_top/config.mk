@@ -42,7 +42,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/supply_sen
 
 # DFFHQx4 has no scan twin, so it stays out of every repair. The platform
 # assigns this list with '=', which only 'override' survives.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# RXS_TOP_DONT_USE adds to it, for a layout without SLVT repair cells.
+RXS_TOP_DONT_USE ?=
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(RXS_TOP_DONT_USE)
 
 # ---------------------------------------------------------------- floorplan
 # All sizes in um. The slice outline is read from its abstract, so the die

@@ -109,6 +109,28 @@ proc pad_net { net_name groups target } {
   return $added
 }
 
+# A gated branch is padded ahead of its clock gate. Padded behind it, the
+# gate saw the edge 335 ps before its registers did, and the enable from
+# refill_rsp_valid lost that time (top-route-5 at the global route). The
+# gate's clock pin gets a net of its own, which pad_net then lengthens.
+proc gate_feed { gated_net index } {
+  set block [ord::get_db_block]
+  set gate ""
+  foreach iterm [[$block findNet $gated_net] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set gate [$iterm getInst]
+    }
+  }
+  lassign [$gate getLocation] x y
+  global_route -start_incremental
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$gate getName]/CLK] \
+    -buffer_name clk_gate_feed$index -net_name clk_gate_feed$index \
+    -location [list [to_um $x] [to_um $y]]
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  return [[[$gate findITerm CLK] getNet] getName]
+}
+
 proc to_um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
@@ -156,8 +178,18 @@ dict for {strip roots} $::rxs_register_roots {
   }
 }
 set level [expr { max($target, [latest_arrival [dict values $branches]]) }]
+set gate_index 0
 dict for {branch pins} $branches {
-  incr padding [pad_net $branch [list $pins] $level]
+  if { [mean_arrival $pins] > $level - 10.0 } {
+    continue
+  }
+  if { [string match *_free_out $branch] } {
+    incr padding [pad_net $branch [list $pins] $level]
+  } else {
+    set feed [gate_feed $branch $gate_index]
+    incr gate_index
+    incr padding [expr { 1 + [pad_net $feed [list $pins] $level] }]
+  }
 }
 
 # axi_clk is padded at the root of its tree

@@ -57,23 +57,46 @@ set trunk_step $::env(RXS_TRUNK_STEP)
 
 # ---------------------------------------------------------------- sinks
 # Slice pins go to the taps. The top's own clk sinks, flops and clock gates
-# alike, go to the root of the strip that they lie nearer to.
+# alike, go to the root of their strip, or to a spine root for the
+# registers that stand in the spine between the strips.
 set clk_net [[$block findBTerm clk] getNet]
 set slice_pins {}
-set strip_pins {bottom {} top {}}
+set strip_pins {bottom {} spine {} top {}}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   if { [[$inst getMaster] getName] eq "rxs_slice" } {
     dict set slice_pins [$inst getName] [list $iterm [to_um $x] [to_um $y]]
-  } elseif { [to_um $y] < $die_h / 2.0 } {
+  } elseif { [to_um $y] < $strip_top + 10.0 } {
     dict lappend strip_pins bottom $iterm
-  } else {
+  } elseif { [to_um $y] > [lindex $top_strip_box 1] - 10.0 } {
     dict lappend strip_pins top $iterm
+  } else {
+    dict lappend strip_pins spine $iterm
   }
 }
 foreach iterm [concat [lmap item [dict values $slice_pins] { lindex $item 0 }] {*}[dict values $strip_pins]] {
   $iterm disconnect
+}
+
+# The spine's registers stand in bands up to 550 um apart. One root for
+# all of them built a tree 190 ps deeper than the target, so each band,
+# split where 40 um of the spine hold no sink, gets a root of its own.
+set spine_sinks {}
+foreach iterm [dict get $strip_pins spine] {
+  lassign [$iterm getAvgXY] found x y
+  lappend spine_sinks [list $iterm [to_um $y]]
+}
+dict unset strip_pins spine
+set band -1
+set last_y -1e9
+foreach sink [lsort -real -index 1 $spine_sinks] {
+  lassign $sink iterm y
+  if { $y - $last_y > 40.0 } {
+    incr band
+  }
+  dict lappend strip_pins spine$band $iterm
+  set last_y $y
 }
 
 # ---------------------------------------------------------------- trunk
@@ -120,8 +143,14 @@ foreach half {low high} half_y [list $low_y $high_y] pairs {{0 1} {2 3}} {
 set below_middle [lindex [lsort -dictionary [lsearch -all -inline $::rxs_trunk_cells clk_trunk_up_*]] end]
 set below_middle_y [expr { [to_um [lindex [[$block findInst $below_middle] getLocation] 1]] + 0.135 }]
 set feeds [dict create bottom [list ${below_middle}_out $below_middle_y] top [list clk_trunk_middle_out $middle_y]]
+set trunk_nodes [list [list clk_trunk_low_out $low_y] [list clk_trunk_middle_out $middle_y] \
+  [list clk_trunk_high_out $high_y]]
 set ::rxs_register_roots {}
-foreach strip {bottom top} {
+foreach strip [dict keys $strip_pins] {
+  set count [llength [dict get $strip_pins $strip]]
+  if { $count == 0 } {
+    continue
+  }
   set x_sum 0.0
   set y_sum 0.0
   foreach iterm [dict get $strip_pins $strip] {
@@ -129,10 +158,21 @@ foreach strip {bottom top} {
     set x_sum [expr { $x_sum + [to_um $x] }]
     set y_sum [expr { $y_sum + [to_um $y] }]
   }
-  set count [llength [dict get $strip_pins $strip]]
   set root_x [expr { $x_sum / $count }]
-  set root_y [expr { $strip eq "bottom" ? min($y_sum / $count, $strip_top - 1.0)
-                                        : max($y_sum / $count, [lindex $top_strip_box 1] + 1.0) }]
+  set root_y [expr { $y_sum / $count }]
+
+  # A spine band's root stands beside the trunk, clear of the sensor's
+  # keep-out, and is fed from the nearest node of the trunk
+  switch -glob $strip {
+    bottom  { set root_y [expr { min($root_y, $strip_top - 1.0) }] }
+    top     { set root_y [expr { max($root_y, [lindex $top_strip_box 1] + 1.0) }] }
+    spine*  {
+      set root_x [expr { $trunk_x + 6.0 }]
+      set nearest [lindex [lsort -real -index 0 [lmap node $trunk_nodes {
+        list [expr { abs([lindex $node 1] - $root_y) }] {*}$node }]] 0]
+      dict set feeds $strip [lrange $nearest 1 2]
+    }
+  }
 
   lassign [dict get $feeds $strip] feed feed_y
   set net [trunk_wire clk_${strip}_feed [$block findNet $feed] [list $trunk_x $feed_y] [list $root_x $root_y] $trunk_step]
@@ -192,21 +232,23 @@ foreach iterm $axi_pins {
 }
 
 # ---------------------------------------------------------------- fab_clk trunk
-# The two fabric stages sit a third of the die apart, and both take port
-# paths, so each must see fab_clk at the mean arrival. A trunk up the
-# spine feeds a root at each stage, and the lower stage is padded to the
-# upper one after the tree is built. The two reset synchronizer flops stay
-# on the port's own net.
+# The two fabric stages sit half the die apart, and both take port paths,
+# so each must see fab_clk at the mean arrival. A trunk up the spine feeds
+# a root at each stage, and the lower stage is padded to the upper one
+# after the tree is built. The reset synchronizer hangs on the lower
+# stage's root. On the port's own net it was clocked 360 ps before the
+# stages, and the hold buffers on its reset fanout then broke setup
+# (top-route-4).
 set fab_net [[$block findBTerm fab_clk] getNet]
 set stage_pins {}
 foreach iterm [$fab_net getITerms] {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   set y [to_um $y]
-  if { abs($y - [lindex $fabric_stage_y 0]) < 20.0 } {
-    dict lappend stage_pins 1 $iterm
-  } elseif { abs($y - [lindex $fabric_stage_y 1]) < 20.0 } {
+  if { abs($y - [lindex $fabric_stage_y 1]) < 20.0 } {
     dict lappend stage_pins 2 $iterm
+  } else {
+    dict lappend stage_pins 1 $iterm
   }
 }
 set fab_port_x [to_um [lindex [[$block findBTerm fab_clk] getFirstPinLocation] 1]]
@@ -241,7 +283,7 @@ foreach name $::rxs_trunk_cells {
 }
 # The register roots and their nets are left free, since the register
 # trees grow from them and the roots are padded later
-set register_roots {^(clk_bottom|clk_top|axi_clk|fab_stage1|fab_stage2)_root$}
+set register_roots {^(clk_bottom|clk_spine[0-9]+|clk_top|axi_clk|fab_stage1|fab_stage2)_root$}
 set_dont_touch [get_cells [lsearch -all -inline -not -regexp $::rxs_trunk_cells $register_roots]]
 foreach name $::rxs_trunk_cells {
   if { ![regexp $register_roots $name] } {

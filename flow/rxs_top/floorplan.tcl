@@ -104,6 +104,9 @@ proc sensor_pin_x { master llx pin_name } {
 }
 
 # ---------------------------------------------------------------- fabric stages
-# The two fab_clk stages sit in the spine at one third and two thirds of the
-# die height, so each of the three hops is about a third of the die.
-set fabric_stage_y [list [expr { $die_h / 3.0 }] [expr { 2.0 * $die_h / 3.0 }]]
+# The two fab_clk stages sit in the spine where the three hops share the
+# die height in proportion to their time. The port hops keep 495 ps (in)
+# and 475 ps (out) of the 1 ns period after the 450 ps port delay, the
+# uncertainty and the register, and the middle hop 900 ps. At thirds of the
+# die the input hop missed by 60 ps at sign-off (top-signoff-1).
+set fabric_stage_y [list [expr { 0.265 * $die_h }] [expr { 0.745 * $die_h }]]

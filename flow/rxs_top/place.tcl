@@ -28,12 +28,45 @@ proc make_region { name boxes insts } {
 # along the spine.
 set unit_regions {u_record_queue spine_foot u_dispatch spine_foot u_bridge spine_foot
                   u_pause pause_register u_axi axi_slave u_refill refill_ports}
+
+# Registers whose sources or loads spread along the spine stand in it
+# instead, so that no spine wire crosses the die within one clock
+# (top-signoff-1 missed setup on all four sets):
+#   refill_response   the response broadcast, its gate, the ready flag and
+#                     the epoch copy, 0.78 of the die up: 225 um below the
+#                     refill ports and 520 um above the lowest pair's pins
+#   register_bus      the slice register requests, the merged answers and
+#                     the engine-wide settings, just under the sensor's
+#                     keep-out, about 480 um from the bridge and from the
+#                     farthest slice pins
+#   descriptor_sent   the descriptor broadcast, 0.40 of the die up: 410 um
+#                     from the descriptor ports, 560 um below the far pair
+#   far_pause         the pause bits of slices 4 to 7, 0.25 of the die up,
+#                     between their pins and the pause ports
+set spine_sets {
+  refill_response {^u_refill\.(slice_rsp_|stale_response|refill_rsp_ready|epoch|u_response_gate\.)}
+  register_bus    {^u_bridge\.(reg_|answer_|cfg_)}
+  descriptor_sent {^u_dispatch\.slice_desc_}
+}
 set region_registers {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  set unit [lindex [split [$inst getName] .] 0]
-  if { [dict exists $unit_regions $unit] } {
-    dict lappend region_registers [dict get $unit_regions $unit] $inst
+  set name [$inst getName]
+  set unit [lindex [split $name .] 0]
+  set region ""
+  dict for {set pattern} $spine_sets {
+    if { [regexp $pattern $name] } {
+      set region $set
+    }
+  }
+  if { [regexp {^u_pause\.pause_queue\\?\[(\d+)\\?\]} $name -> bit] && $bit % 8 >= 4 } {
+    set region far_pause
+  }
+  if { $region eq "" && [dict exists $unit_regions $unit] } {
+    set region [dict get $unit_regions $unit]
+  }
+  if { $region ne "" } {
+    dict lappend region_registers $region $inst
   }
 }
 # The record queue's read multiplexer follows its registers into the foot.
@@ -63,13 +96,42 @@ make_region pause_register [list $bottom_left_box]  [dict get $region_registers 
 make_region axi_slave      [list $bottom_right_box] [dict get $region_registers axi_slave]
 make_region refill_ports   [list $top_strip_box]    [dict get $region_registers refill_ports]
 
+# A band across the spine for each set, tall enough for its registers at
+# half density
+proc spine_band { centre_y insts llx urx } {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr { $area + [to_um [$master getWidth]] * [to_um [$master getHeight]] }]
+  }
+  set height [expr { max(4.0, $area / (0.5 * ($urx - $llx))) }]
+  return [list $llx [snap [expr { $centre_y - $height / 2.0 }] 0.27] $urx [snap [expr { $centre_y + $height / 2.0 }] 0.27]]
+}
+
+set spine_centres [dict create \
+  refill_response [expr { 0.78 * $die_h }] \
+  register_bus    [expr { [lindex $keepout 1] - 6.0 }] \
+  descriptor_sent [expr { 0.40 * $die_h }] \
+  far_pause       [expr { 0.25 * $die_h }]]
+dict for {set centre_y} $spine_centres {
+  set insts [dict get $region_registers $set]
+  set band [spine_band $centre_y $insts [expr { $spine_llx + 6.0 }] [expr { $spine_urx - 6.0 }]]
+  make_region $set [list $band] $insts
+}
+
 # ---------------------------------------------------------------- fabric stages
 # The first stage is what fabric_in reaches, the second what drives
-# fabric_out. Each gets a region across the spine at its third of the die,
-# tall enough for its registers at half density.
+# fabric_out. Each gets a region across the spine at its place in the
+# die, tall enough for its registers at half density.
 set first_stage {}
 foreach pin [get_pins -quiet [get_fanout -from [get_ports fabric_in*] -endpoints_only -flat]] {
   lappend first_stage [sta::sta_to_db_inst [get_property $pin instance]]
+}
+
+# The reset synchronizer stands with the first stage, on whose clock root
+# it hangs
+foreach cell [get_cells -quiet u_fab_reset.*] {
+  lappend first_stage [sta::sta_to_db_inst $cell]
 }
 set second_stage {}
 foreach pin [get_pins -quiet [get_fanin -to [get_ports fabric_out*] -startpoints_only -flat]] {
