@@ -18,6 +18,11 @@ set_opt_config -keep_port_buffers 1
 # and INVx2, at slews of 100 to 270 ps.
 set_opt_config -area_per_period 20
 
+# Sign-off times the spine's long wires with their switching neighbours,
+# 50 to 70 ps slower than the flow read them (top-route-4). Setup repair on
+# the global route keeps the next tracks free beside long late nets.
+set_opt_config -wide_late_nets 1
+
 # set_net_routing is stored with the nets, estimates and routers follow it,
 # and buffers that repair adds later take it over.
 proc nets_of_fanout { from } {
