@@ -140,11 +140,32 @@ queue's own response handling.
 5.5 Spine timing
 ----------------
 
-The far slice pair lies about 500 um from the bottom strip. A buffered M7
-or M5 wire of that length takes about 250 ps at the slow corner, so each
-spine crossing fits one cycle with register-to-register budgets on both
-sides. The slice's port budgets give 60% of the cycle to the top and the
-spine and 40% to the slice, on inputs and outputs alike.
+The far slice pair's pins lie about 950 um above the bottom strip, and the
+lowest pair's refill pins about 750 um below the top strip. Repaired wire
+took 0.9 to 1.1 ps/um at the slow corner, so a register in a strip cannot
+reach across the die within one cycle. The slice's port budgets give 60% of
+the cycle to the top and the spine and 40% to the slice, on inputs and
+outputs alike.
+
+The top's registers whose sources or loads spread along the spine stand in
+the spine between them, which moves no register across a pipeline edge. The
+sets and their heights are listed below, with the longest wire on each side
+(die height 1,028 um).
+
+=================== ====== ============================= ====================
+Register set        Height Longest wire to its sources   Longest to its loads
+=================== ====== ============================= ====================
+refill response     802 um 225 um (refill ports)         540 um (pair 0)
+slice register bus  512 um 470 um (register bridge)      470 um (pair 3)
+descriptor          411 um 410 um (descriptor ports)     560 um (pair 3)
+pause, slices 4-7   257 um 720 um (pair 3)               350 um (pause ports)
+fabric stage 1      272 um 272 um (fabric_in)            494 um (stage 2)
+fabric stage 2      766 um 494 um (stage 1)              262 um (fabric_out)
+=================== ====== ============================= ====================
+
+The fabric stages divide the die in proportion to the time of each hop:
+495 ps from fabric_in, 900 ps between the stages and 475 ps to fabric_out,
+after the 450 ps port delays, the uncertainty and the registers.
 
 6. Clocks and resets
 ====================
