@@ -38,6 +38,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
   RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_VIEWS=$(RXS_SLICE_VIEWS) \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
+  PRE_GLOBAL_PLACE_TCL=$(PROJECT_DIR)/tools/rxs_top_place.tcl \
   PRE_RESIZE_TCL=$(PROJECT_DIR)/tools/rxs_top_resize.tcl \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/rxs_top_routed.tcl \
   CTS_ARGS="$(TOP_CTS_ARGS)" \
@@ -62,7 +63,7 @@ top-inputs:
 	  "2_4_floorplan_pdn::$(TOP_FLOW_FILES)/pdn.tcl" \
 	  "3_1_place_gp_skip_io:routing:$(TOP_FLOW_FILES)/place.tcl,$(TOP_FLOW_FILES)/alarm.tcl,$(TOP_FLOW_FILES)/scan_stitch.tcl" \
 	  "3_2_place_iop::" \
-	  "3_3_place_gp:placement:$(TOP_FLOW_FILES)/place_release.tcl" \
+	  "3_3_place_gp:placement:$(TOP_FLOW_FILES)/place_release.tcl,$(PROJECT_DIR)/tools/rxs_top_place.tcl" \
 	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_resize.tcl" \
 	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl" \
 	  "4_1_cts:clock tree:$(TOP_FLOW_FILES)/cts_pre.tcl,$(TOP_FLOW_FILES)/cts_post.tcl,$(TOP_MAKEFILE)" \

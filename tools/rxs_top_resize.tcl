@@ -1,27 +1,6 @@
 # ============================================================================
-# rxs_top_resize.tcl : laypnr's repair settings and M7 nets of the top
+# rxs_top_resize.tcl : laypnr's M7 nets of the top
 # ============================================================================
-
-# ---------------------------------------------------------------- repair settings
-# These settings are stored in the database, so every later step keeps them.
-# The cures of nets over and into the slices against switching neighbours
-# answer no limit of the specification, and at the first global route they
-# added 25,852 buffers.
-set_signoff_parts -noise_cures 0
-
-# Every port keeps a buffer of its own. Later repairs joined four AXI data
-# inputs straight to logic, which sign-off's check of port buffers fails.
-set_opt_config -keep_port_buffers 1
-
-# The core has ten times its cells' area free, so area costs little here.
-# At the default price repair drove 300 to 900 um of spine wire with INVx1
-# and INVx2, at slews of 100 to 270 ps.
-set_opt_config -area_per_period 20
-
-# Sign-off times the spine's long wires with their switching neighbours,
-# 50 to 70 ps slower than the flow read them (top-route-4). Setup repair on
-# the global route keeps the next tracks free beside long late nets.
-set_opt_config -wide_late_nets 1
 
 # set_net_routing is stored with the nets, estimates and routers follow it,
 # and buffers that repair adds later take it over.
