@@ -91,7 +91,7 @@ Figure                           top-route-4  top-route-5
 Setup WNS at SS, flow (ps)       -40.9        +40.2
 Setup WNS at SS, sign-off (ps)   -92.1        +27.3
 Setup ends missed, sign-off      447          0
-Hold WNS, sign-off (ps)          +8.3         +11.2
+Hold WNS, sign-off (ps)          +8.3         +4.7
 Alarm at SS, sign-off (ps)       323.1        217.1
 Slew pins over 320 ps, sign-off  6            0
 Ports without a buffer           0            5

@@ -157,9 +157,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # In percent of each limit. Sign-off's extraction read slews of up to 350
-# ps where the flow read them under the 320 ps limit, so repairs keep 15%
-# in hand. The repair after routing reads it under its own name.
-export SLEW_MARGIN     = 15
+# ps where the flow read them under the 320 ps limit, and 331 ps on the
+# fabric_in wires with 15% kept in hand (top-route-6), so repairs keep 25%.
+# The repair after routing reads it under its own name.
+export SLEW_MARGIN     = 25
 export RXS_SLEW_MARGIN = $(SLEW_MARGIN)
 
 # ---------------------------------------------------------------- finish

@@ -6,16 +6,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- slice insertion
-# Latency from a slice's clk pin to its registers at SS, from the
-# max_clock_tree_path arc of the slice's slow view at the pin's slew.
+# Latency from a slice's clk pin to its registers at SS, taken midway
+# between the min_clock_tree_path and max_clock_tree_path arcs of the
+# slice's slow view at the pin's slew. The slice's registers spread over
+# 147 ps, and balanced to the latest of them the top's registers came
+# about 80 ps after the slices' mean in flat timing, where the port
+# budgets count from the mean of all registers (top-route-5).
 # RXS_SLICE_INSERTION (ps) overrides it.
-proc view_insertion { file slew } {
+proc view_arc { file slew timing_type } {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
-          $text -> template values] } {
-    utl::error FLW 940 "No max_clock_tree_path in $file"
+  set pattern "timing_type : $timing_type;"
+  append pattern {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+  if { ![regexp $pattern $text -> template values] } {
+    utl::error FLW 940 "No $timing_type in $file"
   }
   set start [string first "lu_table_template($template)" $text]
   regexp -start $start {index_1\("([^"]+)"\)} $text -> index
@@ -157,7 +162,9 @@ foreach pin $slice_pins {
   if { [info exists ::env(RXS_SLICE_INSERTION)] && $::env(RXS_SLICE_INSERTION) ne "" } {
     set insertion $::env(RXS_SLICE_INSERTION)
   } else {
-    set insertion [view_insertion $slice_view [get_property $pin slew_max_rise]]
+    set slew [get_property $pin slew_max_rise]
+    set insertion [expr { ([view_arc $slice_view $slew min_clock_tree_path]
+                           + [view_arc $slice_view $slew max_clock_tree_path]) / 2.0 }]
   }
   lappend targets [expr { [get_property $pin arrival_max_rise] + $insertion }]
   utl::info FLW 943 [format "%s tap %.1f ps, insertion %.1f ps" [get_full_name $pin] \
