@@ -72,6 +72,12 @@ module rxs_top_refill
 
   assign refill_req_tag = epoch;
 
+  // The copy is timed over two clk cycles. The control side changes its
+  // epoch only early in a core reset, which lasts at least ten cycles, so
+  // the copy is loaded again from a settled value before the reset ends.
+  epoch_settled : assert property (@(posedge clk)
+    $changed(axi_epoch) && !rst_n |=> !rst_n && $stable(axi_epoch));
+
   // ---------------------------------------------------------------- request queues
   // One entry per request credit
   for (genvar s = 0; s < SLICES; s++) begin : g_request_queue
