@@ -122,7 +122,7 @@ Each one held for the plan and was fixed in the specification.
      - high
      - The top's power and IR checks take each slice's own measured power,
        SRAMs included, at its supply pins.
-     - top sign-off run (not run yet)
+     - top-signoff-1 (IR drop passed on all four rails)
    * - E4
      - A one-bit epoch matches an old response again after two core resets.
      - high
@@ -137,3 +137,69 @@ Each one held for the plan and was fixed in the specification.
        leave as dropped, a late response is discarded, and QUEUE.idle tells
        software when it may reclaim the buffers.
      - bench run park
+
+3. Review of the spine register bands
+=====================================
+
+The change of the plan that placed the top's spine registers in bands and
+moved the fabric stages (section 5.5 of the plan) was reviewed against the
+requirements and the plan alone, with repaired wire taken at 1.1 ps/um.
+The findings are below with the measured outcome on the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The pause band of slices 4 to 7 at 257 um is 720 um from pair 3, so
+       the top's side takes about 850 ps against the slice's 706 ps port
+       budget.
+     - high
+     - Not fixed. Every flat path meets, but the top's share of those hops
+       is 830 ps. A band near 400 um would meet both sides and stays open
+       with the budget row of flat timing.
+     - make flat-timing (pending)
+   * - F2
+     - The record merge, the refill request arbiter, the ready register, the
+       replay requests and the core reset synchronizer also cross the die
+       within a cycle from the strips.
+     - high
+     - The ready register stands in the refill response band, which the
+       plan now lists. The other paths meet at sign-off and flat, with the
+       repairs' wire faster than the review's figure.
+     - top-route-7, make flat-timing
+   * - F3
+     - Four responses, not three, can still arrive after a slice computes
+       its full flag, and the fourth overflows the write buffer.
+     - high
+     - None needed. The flag is registered from the level after the
+       current write, so the response written in the same cycle is already
+       counted, and three arrive after it. The plan now says so.
+     - bench run refill (back-to-back responses)
+   * - F4
+     - The register bus band at 512 um would lie in the sensor's halo with
+       the sensor at mid-die.
+     - medium
+     - None needed. The sensor sits in the channel between pairs 1 and 2,
+       from 522.8 to 542.8 um, and its halo starts at 517.8 um, above the
+       band. The plan now gives the sensor's place.
+     - floorplan checks of the top (halo free of cells)
+   * - F5
+     - At 0.9 to 1.1 ps/um the droop alarm takes 454 to 554 ps.
+     - high
+     - The alarm runs on a 0.16 um M7 wire at 0.16 um spacing with three
+       repeaters and took 217 ps at SS at sign-off.
+     - top-route-5
+   * - F6
+     - Sections 4 and 7 of the plan still placed the descriptor register
+       and the pause register in the bottom strip, and the reference of the
+       I/O delays was not stated.
+     - low
+     - Both sections were corrected, and the plan states that port delays
+       count from the mean clock arrival at the registers.
+     - this review

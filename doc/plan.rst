@@ -79,7 +79,7 @@ below, counted from the rising edge at which the descriptor is accepted.
 ===== ================== =====================================================
 Edge  Where              Register loaded
 ===== ================== =====================================================
-0     top, bottom strip  descriptor input register, credit taken
+0     top, spine band    descriptor input register, credit taken
 1     spine to slice     slice input register
 2     slice              queue state written, SRAM address and enables
 3     slice              SRAM word or bypass data, slot select
@@ -110,8 +110,9 @@ park-policy queues while it has six or fewer free retry entries.
 ----------------------
 
 refill_rsp_ready is a register of the top, set from the slices' registered
-full flags. After a slice computes its flag from its free entries, three
-more responses can still reach its write buffer: the one in the top's
+full flags. A slice registers its flag from the level that its write
+buffer has after the current cycle's write, so that response is already
+counted. After it, three more responses can still reach its write buffer: the one in the top's
 response register, the one in the slice's input register, and the one
 accepted while the top's ready register updates. The flag is therefore
 raised at three or fewer free entries. With six entries, three responses
@@ -150,7 +151,9 @@ outputs alike.
 The top's registers whose sources or loads spread along the spine stand in
 the spine between them, which moves no register across a pipeline edge. The
 sets and their heights are listed below, with the longest wire on each side
-(die height 1,028 um).
+(die height 1,028 um). The refill response set also holds refill_rsp_ready
+and the core's copy of the epoch. The sensor sits from 522.8 to 542.8 um,
+and the register bus band stays under its halo.
 
 =================== ====== ============================= ====================
 Register set        Height Longest wire to its sources   Longest to its loads
@@ -192,6 +195,18 @@ crosses from sns_clk to axi_clk by a toggle and held data. The droop alarm
 and every reset state that another domain reads pass through two-stage
 synchronizers.
 
+The clk tree of the top is a trunk up the spine with a tap between the
+two slices of each pair. The top's own registers hang from roots of their
+own, one for each strip and one for each register band of the spine, fed
+from the nearest node of the trunk. Each root is padded until its
+registers see the edge at a tap's arrival plus the slice's mean insertion,
+taken midway between the min_clock_tree_path and max_clock_tree_path arcs
+of the slice's timing view (329 ps at SS). Gated branches are padded ahead
+of their clock gate, so that the gate's enable keeps the edge of its
+registers. axi_clk follows the same way as clk to the bottom strip and is
+balanced there. fab_clk has a root at each fabric stage, and its reset
+synchronizer hangs on the first stage's root.
+
 The modes are func and shift. Full scan covers every flop except the
 first stage of each synchronizer and both stages of the reset
 synchronizers, with one chain per slice and one per clock domain of the
@@ -221,8 +236,11 @@ The die is a vertical spine with four slices on each side. The left column
 is placed R0 and the right column MY, so the pin edge of every slice faces
 the spine. Slice pairs are numbered 0 (bottom) to 3 (top). The sensor is
 placed at mid-spine between pairs 1 and 2. A bottom strip under the slices
-holds the port registers, the record queue, the pause register and the AXI
-slave, and a top strip holds the refill ports.
+holds the record queue, the register bridge, the pause bits of slices 0 to
+3 and the AXI slave, and a top strip holds the refill request ports. The
+other spine registers stand in bands between their ends (section 5.5).
+Port delays count from the mean clock arrival at the registers of their
+clock.
 
 The pins are placed by interface. The bottom edge carries descriptors,
 records, pause, AXI4-Lite, clocks, resets, test, the droop alarm and
