@@ -131,12 +131,6 @@ to     = ["u_sensor_status.u_alarm_sync.first_stage"]
 reason = "droop alarm into its two-stage synchronizer for ALARM.seen"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_sensor.alarm"]
-to     = ["droop_alarm"]
-reason = "the alarm leaves the block unregistered for clock stretching, bounded at 250 ps by the constraints"
-
-[[crossing]]
 scheme = "static"
 from   = ["scan_in"]
 reason = "chain inputs shift only in the shift mode; in the function mode scan_en holds every scan flop on its data input"
