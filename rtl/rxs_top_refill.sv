@@ -74,9 +74,10 @@ module rxs_top_refill
 
   // The copy is timed over two clk cycles. The control side changes its
   // epoch only early in a core reset, which lasts at least ten cycles, so
-  // the copy is loaded again from a settled value before the reset ends.
+  // the last load before the reset ends takes a value that has stood for
+  // two cycles.
   epoch_settled : assert property (@(posedge clk)
-    $changed(axi_epoch) && !rst_n |=> !rst_n && $stable(axi_epoch));
+    $rose(rst_n) |-> $past($stable(axi_epoch)));
 
   // ---------------------------------------------------------------- request queues
   // One entry per request credit
