@@ -6,14 +6,15 @@
 # Every signal port keeps the buffer that the placement step gave it. The
 # repair after routing rebuilt the epoch compare and wired five
 # refill_rsp_tag inputs straight to its gates (top-route-5), which
-# sign-off's check of port buffers fails. The clock ports feed the trees.
-foreach port [get_ports *] {
-  if { [get_full_name $port] in {clk axi_clk fab_clk sns_clk} } {
+# sign-off's check of port buffers fails. The clock ports feed the trees,
+# and supply nets must stay open to the global connections.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk axi_clk fab_clk sns_clk} } {
     continue
   }
-  set net [get_nets -quiet -of_objects $port]
-  if { $net ne "" } {
-    set_dont_touch $net
+  set net [$bterm getNet]
+  if { $net ne "NULL" } {
+    $net setDoNotTouch 1
   }
 }
 
