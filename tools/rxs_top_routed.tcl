@@ -9,3 +9,6 @@
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(RXS_SETUP_MARGIN) -hold_margin $::env(RXS_HOLD_MARGIN) \
   -design_args [list -slew_margin $::env(RXS_SLEW_MARGIN)]
+
+# Threshold swap and supply pins, on the repaired top
+source [file join [file dirname [info script]] .. flow rxs_top route_post.tcl]
