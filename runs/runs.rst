@@ -26,6 +26,7 @@ top-route-5      routed, GDS       +27.3  0      +4.7   12       0    334,539
 top-route-6      routed, GDS       +20.8  0      +9.4   13       0    334,539
 top-route-7      routed, GDS       -8.7   -17    +2.0   8        0    334,539
 top-route-8      routed, GDS       +4.5   0      +11.1  7        0    334,539
+top-route-9      routed, GDS       +4.5   0      +11.1  7        0    334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks

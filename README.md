@@ -20,32 +20,42 @@ the design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-The slice is signed off. The top is not signed off: its setup and the droop
-alarm's delay miss, and its whole sign-off run is open. Every open item
-stands in `signoff/pending` with its figure.
+Both levels pass the sign-off command: rxs_slice and rxs_top give SIGNOFF
+PASS (runs slice-signoff-2 and top-signoff-4). The design as a
+whole is not signed off yet. Two of the project's own checks fail: flat
+timing, where hold misses by 1.5 ps at SS on two port inputs and the top's
+share of the slice hops exceeds the slices' port budget, and the clock skew
+bound of the target checks. `make signoff` has not been run end to end
+from a clean checkout of the final commit.
 
 The targets of the specification are listed below against the last measured
 figure, with the run and the commit behind each.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off of rxs_slice | 8e12352 (RTL), record in runs/signoff.csv |
-| Slice clock at SS, every mode | 1.176 ns | setup +34.4 ps, hold +10.9 ps | sign-off of rxs_slice | 8e12352 |
-| Top clock at SS | 1.176 ns | setup -92.1 ps (447 ends), hold +8.3 ps | top-signoff-1 on top-route-4 | 5d3e371 |
-| Droop alarm to the bottom edge | 250 ps | 358 ps at SS, 302 ps at FF | top-signoff-1 on top-route-4 | 5d3e371 |
-| Throughput | at least 850 Mpps | 850.3 Mpps | bench workload | 8e12352 |
-| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | bench, every run | 8e12352 |
-| Slice size | about 27,000 cells, six SRAMs | 28,286 cells after synthesis | sign-off of rxs_slice | 8e12352 |
-| Top size | about 14,000 cells of its own | 15,577 cells after synthesis | synthesis in the landing checks | cad50c8 |
-| Slice utilization | 53% | 52.8% | targets, slice run of 8e12352 | 8e12352 |
-| Channels | at most 12 um | 6.06 um | targets, top-route-2 | 9b10ca6 |
-| SLVT share | at most 32% of cells | slice 0%, top 42.6%, flat 6.2% | targets, top-route-3 | b12c9d6 |
-| Static IR drop, slice | 1.0% | pass | sign-off of rxs_slice | 8e12352 |
-| Static IR drop, top, with the slices' power | 2.0% per rail, VDDA included | pass on VDD, VSS, VDDA and VSSA | top-signoff-1 | 5d3e371 |
-| Slice power on the workload | | 43.4 mW | sign-off of rxs_slice | 8e12352 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-signoff-2 | 24fb6c0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-4 on top-route-9 | e137078 |
+| Slice clock at SS, every mode | 1.176 ns | setup +34.4 ps, hold +10.9 ps | slice-signoff-2 | 24fb6c0 |
+| Top clock at SS, every mode | 1.176 ns | setup +4.5 ps, hold +11.1 ps (at FF) | top-signoff-3 on top-route-9 | 24fb6c0 |
+| Droop alarm to the bottom edge | 250 ps | 211.6 ps at SS, 172.8 ps at FF | top-signoff-3 on top-route-9 | 24fb6c0 |
+| Flat timing, both levels with extracted parasitics | setup and hold met | setup met at SS and FF, hold met at FF and -1.5 ps at SS on two port inputs | make flat-timing on top-route-9 | 24fb6c0 |
+| Throughput | at least 850 Mpps | 850.3 Mpps | bench workload in top-signoff-3 | 24fb6c0 |
+| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | bench in top-signoff-3 | 24fb6c0 |
+| Slice size | about 27,000 cells, six SRAMs | 28,286 cells after synthesis | slice-signoff-2 | 24fb6c0 |
+| Top size | about 14,000 cells of its own | 15,568 cells after synthesis | top-signoff-3 | 24fb6c0 |
+| Slice utilization | 53% | 52.9% | make targets on top-route-9 | 24fb6c0 |
+| Channels | at most 12 um | 6.06 um | make targets on top-route-9 | 24fb6c0 |
+| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.4% | make targets on top-route-9 | 24fb6c0 |
+| Static IR drop, slice | 1.0% | pass | slice-signoff-2 | 24fb6c0 |
+| Static IR drop, top, with the slices' power | 2.0% per rail, VDDA included | pass on VDD, VSS, VDDA and VSSA | top-signoff-3 | 24fb6c0 |
+| Slice power on the workload | | 43.4 mW | slice-signoff-2 | 24fb6c0 |
+| Top power on the workload, slices included | | 383.2 mW | top-signoff-3 | 24fb6c0 |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, as the
-sign-off reports note.
+sign-off reports note. Every open item stands in `signoff/pending` with its
+figure. From a clean clone of commit e137078 the layout targets of `make
+signoff` rebuilt both levels in 13 minutes, with final netlists and DEF
+files identical to those signed off here.
 
 ## Tools
 
