@@ -32,7 +32,7 @@ bench       pass    18 of 18
 equiv       pass    6 of 6
 parasitics  pass    3 of 3
 electrical  pass    13 of 13
-slack       pass    42 of 42
+slack       pass    42 of 42, setup +4.5 ps, hold +11.1 ps
 corners     pass    11 of 11
 coverage    pass    3 of 3
 power       pass    6 of 6
