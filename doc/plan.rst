@@ -240,7 +240,9 @@ holds the record queue, the register bridge, the pause bits of slices 0 to
 3 and the AXI slave, and a top strip holds the refill request ports. The
 other spine registers stand in bands between their ends (section 5.5).
 Port delays count from the mean clock arrival at the registers of their
-clock.
+clock. The droop alarm runs straight down the spine from the sensor's pin
+to droop_alarm, on a 0.16 um M7 wire at 0.16 um spacing through three
+repeaters and a port buffer.
 
 The pins are placed by interface. The bottom edge carries descriptors,
 records, pause, AXI4-Lite, clocks, resets, test, the droop alarm and
