@@ -49,7 +49,26 @@ top-signoff-4 gave the verdict below.
 Its figures equal those of top-signoff-3. It took 47 minutes on twelve
 cores.
 
-3. Not checked
+3. Clean rebuild
+================
+
+make signoff was then run in a fresh clone of commit dcc7ea4, with an
+empty build folder and twelve sign-off jobs. It rebuilt synthesis, both
+layouts, the views and the hand-off in 13 minutes, with final netlists and
+DEF files identical to the working build's, and took 71 minutes in all::
+
+  SIGNOFF PASS rxs_slice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults
+  SIGNOFF PASS rxs_top: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults
+  flat-timing: 215 passed, 17 failed
+  targets-clocks: 34 passed, 2 failed
+
+The placed slice's equivalence, both scan shifts and the unknown-value
+check passed. flat-timing and targets failed as listed in the pending
+items, so the run ended with an error.
+
+4. Not checked
 ==============
 
 The DRC deck ran on a fifth of the die's windows, as the command draws

@@ -25,8 +25,9 @@ PASS (runs slice-signoff-2 and top-signoff-4). The design as a
 whole is not signed off yet. Two of the project's own checks fail: flat
 timing, where hold misses by 1.5 ps at SS on two port inputs and the top's
 share of the slice hops exceeds the slices' port budget, and the clock skew
-bound of the target checks. `make signoff` has not been run end to end
-from a clean checkout of the final commit.
+bound of the target checks. `make signoff` from a clean clone of commit
+dcc7ea4 rebuilt both levels in 71 minutes, gave SIGNOFF PASS for both and
+failed only on those two checks.
 
 The targets of the specification are listed below against the last measured
 figure, with the run and the commit behind each.
@@ -53,9 +54,8 @@ figure, with the run and the commit behind each.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, as the
 sign-off reports note. Every open item stands in `signoff/pending` with its
-figure. From a clean clone of commit e137078 the layout targets of `make
-signoff` rebuilt both levels in 13 minutes, with final netlists and DEF
-files identical to those signed off here.
+figure. The clean rebuild gave final netlists and DEF files identical to
+those signed off in the working build.
 
 ## Tools
 
