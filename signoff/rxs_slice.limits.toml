@@ -32,3 +32,8 @@ ir_drop_pct = 1.0
 # The specification's 4 mW for each 64x256 SRAM, added to the power that its Liberty gives
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+# Outline at RTL freeze: a 2:1 rectangle at 53% utilization, about 117.9 x 234.9 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 27800

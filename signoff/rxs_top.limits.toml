@@ -98,3 +98,8 @@ min    = 850.0
 [[goal]]
 figure = "bench_max_latency"
 max    = 11
+
+# Outline at RTL freeze: two columns of four slices, the spine and the edge strips, about 338 x 1,028 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 348000
