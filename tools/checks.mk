@@ -4,7 +4,7 @@
 
 CHECKS_DIR     ?= build/checks
 
-.PHONY: placed-netlist-slice eqcheck-slice-placed eqcheck-slice-placed-fault cell-models \
+.PHONY: placed-netlist-slice equivalence-slice-placed equivalence-slice-placed-fault cell-models \
         scan-shift-slice scan-shift-top-netlists scan-shift-top scan-shift-slice-fault scan-shift-top-fault \
         x-check x-check-slice-placed x-check-fault check-faults
 
@@ -33,12 +33,12 @@ PLACED_EQ = EQ_LIBERTY="$(strip $(SYNTH_LIBERTY))" EQ_RTL="$(SYNTH_RTL)" EQ_CLOC
   EQ_HOLD="scan_en test_mode" EQ_SCAN_OUT=scan_out EQ_BUDGET_S=$(PLACED_EQ_BUDGET_S) \
   tools/eqcheck_scan.sh rxs_slice
 
-eqcheck-slice-placed: placed-netlist-slice
+equivalence-slice-placed: placed-netlist-slice
 	@echo "equivalence of the placed slice with the RTL, log in $(CHECKS_DIR)/rxs_slice/eq/eqcheck.log"
 	@$(PLACED_EQ) $(CHECKS_DIR)/rxs_slice/eq $(PLACED_NETLIST) $(SYNTH_DIR)/rxs_slice/stages
 
 # One AND gate turned into an OR must end as not equivalent (exit 1)
-eqcheck-slice-placed-fault: placed-netlist-slice
+equivalence-slice-placed-fault: placed-netlist-slice
 	@mkdir -p $(CHECKS_DIR)/rxs_slice/fault
 	@$(PYTHON_EXE) scripts/swap_cell.py $(PLACED_NETLIST) $(CHECKS_DIR)/rxs_slice/fault/placed.v \
 	  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
@@ -225,4 +225,4 @@ x-check-fault: cell-models
 # Every check on a bad input
 # ----------------------------------------------------------------------------
 
-check-faults: eqcheck-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault
+check-faults: equivalence-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault

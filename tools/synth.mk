@@ -19,7 +19,7 @@ SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VT), \
 
 SYNTH_SCRIPT  := tools/synth_block.tcl
 
-.PHONY: synth-slice synth-top eqcheck-slice synth-stamp-force
+.PHONY: synth-slice synth-top equivalence-slice synth-stamp-force
 
 synth-slice: $(SYNTH_DIR)/rxs_slice/synth.v
 synth-top:   $(SYNTH_DIR)/rxs_top/synth.v
@@ -64,7 +64,7 @@ $(SYNTH_DIR)/rxs_top/synth.v: $(SYNTH_DIR)/rxs_top/inputs.sha256
 EQ_NETLIST    ?= $(SYNTH_DIR)/rxs_slice/synth.v
 EQ_STAGES     ?= $(SYNTH_DIR)/rxs_slice/stages
 
-eqcheck-slice: $(EQ_NETLIST)
+equivalence-slice: $(EQ_NETLIST)
 	@echo "equivalence of $(EQ_NETLIST) with the RTL, log in $(SYNTH_DIR)/rxs_slice/eq/eqcheck.log"
 	@EQ_LIBERTY="$(strip $(SYNTH_LIBERTY))" EQ_RTL="$(SYNTH_RTL)" EQ_CLOCKS=clk EQ_BUDGET_S=$(EQ_BUDGET_S) \
 	  tools/eqcheck_block.sh rxs_slice $(SYNTH_DIR)/rxs_slice/eq $(EQ_NETLIST) $(EQ_STAGES)
