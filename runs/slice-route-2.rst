@@ -164,7 +164,7 @@ database:
 
 ::
 
-   make eqcheck-slice-placed PLACED_DB=build/flow/rxs_slice/results/asap7/rxs_slice/base/6_final.odb \
+   make equivalence-slice-placed PLACED_DB=build/flow/rxs_slice/results/asap7/rxs_slice/base/6_final.odb \
      CHECKS_DIR=build/flow/rxs_slice/checks PLACED_EQ_BUDGET_S=1200
 
 The flow was then made again from the committed scripts, from the macro

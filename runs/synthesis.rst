@@ -7,7 +7,7 @@ First synthesis run
 
 Both levels were synthesized from the RTL of commit ``f841356`` (slice RTL
 ``3eb76d7``) with the constraints and scripts of the same commit, by
-``make synth-slice synth-top eqcheck-slice``. Synthesis ran at the SS
+``make synth-slice synth-top equivalence-slice``. Synthesis ran at the SS
 corner (0.63 V, 100 C) with the RVT and LVT libraries. The slice holds its
 six SRAMs as macros, and the top holds the eight slices as black boxes and
 the supply sensor as a macro. Registers keep the names and polarity of the

@@ -46,7 +46,7 @@ before its registers did. Gated branches are now padded ahead of the gate.
 The alarm has no clock, so its bound no longer carries the clock
 uncertainty. Its wire was tried on the routed layout of top-route-4 by
 rerouting the alarm nets alone with each rule. The table gives the flow's
-arrival at SS. The laypnr estimate of sign-off added about 100 ps to every
+arrival at SS. The router's estimate of sign-off added about 100 ps to every
 try, against the 63 ps that sign-off itself added on top-route-4.
 
 ========================================= ========= ========== ===========
