@@ -25,4 +25,12 @@ module rxs_reset_sync (
   // Test mode bypasses both stages, so the tester drives the reset from the port
   assign rst_out_n = test_mode ? rst_in_n : second_stage;
 
+  // The port must stay low for eight rising edges of its clock. A release
+  // with an unknown sample before it is not judged, so a port that is high
+  // from time zero does not count as released.
+  reset_width : assert property (@(posedge clk) disable iff (test_mode)
+    $rose(rst_in_n) && !$isunknown($past(rst_in_n)) |->
+      {$past(rst_in_n, 2), $past(rst_in_n, 3), $past(rst_in_n, 4), $past(rst_in_n, 5),
+       $past(rst_in_n, 6), $past(rst_in_n, 7), $past(rst_in_n, 8)} == '0);
+
 endmodule
