@@ -183,6 +183,7 @@ module rxs_tb;
   // ==========================================================================
   rxs_ref_model model = new();
   string        test_name = "workload";
+  string        short_reset = "";
 
   function automatic void fail(string message);
     model.fail(message);
@@ -896,6 +897,7 @@ module rxs_tb;
     expect_register(ADDR_ID, ID_VALUE);
     wait_refills_quiet(8000);
     check_refill_levels();
+    if (short_reset != "") short_reset_pulse();
   endtask
 
   // Every enabled queue and pool that is not held keeps at least its watermark
@@ -950,6 +952,34 @@ module rxs_tb;
     for (int q = 0; q < QUEUES; q++) last_record_of[q] = '0;
     wait_cycles(length);
     #(0.2ns) rst_n = 1'b1;
+  endtask
+
+  // Fault case only: one port low for four cycles of its own clock, half of
+  // what the interface requires, which the synchronizer's assertion must report
+  task automatic short_reset_pulse();
+    case (short_reset)
+      "rst_n": core_reset(4);
+      "axi_rst_n": begin
+        @(negedge axi_clk);
+        #(0.2ns) axi_rst_n = 1'b0;
+        repeat (4) @(negedge axi_clk);
+        #(0.2ns) axi_rst_n = 1'b1;
+      end
+      "fab_rst_n": begin
+        @(negedge fab_clk);
+        #(0.13ns) fab_rst_n = 1'b0;
+        repeat (4) @(negedge fab_clk);
+        #(0.1ns) fab_rst_n = 1'b1;
+      end
+      "sns_rst_n": begin
+        @(negedge sns_clk);
+        #(3ns) sns_rst_n = 1'b0;
+        repeat (4) @(negedge sns_clk);
+        #(1ns) sns_rst_n = 1'b1;
+      end
+      default: fail($sformatf("no reset port named %s", short_reset));
+    endcase
+    wait_cycles(20);
   endtask
 
   // ==========================================================================
@@ -2500,6 +2530,7 @@ module rxs_tb;
     void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("short_reset=%s", short_reset));
     for (int q = 0; q < QUEUES; q++) never_pause[q] = 1'b0;
     release_holds();
     axi_idle();
