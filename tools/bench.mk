@@ -11,7 +11,7 @@ BENCH_SEED   ?= 1
 
 POPPY_BENCH  := poppy sim -f $(BENCH_FILES) --top rxs_tb --timescale 1ns/1ps --threads 4 --seed $(BENCH_SEED)
 
-.PHONY: sim sim-4state
+.PHONY: sim sim-4state bench-reset-fault counter-carry counter-carry-fault
 
 # ----------------------------------------------------------------------------
 # Registers start at zero, as in the sign-off runs
@@ -38,3 +38,57 @@ sim-4state:
 	  printf '%-14s %s\n' $$test "$$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Reset held for four cycles
+# ----------------------------------------------------------------------------
+
+# Each port gets one short pulse in its own reset test. The run must fail on
+# reset_width in that port's synchronizer and in no other.
+RESET_FAULT_RUNS ?= rst_n:core_reset:u_core_reset axi_rst_n:axi_reset:u_axi_reset \
+                    fab_rst_n:fabric_reset:u_fab_reset sns_rst_n:sensor_reset:u_sns_reset
+
+bench-reset-fault:
+	@mkdir -p $(BENCH_DIR)/reset_fault
+	@failed=0; for run in $(RESET_FAULT_RUNS); do \
+	  IFS=: read port test instance <<< "$$run"; \
+	  log=$(BENCH_DIR)/reset_fault/$$port.log; \
+	  $(POPPY_BENCH) --x-initial 0 +test=$$test +short_reset=$$port +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; status=$$?; \
+	  fired=$$(grep -c "Scope: .*\.reset_width$$" $$log); \
+	  own=$$(grep -c "Scope: rxs_tb\.dut\.$$instance\.reset_width$$" $$log); \
+	  if [ $$status -ne 0 ] && [ $$own -ge 1 ] && [ $$own -eq $$fired ]; then \
+	    printf '%-10s fault found: %s.reset_width failed\n' $$port $$instance; \
+	  else \
+	    printf '%-10s fault missed: exit %d, %d of %d failures in %s\n' $$port $$status $$own $$fired $$instance; \
+	    failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Counter carries
+# ----------------------------------------------------------------------------
+
+COUNTER_DIR   := $(BENCH_DIR)/counter_carry
+COUNTER_FILES := rtl/rxs_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/rxs_clock_gate.sv
+COUNTER_SIM    = poppy sim --threads 4 --top counter_carry_tb
+
+counter-carry:
+	@mkdir -p $(COUNTER_DIR)
+	@$(COUNTER_SIM) $(COUNTER_FILES) rtl/rxs_slice_registers.sv tests/counter_carry_tb.sv \
+	  > $(COUNTER_DIR)/counter_carry.log 2>&1; status=$$?; \
+	grep -E "^ERROR|^counter carry" $(COUNTER_DIR)/counter_carry.log | head -20; \
+	grep -q "^counter carry: .* 0 errors$$" $(COUNTER_DIR)/counter_carry.log || status=1; \
+	exit $$status
+
+# Bit 7 of the upper half stuck at 0 after its update must be read back wrong
+counter-carry-fault:
+	@mkdir -p $(COUNTER_DIR)/fault
+	@$(PYTHON_EXE) scripts/stuck_bit.py rtl/rxs_slice_registers.sv $(COUNTER_DIR)/fault/rxs_slice_registers.sv \
+	  count_high 7 0
+	@$(COUNTER_SIM) $(COUNTER_FILES) $(COUNTER_DIR)/fault/rxs_slice_registers.sv tests/counter_carry_tb.sv \
+	  > $(COUNTER_DIR)/fault/counter_carry.log 2>&1; status=$$?; \
+	grep -E "^ERROR|^counter carry" $(COUNTER_DIR)/fault/counter_carry.log | head -4; \
+	if [ $$status -eq 0 ] || ! grep -q "^counter carry: .* [1-9][0-9]* errors$$" $(COUNTER_DIR)/fault/counter_carry.log; then \
+	  echo "fault missed: counters read as expected"; exit 1; fi
+	@echo "fault found: counter carry failed as it should"

@@ -225,4 +225,5 @@ x-check-fault: cell-models
 # Every check on a bad input
 # ----------------------------------------------------------------------------
 
-check-faults: equivalence-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault
+check-faults: equivalence-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault \
+              bench-reset-fault counter-carry-fault
