@@ -52,7 +52,7 @@ ci-early: ci-def-slice
 	signoff run signoff/rxs_top.toml --early build/synth/rxs_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-top
 
 # ---------------------------------------------------------------- sign-off of every level
-SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check flat-timing targets
+SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry flat-timing targets
 
 signoff:
 	$(MAKE) synth
