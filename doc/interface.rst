@@ -27,7 +27,10 @@ The block has four clocks, each with its own active-low reset. Every reset
 may be asserted asynchronously and is released inside the block through a
 two-stage synchronizer of its own clock. A reset must be held low for at
 least eight cycles of its clock, and every clock must run while any reset is
-asserted.
+asserted. The assertion reset_width in each reset synchronizer checks the
+first rule in simulation. It fails when a port is released after fewer than
+eight rising edges of its clock at which it was sampled low, and it is
+disabled in test mode.
 
 The clocks are listed below.
 
