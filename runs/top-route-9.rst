@@ -62,5 +62,6 @@ stopped, since its commit still had the faults that top-signoff-2 found.
 The flat hold miss of 1.5 ps was not repaired. The clean reproduction was
 not repeated on the final commit. Mutant 107 of the sign-off draw
 survives: bit 7 of the upper half of a slice counter stuck at 0. It shows
-only after 2^23 events of one counter, which no bench run reaches, and no
-test was added for it.
+only after 2^23 events of one counter, which no bench run reaches. The
+counter carry test recorded in top-function-1 catches the same change
+outside the sign-off command.
