@@ -71,43 +71,58 @@ set_load 5 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Each spine hop runs from a register on one side to a register on the other
-# within one cycle. The top's side of a hop (clock to output, buffers and the
-# spine wire) gets 60% of the period, so an input arrives 706 ps into a
-# 1176 ps cycle and an output is needed 706 ps before the capturing edge.
-# The slice keeps 1176 - 706 - 35 = 435 ps for the pin buffer, the wire and
-# setup of its input register, and the same for the path from its output
-# register to the pin. Every slice input is registered before use and every
-# output comes from a register, so 435 ps is ample inside the slice.
-set port_budget [expr {round(0.6 * $period)}]
-
+# Each spine hop runs from a register on one side of the slice pin to a
+# register on the other within one cycle. The budget of a pin group is the
+# top's side of the hop, from the slice's mean clock arrival: an input
+# arrives that late, and an output is needed that long before the capturing
+# edge. The slice keeps the rest of the period less the setup uncertainty.
+# The plan derives each budget from the top's share on the worst slice
+# instance and the slice's own share, with a margin on each side (section
+# 5.5).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set data_inputs [get_ports {
-  rst_n slice_id* cfg_*
-  desc_valid desc_replay desc_qid* desc_len* desc_tag*
-  refill_req_grant refill_rsp_valid refill_rsp_qid* refill_rsp_pool* refill_rsp_addr*
-  reg_valid reg_write reg_slice* reg_index* reg_wdata*
-}]
-set data_outputs [get_ports {
-  rec_valid rec_data* credit_return replay_request pause_queue*
-  refill_req_valid refill_req_queue* refill_req_pool* refill_rsp_full
-  reg_ack reg_rdata*
-}]
+# group            direction  budget  ports
+set port_groups {
+  descriptor       input      755     {desc_valid desc_replay desc_qid* desc_len* desc_tag*}
+  refill_response  input      780     {refill_rsp_valid refill_rsp_qid* refill_rsp_pool* refill_rsp_addr*}
+  refill_grant     input      685     {refill_req_grant}
+  register_bus     input      705     {reg_valid reg_write reg_slice* reg_index* reg_wdata*}
+  settings         input      790     {slice_id* cfg_*}
+  reset            input      540     {rst_n}
+  record           output     885     {rec_valid rec_data*}
+  credit           output     705     {credit_return}
+  replay           output     730     {replay_request}
+  pause            output     685     {pause_queue*}
+  refill_request   output     725     {refill_req_valid refill_req_queue* refill_req_pool*}
+  refill_full      output     600     {refill_rsp_full}
+  register_answer  output     760     {reg_ack reg_rdata*}
+}
 
-set_input_delay  {*}$core -max $port_budget $data_inputs
-set_input_delay  {*}$core -min 0            $data_inputs
-set_output_delay {*}$core -max $port_budget $data_outputs
-set_output_delay {*}$core -min 0            $data_outputs
+# An input may change 20 ps before the slice's mean clock arrival. At FF
+# the top's registers run up to 20 ps ahead of the slices' mean, and the
+# earliest input seen at a slice pin came 9 ps ahead of it (top-route-11).
+set input_hold -20
+
+foreach {group direction budget ports} $port_groups {
+  if {$direction eq "input"} {
+    set_input_delay  {*}$core -max $budget     [get_ports $ports]
+    set_input_delay  {*}$core -min $input_hold [get_ports $ports]
+  } else {
+    set_output_delay {*}$core -max $budget [get_ports $ports]
+    set_output_delay {*}$core -min 0       [get_ports $ports]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core -max $port_budget [get_ports {scan_en test_mode scan_in}]
+# The scan ports take 60% of the period of either mode
+set scan_budget [expr {round(0.6 * $period)}]
+set_input_delay  {*}$core -max $scan_budget [get_ports {scan_en test_mode scan_in}]
 set_input_delay  {*}$core -min 0            [get_ports {scan_en test_mode scan_in}]
-set_output_delay {*}$core -max $port_budget [get_ports scan_out]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0            [get_ports scan_out]
 
 # The chain is not used in functional mode, where scan_out is undefined
