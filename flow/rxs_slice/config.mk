@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL     = $(SLICE_FLOW)/scan_swap.tcl
 export SLICE_UTILIZATION      = 0.53
 export SLICE_GROWTH           = 0.15
 export SLICE_ASPECT_RATIO     = 2.0
+export SLICE_CORE_SIZE        = 116.208 232.740
 
 export MACRO_PLACEMENT_TCL    = $(SLICE_FLOW)/macro_place.tcl
 export SLICE_HALO_X           = 4.32
@@ -69,8 +70,12 @@ export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC              = $(SDC_FILE)
 
-# In ps. The top times the slice flat with 4 to 6 ps less hold slack.
-export HOLD_SLACK_MARGIN      = 10
+# In ps. The top times the slice flat with 4 to 6 ps less hold slack, and
+# the refill response inputs lost 13 ps of hold from the tree step to the
+# routed slice (slice-route-4). The setup margin is the slice's side of
+# every port budget's margin.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 15
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_FLOW)/route_layers.tcl
@@ -80,4 +85,4 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_ite
 export SKIP_REPORT_METRICS    = 1
 
 # ---------------------------------------------------------------- hand-off
-export SLICE_HANDOFF_DIR     ?= $(PROJECT_DIR)/build/flow/rxs_slice
+export SLICE_HANDOFF_DIR     ?= $(WORK_HOME)

@@ -39,11 +39,24 @@ while { [llength $queue] > 0 } {
   }
 }
 
+# ---------------------------------------------------------------- constraints
+# The port delays count from the mean arrival at the flops, which only the
+# built tree gives
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM goes on the parent of the true-polarity leaf net whose driver is
-# nearest its clock pin. It is clocked one buffer ahead of the flops beside
-# it, which gives back hold at its inputs (50 ps in its Liberty) and time on
-# its read path, and costs setup only on the short paths into it.
+# Each SRAM is clocked about 40 ps ahead of the flops, which gives back
+# hold at its inputs (50 ps in its Liberty) and time on its read path, and
+# costs setup only on the short paths into it. It gets a BUFx12f of its own
+# beside the nearest true-polarity leaf driver, fed from the leaf net, from
+# the driver's input net or from one of the two buffers ahead of it,
+# whichever gives the lead nearest 40 ps. Hung on a tree net directly, the SRAM's clock pin slowed
+# every sibling leaf, by up to 95 ps where the net's driver was a BUFx3.
+set sram_lead 40.0
+
 proc leaf_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -52,6 +65,24 @@ proc leaf_driver { net } {
   }
   return "NULL"
 }
+
+proc input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set flop_times {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
+    continue
+  }
+  lappend flop_times [get_property $pin arrival_max_rise]
+}
+set flop_mean [expr { [tcl::mathop::+ {*}$flop_times] / [llength $flop_times] }]
 
 set leaves {}
 dict for {name entry} $tree {
@@ -71,6 +102,8 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 962 "no leaf net of the register tree found"
 }
 
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
 foreach item $::sram_clock_pins {
   lassign $item iterm old_name
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -88,23 +121,79 @@ foreach item $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set parent [lindex [dict get $tree [$best getName]] 1]
-  set target [$block findNet $parent]
-  if { [lindex [dict get $tree $parent] 0] != 0 } {
-    set target $best
-  }
-  $iterm connect $target
-  utl::info FLW 963 [format "%s clock on %s, %.1f um from its leaf driver" \
-    [[$iterm getInst] getName] [$target getName] [expr { $best_distance / double($dbu) }]]
-}
 
-# ---------------------------------------------------------------- constraints
-# The port delays count from the mean arrival at the flops, which only the
-# built tree gives
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-set_propagated_clock [all_clocks]
+  set leaf_driver [leaf_driver $best]
+  set feeds [list $best]
+  set driver $leaf_driver
+  foreach level {0 1 2} {
+    if { $driver == "NULL" || [is_inverter [$driver getMaster]] } {
+      break
+    }
+    set net [input_net $driver]
+    if { $net == "NULL" } {
+      break
+    }
+    lappend feeds $net
+    set driver [leaf_driver $net]
+  }
+  if { [llength $feeds] == 0 } {
+    utl::error FLW 964 "leaf [$best getName] has no buffered input net for an SRAM tap"
+  }
+  set feed [lindex $feeds 0]
+
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_buffer_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_$index"]
+  $tap_net setSigType CLOCK
+  foreach pin [$tap getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $feed
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $tap_net
+    }
+  }
+  lassign [$leaf_driver getLocation] x y
+  $tap setOrient [$leaf_driver getOrient]
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  $iterm connect $tap_net
+
+  set tap_input ""
+  foreach pin [$tap getITerms] {
+    if { [$pin isInputSignal] } {
+      set tap_input $pin
+    }
+  }
+  set sram_pin [get_pins [[$iterm getInst] getName]/clk]
+  set best_feed $feed
+  set best_error 1e18
+  foreach candidate $feeds {
+    $tap_input disconnect
+    $tap_input connect $candidate
+    estimate_parasitics -placement
+    set lead [expr { $flop_mean - [get_property $sram_pin arrival_max_rise] }]
+    if { abs($lead - $sram_lead) < $best_error } {
+      set best_feed $candidate
+      set best_error [expr { abs($lead - $sram_lead) }]
+    }
+  }
+  $tap_input disconnect
+  $tap_input connect $best_feed
+  set feed $best_feed
+  utl::info FLW 963 [format "%s clock from %s beside %s, %.1f um from it, fed from %s" \
+    [[$iterm getInst] getName] [$tap getName] [$leaf_driver getName] [expr { $best_distance / double($dbu) }] \
+    [$feed getName]]
+  incr index
+}
+global_connect
 estimate_parasitics -placement
+
+set sram_leads {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
+    lappend sram_leads [format %.1f [expr { $flop_mean - [get_property $pin arrival_max_rise] }]]
+  }
+}
+utl::info FLW 965 [format "SRAM clocks lead the mean flop arrival (%.1f ps) by %s ps" $flop_mean [join $sram_leads ", "]]
 
 # ---------------------------------------------------------------- repair
 repair_timing_helper

@@ -51,3 +51,6 @@ set screen_uy [expr { double($read_uy) / $dbu }]
 create_blockage -region [list $screen_lx $screen_ly $screen_ux $screen_uy] -max_density 30
 utl::info FLW 941 [format "density screen of 30%% over %.1f %.1f %.1f %.1f" \
   $screen_lx $screen_ly $screen_ux $screen_uy]
+
+# ---------------------------------------------------------------- regions
+source [file join [file dirname [info script]] place_regions.tcl]

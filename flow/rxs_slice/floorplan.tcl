@@ -33,18 +33,26 @@ if { $sram_count != 6 } {
 }
 
 # ---------------------------------------------------------------- outline
-# Core = (cells with scan + growth for tree and repair + SRAMs) / utilization,
-# as a 2:1 rectangle standing upright. Width snaps to 0.432 um, a multiple of
-# the site and of the M3 and M5 pitches, height to two rows (0.54 um).
+# The outline was sized at RTL freeze from the cell area of that netlist:
+# core = (cells with scan + growth for tree and repair + SRAMs) /
+# utilization, as a 2:1 rectangle standing upright, with the width on a
+# 0.432 um step (site, M3 and M5 pitches) and the height on two rows. It is
+# held since then, because the top's floorplan, pins and routing rest on
+# it. Each netlist is checked against it.
 set growth $::env(SLICE_GROWTH)
 set utilization $::env(SLICE_UTILIZATION)
-set aspect $::env(SLICE_ASPECT_RATIO)
-set core_area [expr { ($cell_area * (1.0 + $growth) + $macro_area) / $utilization }]
-
 set width_step 0.432
 set height_step 0.54
-set core_width [expr { ceil(sqrt($core_area / $aspect) / $width_step) * $width_step }]
-set core_height [expr { ceil($core_width * $aspect / $height_step) * $height_step }]
+lassign $::env(SLICE_CORE_SIZE) core_width core_height
+if { abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6
+     || abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6 } {
+  utl::error FLW 913 "slice core $core_width x $core_height is off the 0.432 x 0.54 um grid"
+}
+set planned [expr { ($cell_area * (1.0 + $growth) + $macro_area) / ($core_width * $core_height) }]
+if { $planned > $utilization + 0.02 } {
+  utl::error FLW 914 [format "the netlist fills %.1f%% of the frozen core, more than %.0f%% planned" \
+    [expr { 100.0 * $planned }] [expr { 100.0 * $utilization }]]
+}
 
 # The die keeps two width steps and four rows around the core for endcaps
 # and pins.

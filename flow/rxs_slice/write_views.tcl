@@ -25,3 +25,22 @@ file mkdir [file dirname $::env(VIEW_FILE)]
 write_timing_model -library_name rxs_slice_$corner $::env(VIEW_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ---------------------------------------------------------------- clock insertion
+# The top balances its registers to the slices' mean flop arrival, which the
+# view's clock tree arcs do not give (their ends are an SRAM tap and the
+# latest leaf). The late arrival at the flops, with an ideal edge at clk, is
+# written beside the view.
+set late_times {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
+    continue
+  }
+  lappend late_times [get_property $pin arrival_max_rise]
+}
+set clock_file [file rootname $::env(VIEW_FILE)].clock
+set channel [open $clock_file w]
+puts $channel "# mean late clk arrival at the slice's flops, ps, ideal edge at clk ($corner)"
+puts $channel [format "mean_flop_arrival %.2f" [expr { [tcl::mathop::+ {*}$late_times] / [llength $late_times] }]]
+puts $channel "clk_slew 0"
+close $channel
