@@ -207,15 +207,55 @@ if { $mode eq "func" } {
   }
 }
 
+# ---------------------------------------------------------------- SRAM clocks
+# Every SRAM is clocked ahead of its slice's flops on purpose, by a tap
+# chosen for a lead of 40 ps at SS. The lead is the slice's mean flop
+# arrival less the SRAM's, held to 40 +/- 30 ps at SS (the plan, section 6)
+# and only reported at FF, where every delay is shorter.
+set sram_lead_window [expr { $corner eq "ss" ? {>=10 <=70} : {none none} }]
+if { $mode eq "func" && $level in {flat slice} } {
+  set flops [arrivals clk]
+  set leads {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] ne "fakeram7_64x256" } {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    dict lappend leads [owner [get_full_name $pin]] [expr { ($early + $late) / 2.0 }]
+  }
+  set owners [expr { $level eq "flat" ? $blocks : [list $level] }]
+  foreach name $owners {
+    set times {}
+    dict for {pin time} $flops {
+      if { [owner $pin] eq $name } {
+        lappend times $time
+      }
+    }
+    set label [expr { $level eq "flat" ? "[string range $name 2 end]." : "" }]
+    if { ![dict exists $leads $name] || [llength $times] == 0 } {
+      target sram_lead.${label}least - [lindex $sram_lead_window 0]
+      target sram_lead.${label}most - [lindex $sram_lead_window 1]
+      continue
+    }
+    set centre [mean $times]
+    set values [lmap time [dict get $leads $name] { expr { $centre - $time } }]
+    target sram_lead.${label}least [tcl::mathfunc::min {*}$values] [lindex $sram_lead_window 0]
+    target sram_lead.${label}most [tcl::mathfunc::max {*}$values] [lindex $sram_lead_window 1]
+    puts [format "  %-9s SRAM leads %s ps" $name [join [lmap value $values { format %.1f $value }] " "]]
+  }
+}
+
 # ---------------------------------------------------------------- slice ports
-# Each spine hop is split at the slice pin, where the slice constraints put
-# the input 60% of the period after the slice's mean clock arrival and need
-# the output that long before the next edge. On the worst path to each
-# endpoint through a slice port, the share of the launching side runs from
-# the slice's mean arrival to the data at the slice's first or last cell on
-# the path. The capturing side takes the rest of the period less the setup
-# uncertainty and the slack. Paths bounded by an exception (the reset input)
-# are left out, because only the clk group is searched.
+# Each spine hop is split at the slice pin. The slice constraints give each
+# pin group a budget, the top's side of the hop from the slice's mean clock
+# arrival, and leave the slice the rest of the period less the setup
+# uncertainty. On the worst path to each endpoint through a group's pins,
+# the share of the launching side runs from the slice's mean arrival to the
+# data at the slice's first or last cell on the path. The capturing side
+# takes the rest of the period less the setup uncertainty and the slack.
+# Only the clk group is searched.
 #
 # The paths are read back from the timer's JSON report, one field a line,
 # because its path objects were seen to lose their pins after a few
@@ -225,7 +265,7 @@ proc read_checks { file } {
   set checks {}
   set channel [open $file]
   while { [gets $channel line] >= 0 } {
-    if { [regexp {"type": "check"} $line] } {
+    if { [regexp {"type": "(check|output_delay)"} $line] } {
       set section none
       set points {}
       set clock_points {}
@@ -264,7 +304,7 @@ proc setup_uncertainty { check period } {
 # The worst share of each side over the paths through the given pins, and
 # the slice net where it was found
 proc port_shares { block pins direction centre budget_time } {
-  set file "$::tag.$block.$direction.json"
+  set file "$::tag.[string map {/ .} $block].$direction.json"
   report_checks -through $pins -path_group clk -path_delay max -group_path_count 20000 \
     -endpoint_path_count 1 -format json > $file
   set checks [read_checks $file]
@@ -273,7 +313,7 @@ proc port_shares { block pins direction centre budget_time } {
   foreach check $checks {
     set inside {}
     foreach point [dict get $check points] {
-      if { [string first "$block/" [lindex $point 0]] == 0 } {
+      if { $block eq "" || [string first "$block/" [lindex $point 0]] == 0 } {
         lappend inside $point
       }
     }
@@ -293,50 +333,91 @@ proc port_shares { block pins direction centre budget_time } {
   return $worst
 }
 
-if { $level eq "flat" && $mode eq "func" } {
-  set clock_period [get_property [get_clocks clk] period]
+# Pin groups and budgets, as the slice constraints apply them
+proc read_budgets { file } {
+  set groups {}
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    if { [string match "#*" $line] || [string match "group,*" $line] || $line eq "" } {
+      continue
+    }
+    lassign [split $line ","] group direction budget period ports
+    if { $direction ni {input output} || ![string is double -strict $budget] || $ports eq "" } {
+      puts "flat_timing: unreadable budget line: $line"
+      target budgets - readable
+      exit 1
+    }
+    lappend groups [list $group $direction $budget $ports]
+  }
+  close $channel
+  if { [llength $groups] == 0 } {
+    puts "flat_timing: no pin groups in $file"
+    target budgets - readable
+    exit 1
+  }
+  return $groups
+}
+
+proc clock_uncertainty { period } {
   report_checks -path_group clk -path_delay max -group_path_count 1 -to [all_registers -clock clk -data_pins] \
-    -format json > $tag.clk.json
-  set uncertainty [setup_uncertainty [lindex [read_checks $tag.clk.json] 0] $clock_period]
-  file delete $tag.clk.json
-  set top_budget   [expr { round(0.6 * $clock_period) }]
-  set slice_budget [expr { round($clock_period - $top_budget - $uncertainty) }]
-  puts [format "slice ports: period %.0f ps, top %d ps, slice %d ps, uncertainty %.1f ps" \
-    $clock_period $top_budget $slice_budget $uncertainty]
+    -format json > $::tag.clk.json
+  set uncertainty [setup_uncertainty [lindex [read_checks $::tag.clk.json] 0] $period]
+  file delete $::tag.clk.json
+  return $uncertainty
+}
+
+# A group's pins: hierarchical pins of a slice instance, or the slice's own
+# ports when it is timed alone
+proc group_pins { block patterns } {
+  set pins {}
+  foreach pattern $patterns {
+    if { $block eq "" } {
+      set found [get_ports -quiet $pattern]
+    } else {
+      set found [get_pins -quiet $block/$pattern]
+    }
+    if { [llength $found] == 0 } {
+      return {}
+    }
+    set pins [concat $pins $found]
+  }
+  return $pins
+}
+
+if { $mode eq "func" && $level in {flat slice} } {
+  set groups [read_budgets $::env(TIMING_BUDGETS)]
+  set clock_period [get_property [get_clocks clk] period]
+  set uncertainty [clock_uncertainty $clock_period]
+  set budget_time [expr { $clock_period - $uncertainty }]
+  puts [format "slice ports: period %.0f ps, uncertainty %.1f ps" $clock_period $uncertainty]
 
   set flops [arrivals clk]
-  foreach block $blocks {
-    set slice_name [string range $block 2 end]
+  set instances [expr { $level eq "flat" ? $blocks : [list ""] }]
+  foreach block $instances {
+    set slice_name [expr { $block eq "" ? "slice" : [string range $block 2 end] }]
     set times {}
     dict for {pin time} $flops {
-      if { [owner $pin] eq $block } {
+      if { $block eq "" || [owner $pin] eq $block } {
         lappend times $time
       }
     }
-    set inputs {}
-    set outputs {}
-    foreach pin [get_pins $block/*] {
-      if { [get_name $pin] eq "clk" } {
-        continue
-      }
-      if { [get_property $pin direction] eq "input" } {
-        lappend inputs $pin
-      } else {
-        lappend outputs $pin
-      }
-    }
-
-    foreach {direction pins near_name far_name} [list input $inputs top slice output $outputs slice top] {
+    foreach row $groups {
+      lassign $row group direction budget patterns
+      set pins [group_pins $block $patterns]
       set found [dict create near {- {}} far {- {}}]
-      if { [llength $times] > 0 } {
-        set found [port_shares $block $pins $direction [mean $times] [expr { $clock_period - $uncertainty }]]
+      if { [llength $times] > 0 && [llength $pins] > 0 } {
+        set found [port_shares $block $pins $direction [mean $times] $budget_time]
       }
-      foreach {side name} [list near $near_name far $far_name] {
+      set sides [expr { $direction eq "input" ? {near top far slice} : {near slice far top} }]
+      foreach {side name} $sides {
         lassign [dict get $found $side] value label
-        set limit [expr { $name eq "top" ? $top_budget : $slice_budget }]
-        target $slice_name.$direction.$name $value <=$limit
+        if { $level eq "slice" && $name eq "top" } {
+          continue
+        }
+        set limit [expr { $name eq "top" ? $budget : round($budget_time - $budget) }]
+        target $slice_name.$group.$name $value <=$limit
         if { $value ne "-" } {
-          puts [format "  %-8s %-6s %-5s %7.1f ps at %s" $slice_name $direction $name $value $label]
+          puts [format "  %-8s %-16s %-5s %7.1f ps of %4d at %s" $slice_name $group $name $value $limit $label]
         }
       }
     }

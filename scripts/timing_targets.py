@@ -9,7 +9,7 @@ import re
 import sys
 
 CLOSING = "flat_timing: session complete"
-CLOCK_FIGURES = re.compile(r"\.(skew|insertion)\.")
+CLOCK_FIGURES = re.compile(r"\.(skew|insertion|sram_lead)\.")
 
 # The slice is repaired with 10 ps of hold margin, which covers what its
 # hold inside loses when it is timed flat
