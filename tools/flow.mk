@@ -52,7 +52,7 @@ slice-inputs:
 	  "2_2_floorplan_macro::$(SLICE_FLOW_FILES)/macro_place.tcl" \
 	  "2_3_floorplan_tapcell::" \
 	  "2_4_floorplan_pdn::$(SLICE_FLOW_FILES)/pdn.tcl,$(SLICE_FLOW_FILES)/pins.tcl" \
-	  "3_1_place_gp_skip_io:placement:$(SLICE_FLOW_FILES)/scan_stitch.tcl,$(SLICE_FLOW_FILES)/density_screen.tcl" \
+	  "3_1_place_gp_skip_io:placement:$(SLICE_FLOW_FILES)/scan_stitch.tcl,$(SLICE_FLOW_FILES)/density_screen.tcl,$(SLICE_FLOW_FILES)/place_regions.tcl" \
 	  "3_2_place_iop::" \
 	  "3_3_place_gp::$(SLICE_FLOW_FILES)/density_screen_off.tcl" \
 	  "3_4_place_resized::" \
@@ -98,12 +98,20 @@ final-slice:
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/rxs_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/rxs_slice.sdc
 
-# One session for each corner
+# One session for each corner, then the slow view timed to the port
+# budgets, which the top's layout uses
 views-slice:
 	for corner in slow typical fast; do \
 	  $(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/write_views.tcl RUN_LOG_NAME_STEM=6_view_$$corner \
 	    VIEW_CORNER=$$corner VIEW_FILE=$(SLICE_VIEWS)/rxs_slice_$$corner.lib RXS_NO_PORT_DRIVERS=1 || exit 1; \
 	done
+	$(MAKE) --no-print-directory port-budgets
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/slice_budget_view.py --view $(SLICE_VIEWS)/rxs_slice_slow.lib \
+	  --budgets $(SLICE_BUDGETS) --clock $(SLICE_VIEWS)/rxs_slice_slow.clock --period 1176 --uncertainty 35 \
+	  --derate 1.05 --margin $(SLICE_BUDGET_MARGIN) --out $(SLICE_VIEWS)/rxs_slice_budget_slow.lib
+
+# The top closes its side of each hop 20 ps inside the budget
+SLICE_BUDGET_MARGIN ?= 20
 
 report-route-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route

@@ -17,11 +17,12 @@ TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rxs_top/base
 TOP_FLOW_FILES := $(PROJECT_DIR)/flow/rxs_top
 
 # Abstracts and views that the top's database holds
-RXS_SLICE_LEF   ?= $(PROJECT_DIR)/build/flow/rxs_slice/rxs_slice.lef
-RXS_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/rxs_slice/views
+RXS_SLICE_LEF   ?= $(SLICE_WORK)/rxs_slice.lef
+RXS_SLICE_VIEWS ?= $(SLICE_WORK)/views
 RXS_SENSOR_LEF  ?= $(PROJECT_DIR)/views/supply_sensor.lef
 RXS_SENSOR_LIB  ?= $(PROJECT_DIR)/views/supply_sensor_ss.lib
 TOP_VIEWS = $(RXS_SLICE_LEF) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib $(RXS_SLICE_VIEWS)/rxs_slice_fast.lib \
+  $(RXS_SLICE_VIEWS)/rxs_slice_slow.clock $(RXS_SLICE_VIEWS)/rxs_slice_budget_slow.lib \
   $(RXS_SENSOR_LEF) $(RXS_SENSOR_LIB) $(PROJECT_DIR)/views/supply_sensor_ff.lib
 
 # The tree builder spends skew on timing unless it is bounded. Registers on

@@ -14,7 +14,7 @@ TIMING_DIR  := $(TARGETS_DIR)/timing
 
 TARGET_SLICE_DIR    ?= $(SLICE_WORK)/final
 TARGET_SLICE_NETLIST = $(TARGET_SLICE_DIR)/rxs_slice.v
-TARGET_SLICE_SPEF    = $(TARGET_SLICE_DIR)/rxs_slice.spef
+TARGET_SLICE_SPEF    = $(TARGETS_DIR)/parasitics/rxs_slice.spef
 TARGET_SLICE_DEF     = $(TARGET_SLICE_DIR)/rxs_slice.def
 TARGET_SLICE_VIEWS  ?= $(SLICE_WORK)/views
 
@@ -26,9 +26,9 @@ TOP_STAGES       := 3_place 4_cts 5_1_grt 5_2_route 6_final
 ifneq ($(wildcard $(TARGET_TOP_FINAL)/rxs_top.def),)
 TARGET_TOP_ROUTED  := 1
 TARGET_TOP_NETLIST := $(TARGET_TOP_FINAL)/rxs_top.v
-TARGET_TOP_SPEF    := $(TARGET_TOP_FINAL)/rxs_top.spef
+TARGET_TOP_SPEF    := $(TARGETS_DIR)/parasitics/rxs_top.spef
 TARGET_TOP_DEF     := $(TARGET_TOP_FINAL)/rxs_top.def
-TARGET_TOP_FILES   := $(wildcard $(TARGET_TOP_NETLIST) $(TARGET_TOP_SPEF))
+TARGET_TOP_FILES   := $(wildcard $(TARGET_TOP_NETLIST)) $(TARGET_TOP_SPEF)
 else
 TARGET_TOP_ROUTED  := 0
 TARGET_TOP_DB      := $(lastword $(wildcard $(foreach stage,$(TOP_STAGES),$(TOP_WORK)/results/asap7/rxs_top/base/$(stage).odb)))
@@ -53,6 +53,32 @@ SLICE_VIEW_ss     := $(TARGET_SLICE_VIEWS)/rxs_slice_slow.lib
 SLICE_VIEW_ff     := $(TARGET_SLICE_VIEWS)/rxs_slice_fast.lib
 
 # ----------------------------------------------------------------------------
+# Parasitics of the routed levels
+# ----------------------------------------------------------------------------
+
+# Extracted by OpenROAD from the final DEF with the kit's rules and the
+# platform's cut resistances, as sign-off extracts them. The layout tool's
+# own SPEF gives the cuts no resistance and read the top's clk trunk about
+# 50 ps early at SS.
+EXTRACT_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+EXTRACT_CUTS     := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+define extract_level
+	@mkdir -p $(@D)
+	@echo "parasitics of $(2) from OpenROAD's extraction, log in $@.log"
+	@HANDOFF_LEFS="$(1)" HANDOFF_DEF=$(2) HANDOFF_RC_RULES=$(EXTRACT_RULES) HANDOFF_RC_SETTINGS=$(EXTRACT_CUTS) \
+	  HANDOFF_SPEF_OUT=$@.part $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	  $(PROJECT_DIR)/scripts/handoff_extract.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.part $@
+endef
+
+$(TARGETS_DIR)/parasitics/rxs_slice.spef: $(TARGET_SLICE_DEF) $(PROJECT_DIR)/scripts/handoff_extract.tcl
+	$(call extract_level,$(CELL_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef,$<)
+
+$(TARGETS_DIR)/parasitics/rxs_top.spef: $(TARGET_TOP_DEF) $(PROJECT_DIR)/scripts/handoff_extract.tcl
+	$(call extract_level,$(CELL_LEFS) $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF),$<)
+
+# ----------------------------------------------------------------------------
 # Top netlist and parasitics before the route
 # ----------------------------------------------------------------------------
 
@@ -68,6 +94,19 @@ $(TARGETS_DIR)/top/rxs_top.v $(TARGETS_DIR)/top/rxs_top.spef $(TARGETS_DIR)/top/
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(PROJECT_DIR)/scripts/flat_timing_estimate.tcl \
 	  > estimate.log 2>&1 || { tail -20 estimate.log; exit 1; }
 	@echo "$(TARGET_TOP_DB)" > $(TARGETS_DIR)/top/source.txt
+
+# ----------------------------------------------------------------------------
+# Slice port budgets by pin group, from the slice constraints
+# ----------------------------------------------------------------------------
+
+SLICE_BUDGETS := $(TARGETS_DIR)/slice_port_budgets.csv
+
+.PHONY: port-budgets
+port-budgets: $(SLICE_BUDGETS)
+
+$(SLICE_BUDGETS): $(PROJECT_DIR)/constraints/rxs_slice.sdc $(PROJECT_DIR)/scripts/port_budgets.tcl
+	@mkdir -p $(@D)
+	@tclsh $(PROJECT_DIR)/scripts/port_budgets.tcl $< $@.part && mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Timing sessions: one for each level, corner and mode
@@ -90,18 +129,20 @@ define timing_session
 	cd $(TIMING_DIR) && TIMING_LEVEL=$(1) TIMING_CORNER=$(call session_corner,$(2)) SIGNOFF_MODE=$(call session_mode,$(2)) \
 	  TIMING_LIBERTY="$(3)" TIMING_NETLISTS="$(4)" TIMING_DESIGN=$(5) TIMING_SPEF=$(6) \
 	  TIMING_BLOCK_SPEF=$(TARGET_SLICE_SPEF) TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(7) \
+	  TIMING_BUDGETS=$(SLICE_BUDGETS) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > $@.part 2>&1; \
 	echo "session seconds $$(( $$(date +%s) - start ))" >> $@.part; \
 	mv $@.part $@
 endef
 
-FLAT_TIMING_INPUTS = $(TARGET_TOP_FILES) $(wildcard $(TARGET_SLICE_NETLIST) $(TARGET_SLICE_SPEF)) \
-  $(TIMING_SDC_top) $(TIMING_SCRIPT)
+FLAT_TIMING_INPUTS = $(TARGET_TOP_FILES) $(wildcard $(TARGET_SLICE_NETLIST)) $(TARGET_SLICE_SPEF) \
+  $(TIMING_SDC_top) $(TIMING_SCRIPT) $(SLICE_BUDGETS)
 
 $(TIMING_DIR)/flat_%.log: $(FLAT_TIMING_INPUTS)
 	$(call timing_session,flat,$*,$(TIMING_LIBERTY_$(call session_corner,$*)),$(TARGET_TOP_NETLIST) $(TARGET_SLICE_NETLIST),rxs_top,$(TARGET_TOP_SPEF),$(TIMING_SDC_top))
 
-$(TIMING_DIR)/slice_%.log: $(wildcard $(TARGET_SLICE_NETLIST) $(TARGET_SLICE_SPEF)) $(TIMING_SDC_slice) $(TIMING_SCRIPT)
+$(TIMING_DIR)/slice_%.log: $(wildcard $(TARGET_SLICE_NETLIST)) $(TARGET_SLICE_SPEF) $(TIMING_SDC_slice) $(TIMING_SCRIPT) \
+  $(SLICE_BUDGETS)
 	$(call timing_session,slice,$*,$(TIMING_LIBERTY_$(call session_corner,$*)),$(TARGET_SLICE_NETLIST),rxs_slice,$(TARGET_SLICE_SPEF),$(TIMING_SDC_slice))
 
 $(TIMING_DIR)/top_%.log: $(TARGET_TOP_FILES) $(wildcard $(SLICE_VIEW_ss) $(SLICE_VIEW_ff)) \
@@ -201,7 +242,7 @@ endef
 fault_session = TIMING_LEVEL=flat TIMING_CORNER=ss SIGNOFF_MODE=func TIMING_LIBERTY="$(TIMING_LIBERTY_ss)" \
   TIMING_NETLISTS="$(TARGET_TOP_NETLIST) $(TARGET_SLICE_NETLIST)" TIMING_DESIGN=rxs_top \
   TIMING_SPEF=$(1) TIMING_BLOCK_SPEF=$(2) TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" \
-  TIMING_SDC=$(TIMING_SDC_top) \
+  TIMING_SDC=$(TIMING_SDC_top) TIMING_BUDGETS=$(SLICE_BUDGETS) \
   $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > flat_ss_func.log 2>&1 || true
 
 # Every capacitance of the top ten times over slows the alarm path past
@@ -237,12 +278,12 @@ targets-netlist-fault: $(TARGET_TOP_FILES)
 
 # The busiest leaf buffer of the slice's clock tree made a weak hold buffer,
 # which clocks its flops late
-targets-clocks-fault: $(wildcard $(TARGET_SLICE_NETLIST) $(TARGET_SLICE_SPEF))
+targets-clocks-fault: $(wildcard $(TARGET_SLICE_NETLIST)) $(TARGET_SLICE_SPEF)
 	@mkdir -p $(FAULT_DIR)/clocks
 	@$(PYTHON_EXE) scripts/target_faults.py clock-leaf $(TARGET_SLICE_NETLIST) $(FAULT_DIR)/clocks/rxs_slice_leaf.v
 	@cd $(FAULT_DIR)/clocks && TIMING_LEVEL=slice TIMING_CORNER=ss SIGNOFF_MODE=func TIMING_LIBERTY="$(TIMING_LIBERTY_ss)" \
 	  TIMING_NETLISTS=$(FAULT_DIR)/clocks/rxs_slice_leaf.v TIMING_DESIGN=rxs_slice TIMING_SPEF=$(TARGET_SLICE_SPEF) \
-	  TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(TIMING_SDC_slice) \
+	  TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(TIMING_SDC_slice) TIMING_BUDGETS=$(SLICE_BUDGETS) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > slice_ss_func.log 2>&1 || true
 	@! $(PYTHON_EXE) scripts/timing_targets.py --group clocks --title targets-clocks-fault \
 	  $(FAULT_DIR)/clocks/slice_ss_func.log > $(FAULT_DIR)/clocks/targets.txt
