@@ -17,6 +17,7 @@ include model/model.mk
 include tools/checks.mk
 include tools/bench.mk
 include tools/targets.mk
+include tools/handoff.mk
 
 # ---------------------------------------------------------------- entry points
 .PHONY: help synth place ci ci-function ci-early signoff handoff
@@ -27,6 +28,7 @@ help:
 	@echo "make place     floorplan and placement of both levels"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, and the sign-off runs"
+	@echo "make handoff   every level from a clean checkout to GDS, and the hand-off views in build/handoff"
 
 synth: synth-slice synth-top
 
@@ -52,7 +54,8 @@ ci-early: ci-def-slice
 	signoff run signoff/rxs_top.toml --early build/synth/rxs_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-top
 
 # ---------------------------------------------------------------- sign-off of every level
-SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry flat-timing targets
+SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry flat-timing targets \
+                  handoff-check
 
 signoff:
 	$(MAKE) synth
@@ -62,23 +65,9 @@ signoff:
 	$(MAKE) sensor-gds
 	$(MAKE) place-top
 	$(MAKE) route-top
-	$(MAKE) handoff
+	$(MAKE) handoff-views
 	status=0; \
 	signoff run signoff/rxs_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/rxs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
-
-# ---------------------------------------------------------------- hand-off views
-HANDOFF := build/handoff
-SLICE_OUT := build/flow/rxs_slice
-TOP_OUT := build/flow/rxs_top
-
-handoff:
-	mkdir -p $(HANDOFF)/rxs_slice $(HANDOFF)/rxs_top $(HANDOFF)/supply_sensor
-	cp $(SLICE_OUT)/final/rxs_slice.gds $(SLICE_OUT)/final/rxs_slice.v $(SLICE_OUT)/final/rxs_slice.spef \
-	   $(SLICE_OUT)/rxs_slice.lef $(SLICE_OUT)/views/rxs_slice_*.lib $(SLICE_OUT)/pin_order.csv $(HANDOFF)/rxs_slice/
-	cp constraints/rxs_slice.sdc $(HANDOFF)/rxs_slice/
-	cp $(TOP_OUT)/final/rxs_top.gds $(TOP_OUT)/final/rxs_top.v $(TOP_OUT)/final/rxs_top.spef $(HANDOFF)/rxs_top/
-	cp constraints/rxs_top.sdc $(HANDOFF)/rxs_top/
-	cp views/supply_sensor.lef views/supply_sensor_*.lib build/views/supply_sensor.gds $(HANDOFF)/supply_sensor/
