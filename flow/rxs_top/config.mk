@@ -21,7 +21,8 @@ RXS_SENSOR_LIB  ?= $(PROJECT_ROOT)/views/supply_sensor_ss.lib
 export SYNTH_NETLIST_FILES = $(RXS_TOP_NETLIST)
 export SDC_FILE            = $(RXS_TOP_SDC)
 export ADDITIONAL_LEFS     = $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)
-export ADDITIONAL_LIBS     = $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
+export ADDITIONAL_LIBS     = $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_budget_slow.lib
+export RXS_SLICE_VIEWS
 
 # The hooks after placement read the SDC again, when SDC_FILE is unset
 export RXS_TOP_SDC
@@ -29,10 +30,13 @@ export RXS_TOP_SDC
 # ---------------------------------------------------------------- libraries
 # Timing is read at SS, the corner of the specification's clock. Repair
 # and reports see the fast corner too, with the macros' own views in both.
+# At SS the slices are timed to their port budgets (the plan, section
+# 5.6), so that the top keeps its share of each spine hop within them;
+# sign-off times them by their own views.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RXS_SENSOR_LIB) $(RXS_SLICE_VIEWS)/rxs_slice_budget_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/supply_sensor_ff.lib \
                         $(RXS_SLICE_VIEWS)/rxs_slice_fast.lib
 

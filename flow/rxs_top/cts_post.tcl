@@ -6,13 +6,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- slice insertion
-# Latency from a slice's clk pin to its registers at SS, taken midway
-# between the min_clock_tree_path and max_clock_tree_path arcs of the
-# slice's slow view at the pin's slew. The slice's registers spread over
-# 147 ps, and balanced to the latest of them the top's registers came
-# about 80 ps after the slices' mean in flat timing, where the port
-# budgets count from the mean of all registers (top-route-5).
-# RXS_SLICE_INSERTION (ps) overrides it.
+# Latency from a slice's clk pin to the mean late arrival at its flops at
+# SS. The slice writes that mean beside its slow view for an ideal edge,
+# and the view's max_clock_tree_path arc adds what the pin's slew costs.
+# The midpoint of the view's two clock tree arcs had stood in, but their
+# ends are an SRAM tap and the latest leaf, and it put the top's registers
+# 35 ps before the slices' in flat timing (top-route-10). RXS_SLICE_INSERTION (ps)
+# overrides it.
 proc view_arc { file slew timing_type } {
   set channel [open $file]
   set text [read $channel]
@@ -82,7 +82,47 @@ proc latest_arrival { groups } {
 # ---------------------------------------------------------------- padding
 # Buffers go in one at a time after the driver of the net, until the pins'
 # mean arrival (or the latest group's) comes within half a buffer of the
-# target. Each buffer's delay is timed, not assumed.
+# target. Each buffer's delay is timed, not assumed. The last buffer is
+# taken out again where it leaves the arrival further from the target than
+# before: at the head of a large branch one BUFx4 added up to 80 ps and
+# overshot by 40 ps (top-route-10).
+set ::rxs_pad_cell BUFx4_ASAP7_75t_R
+
+# The last buffer drives the net's loads, and the previous driver drives
+# the buffer's input net. insert_buffer appends a number to the names it is
+# given, so the buffer is found as the driver of the loads.
+proc unpad { net_name } {
+  set block [ord::get_db_block]
+  set loads [$block findNet $net_name]
+  set buffer ""
+  set feed ""
+  foreach iterm [$loads getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set buffer [$iterm getInst]
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set feed [$iterm getNet]
+    }
+  }
+  global_route -start_incremental
+  foreach iterm [$feed getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $loads
+    }
+  }
+  foreach bterm [$feed getBTerms] {
+    $bterm disconnect
+    $bterm connect $loads
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $feed
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 proc pad_net { net_name groups target } {
   set block [ord::get_db_block]
   set driver ""
@@ -97,13 +137,18 @@ proc pad_net { net_name groups target } {
   set arrival [latest_arrival $groups]
   while { $target - $arrival > $step / 2.0 } {
     global_route -start_incremental
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -buffer_name ${net_name}_pad$added \
+    insert_buffer -buffer_cell $::rxs_pad_cell -net $net_name -buffer_name ${net_name}_pad$added \
       -net_name ${net_name}_padded$added \
       -location [list [to_um $x] [to_um $y]]
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set before $arrival
     set arrival [latest_arrival $groups]
+    if { abs($arrival - $target) > abs($before - $target) } {
+      unpad $net_name
+      set arrival $before
+      break
+    }
     set step [expr { max(5.0, $arrival - $before) }]
     incr added
     if { $added > 40 } {
@@ -155,26 +200,57 @@ estimate_parasitics -global_routing
 # strips is then padded up to the latest one, which keeps the registers on
 # port paths together.
 
-set slice_pins [get_pins u_slice*/clk]
-set slice_view [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *rxs_slice_slow.lib] 0]
-set targets {}
-foreach pin $slice_pins {
-  if { [info exists ::env(RXS_SLICE_INSERTION)] && $::env(RXS_SLICE_INSERTION) ne "" } {
-    set insertion $::env(RXS_SLICE_INSERTION)
-  } else {
-    set slew [get_property $pin slew_max_rise]
-    set insertion [expr { ([view_arc $slice_view $slew min_clock_tree_path]
-                           + [view_arc $slice_view $slew max_clock_tree_path]) / 2.0 }]
-  }
-  lappend targets [expr { [get_property $pin arrival_max_rise] + $insertion }]
-  utl::info FLW 943 [format "%s tap %.1f ps, insertion %.1f ps" [get_full_name $pin] \
-    [get_property $pin arrival_max_rise] $insertion]
+set ::rxs_slice_view $::env(RXS_SLICE_VIEWS)/rxs_slice_slow.lib
+set clock_file [file rootname $::rxs_slice_view].clock
+set channel [open $clock_file]
+set clock_text [read $channel]
+close $channel
+if { ![regexp {mean_flop_arrival ([0-9.]+)} $clock_text -> ::rxs_slice_mean]
+     || ![regexp {clk_slew ([0-9.]+)} $clock_text -> ::rxs_slice_slew] } {
+  utl::error FLW 946 "no mean flop arrival in $clock_file"
 }
-set target [expr { [tcl::mathop::+ {*}$targets] / [llength $targets] }]
-utl::info FLW 944 [format "clk register target %.1f ps, taps %.1f to %.1f ps" $target \
-  [tcl::mathfunc::min {*}$targets] [tcl::mathfunc::max {*}$targets]]
 
+proc slice_insertion { pin } {
+  if { [info exists ::env(RXS_SLICE_INSERTION)] && $::env(RXS_SLICE_INSERTION) ne "" } {
+    return $::env(RXS_SLICE_INSERTION)
+  }
+  set slew [get_property $pin slew_max_rise]
+  return [expr { $::rxs_slice_mean + [view_arc $::rxs_slice_view $slew max_clock_tree_path]
+                 - [view_arc $::rxs_slice_view $::rxs_slice_slew max_clock_tree_path] }]
+}
+
+proc slice_target { } {
+  set targets {}
+  foreach pin [get_pins u_slice*/clk] {
+    lappend targets [expr { [get_property $pin arrival_max_rise] + [slice_insertion $pin] }]
+  }
+  return [expr { [tcl::mathop::+ {*}$targets] / [llength $targets] }]
+}
+
+foreach pin [get_pins u_slice*/clk] {
+  utl::info FLW 943 [format "%s tap %.1f ps, insertion %.1f ps" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [slice_insertion $pin]]
+}
+set target [slice_target]
+
+# Where a strip's registers cannot be clocked that early, the slice taps are
+# padded instead, up to the latest strip branch
+set natural -1e9
+dict for {strip roots} $::rxs_register_roots {
+  lassign $roots root free gates
+  set natural [expr { max($natural, [latest_arrival [lmap branch [list $free {*}$gates] { clock_sinks $branch }]]) }]
+}
 set padding 0
+if { $natural > $target + 10.0 } {
+  foreach pair {0 1 2 3} {
+    set pins [get_pins [list u_slice[expr { 2 * $pair }]/clk u_slice[expr { 2 * $pair + 1 }]/clk]]
+    set insertion [slice_insertion [lindex $pins 0]]
+    incr padding [pad_net clk_tap$pair [list $pins] [expr { $natural - $insertion }]]
+  }
+  set target [slice_target]
+}
+utl::info FLW 944 [format "clk register target %.1f ps, strips at least %.1f ps" $target $natural]
+
 set branches {}
 dict for {strip roots} $::rxs_register_roots {
   lassign $roots root free gates
@@ -237,8 +313,24 @@ global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 
+# ---------------------------------------------------------------- port hold margin
+# Flat timing counts the top's clk ports from the mean arrival of every
+# register, the slices' included. With the trees balanced at SS, that mean
+# runs 18 to 20 ps after the top's own at FF, where the top's tree is
+# mostly wire and scales less than the slices' (top-route-10 and -12). The
+# clk outputs are repaired for 30 ps more hold, since the route took up to
+# 10 ps of a 20 ps margin, and the constraints are read again after the
+# repair.
+set port_hold_offset 30
+set clk_outputs [get_ports {desc_ready rec_valid rec_data* pause_queue* refill_req_valid refill_req_qid*
+                            refill_req_pool* refill_req_tag* refill_rsp_ready}]
+set_output_delay {*}[at_mean_arrival clk] -min [expr { -$port_hold_offset }] $clk_outputs
+
 # ---------------------------------------------------------------- repair
 repair_timing_helper
+read_sdc $::env(RXS_TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

@@ -41,8 +41,10 @@ set unit_regions {u_record_queue spine_foot u_dispatch spine_foot u_bridge spine
 #                     farthest slice pins
 #   descriptor_sent   the descriptor broadcast, 0.40 of the die up: 410 um
 #                     from the descriptor ports, 560 um below the far pair
-#   far_pause         the pause bits of slices 4 to 7, 0.25 of the die up,
-#                     between their pins and the pause ports
+#   far_pause         the pause bits of slices 4 to 7, 0.33 of the die up,
+#                     between their pins and the pause ports; at 0.25 the
+#                     top took 773 ps of the far pair's cycle, and the pause
+#                     ports had 125 ps to spare (top-route-10)
 set spine_sets {
   refill_response {^u_refill\.(slice_rsp_|stale_response|refill_rsp_ready|epoch|u_response_gate\.)}
   register_bus    {^u_bridge\.(reg_|answer_|cfg_)}
@@ -91,7 +93,30 @@ foreach cell [get_fanin -to $output_pins -only_cells -flat] {
 }
 puts "record queue read multiplexer: [llength $read_multiplexer] cells"
 
-make_region spine_foot     [list $spine_foot_box]   [concat [dict get $region_registers spine_foot] $read_multiplexer]
+# The last gate of the record merge, which drives every entry of the
+# record queue, joins the foot too. Left free, it stood at mid-die among
+# its eight sources, so a record of the lowest pair climbed 480 um and came
+# down again, 875 ps of the cycle against 818 ps from the far pair
+# (top-route-10).
+set merge_roots {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if { ![regexp {^u_record_queue\.g_entry\\?\[0\\?\]\.entry\\?\[\d+\\?\]} $name] || ![string match */D $name] } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if { ![dict exists $registers [get_full_name $cell]] } {
+      lappend merge_roots [sta::sta_to_db_inst $cell]
+    }
+  }
+}
+puts "record merge roots: [llength $merge_roots] cells"
+if { [llength $merge_roots] == 0 } {
+  utl::error FLW 950 "no record merge gate drives the record queue"
+}
+
+make_region spine_foot     [list $spine_foot_box]   [concat [dict get $region_registers spine_foot] $read_multiplexer $merge_roots]
 make_region pause_register [list $bottom_left_box]  [dict get $region_registers pause_register]
 make_region axi_slave      [list $bottom_right_box] [dict get $region_registers axi_slave]
 make_region refill_ports   [list $top_strip_box]    [dict get $region_registers refill_ports]
@@ -112,7 +137,7 @@ set spine_centres [dict create \
   refill_response [expr { 0.78 * $die_h }] \
   register_bus    [expr { [lindex $keepout 1] - 6.0 }] \
   descriptor_sent [expr { 0.40 * $die_h }] \
-  far_pause       [expr { 0.25 * $die_h }]]
+  far_pause       [expr { 0.33 * $die_h }]]
 dict for {set centre_y} $spine_centres {
   set insts [dict get $region_registers $set]
   set band [spine_band $centre_y $insts [expr { $spine_llx + 6.0 }] [expr { $spine_urx - 6.0 }]]
