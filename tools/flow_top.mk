@@ -33,9 +33,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# The top's stages run on eight threads, pinned so that its runs repeat
+TOP_LAYOUT_THREADS ?= 8
+
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
   RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_VIEWS=$(RXS_SLICE_VIEWS) \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
