@@ -160,10 +160,10 @@ The findings are below with the measured outcome on the routed top.
        the top's side takes about 850 ps against the slice's 706 ps port
        budget.
      - high
-     - Not fixed. Every flat path meets, but the top's share of those hops
-       is 830 ps. A band near 400 um would meet both sides and stays open
-       with the budget row of flat timing.
-     - make flat-timing (pending)
+     - The band moved to 339 um, where the top's share of the far pair's
+       pause hop is within the pause group's 685 ps budget and the pause
+       ports keep room (section 4, G-findings).
+     - top-route-11, make flat-timing
    * - F2
      - The record merge, the refill request arbiter, the ready register, the
        replay requests and the core reset synchronizer also cross the die
@@ -203,3 +203,87 @@ The findings are below with the measured outcome on the routed top.
      - Both sections were corrected, and the plan states that port delays
        count from the mean clock arrival at the registers.
      - this review
+
+4. Review of the port budgets and clock balance
+===============================================
+
+The change of the plan that shares each slice hop by pin group, moves the
+far pause band and the record merge's last gate, balances the top to the
+slices' mean insertion and gives the SRAMs clock taps of their own
+(sections 5.5, 5.6 and 6 of the plan) was reviewed against the
+requirements and the plan alone. The findings are below with the outcome
+on the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The top closes against each budget less 20 ps, 9.6 to 14.6 ps above
+       the shares that set the budgets, while a share moved by up to 20 ps
+       from one route to the next.
+     - medium
+     - None needed. The shares moved while the top was closed against the
+       slices' own views and left free hops alone. Closed against the
+       budget view, the top's worst share stays 41.6 to 151.6 ps inside its
+       budget, and flat timing checks every group on every instance.
+     - top-route-13, make flat-timing
+   * - G2
+     - The descriptor budget, 725.4 ps plus 30 ps, rounds up to 760 ps,
+       not 755 ps.
+     - low
+     - Kept at 755 ps, and the plan says so. The top's descriptor share is
+       97.8 ps inside it and the slice's 63.1 ps inside its 386 ps
+       (top-route-13).
+     - make flat-timing
+   * - G3
+     - The clocks are balanced at SS only. Where slice taps are padded the
+       top's registers can run behind the slices at FF, and slice outputs
+       have no hold budget.
+     - medium
+     - None needed. The taps were never padded in the routed top, whose
+       registers run 24 ps ahead of the slices at FF. Hold across every
+       slice pin is checked flat at SS and FF in both modes.
+     - make flat-timing (hold at FF)
+   * - G4
+     - Padding the taps of one pair alone would take time from that pair's
+       hops.
+     - medium
+     - All four taps are padded to one target together, never one alone.
+       The plan now says so.
+     - this review
+   * - G5
+     - At FF a 40 ps SRAM lead shrinks to about 20 ps against the SRAM's
+       50 ps input hold, and a late leaf can leave no tap inside the
+       window.
+     - medium
+     - SRAM input hold is repaired and checked at FF with the slice's own
+       paths, alone and flat. The leads landed from 15.0 to 58.3 ps at SS.
+       The SRAM's 50 ps comes from its typical-only view and is an
+       estimate, which the plan now says.
+     - slice sign-off (hold at FF), make flat-timing (SRAM lead)
+   * - G6
+     - The plan gives no window for the port registers around the mean
+       arrival, from which the budgets count.
+     - medium
+     - Sign-off's clock check holds every port register within 5% of the
+       period of the mean arrival, at each level. The own check holds every
+       flop within that bound, flat too.
+     - sign-off (clocks), make targets-clocks
+   * - G7
+     - The far pair's scan ports cannot meet 60% of the functional period.
+     - low
+     - None needed. In function mode scan_in and scan_out carry no paths
+       and scan_en and test_mode are held constant. The plan now says so.
+     - sign-off (sdc, exceptions)
+   * - G8
+     - The droop alarm's wire delay is not derived in the plan.
+     - low
+     - The alarm's 250 ps is a maximum delay checked flat at SS and FF.
+       Its wire rule was chosen from a trial of eight rules.
+     - top-route-5, make flat-timing (alarm)

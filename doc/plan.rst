@@ -144,9 +144,8 @@ queue's own response handling.
 The far slice pair's pins lie about 950 um above the bottom strip, and the
 lowest pair's refill pins about 750 um below the top strip. Repaired wire
 took 0.9 to 1.1 ps/um at the slow corner, so a register in a strip cannot
-reach across the die within one cycle. The slice's port budgets give 60% of
-the cycle to the top and the spine and 40% to the slice, on inputs and
-outputs alike.
+reach across the die within one cycle. Each hop is shared between the top
+and the slice by the slice's port budgets (section 5.6).
 
 The top's registers whose sources or loads spread along the spine stand in
 the spine between them, which moves no register across a pipeline edge. The
@@ -161,14 +160,72 @@ Register set        Height Longest wire to its sources   Longest to its loads
 refill response     802 um 225 um (refill ports)         540 um (pair 0)
 slice register bus  512 um 470 um (register bridge)      470 um (pair 3)
 descriptor          411 um 410 um (descriptor ports)     560 um (pair 3)
-pause, slices 4-7   257 um 720 um (pair 3)               350 um (pause ports)
+pause, slices 4-7   339 um 635 um (pair 3)               340 um (pause ports)
 fabric stage 1      272 um 272 um (fabric_in)            494 um (stage 2)
 fabric stage 2      766 um 494 um (stage 1)              262 um (fabric_out)
 =================== ====== ============================= ====================
 
+The pause band stood at 257 um until the top took 773 ps of the far pair's
+cycle there while the pause ports had 125 ps to spare (top-route-10). At
+339 um both sides keep room. The last gate of the record merge, which
+drives every entry of the record queue, stands in the bottom strip with
+the queue. Left free, it stood at mid-die among its eight sources, and a
+record of the lowest pair climbed 480 um and came down again.
+
 The fabric stages divide the die in proportion to the time of each hop:
 495 ps from fabric_in, 900 ps between the stages and 475 ps to fabric_out,
 after the 450 ps port delays, the uncertainty and the registers.
+
+5.6 Slice port budgets
+----------------------
+
+The 1,141 ps that the setup uncertainty leaves of each cycle are shared
+between the top and the slice at every slice pin. The budget of a pin group
+is the top's share, counted from the slice's mean clock arrival: an input
+arrives that late, and an output is needed that long before the capturing
+edge. The slice keeps the rest. Inputs may change 20 ps before the slice's
+mean arrival, because at FF the top's registers run up to 20 ps ahead of
+the slices' (the earliest input seen at a slice pin came 9 ps ahead).
+
+The top's share of a group is measured flat at SS, with 5% OCV and the
+uncertainty, on the worst of the eight slice instances: from the slice's
+mean arrival to the data at the slice's first cell for an input, and from
+the slice's last cell to the top's capturing register for an output. Each
+budget is the top's share in top-route-11 plus 30 ps, rounded up to 5 ps
+(the descriptor group's 755.4 ps was kept at 755 ps), because the top's
+shares of a group moved by up to 20 ps from one route to the next. The slice closes its side with a setup margin of 15 ps, and the
+top closes its side against a slice view whose pins are timed to the
+budgets less 20 ps, so that its shares stay inside them whatever the slice
+leaves free. Flat timing checks both shares of every group on every
+instance. The budgets are listed below.
+
+=================== ====== ============================================ =========== ====== ==========
+Group               Dir    Pins                                         Top share   Budget Slice keeps
+                                                                        (ps)        (ps)   (ps)
+=================== ====== ============================================ =========== ====== ==========
+descriptor          in     desc_valid, desc_replay, desc_qid, desc_len, 725.4       755    386
+                           desc_tag
+refill_response     in     refill_rsp_valid, _qid, _pool, _addr         747.6       780    361
+refill_grant        in     refill_req_grant                             650.6       685    456
+register_bus        in     reg_valid, reg_write, reg_slice, reg_index,  672.6       705    436
+                           reg_wdata
+settings            in     slice_id, cfg_*                              755.6       790    351
+reset               in     rst_n                                        509.4       540    601
+record              out    rec_valid, rec_data                          851.5       885    256
+credit              out    credit_return                                673.5       705    436
+replay              out    replay_request                               695.5       730    411
+pause               out    pause_queue                                  650.7       685    456
+refill_request      out    refill_req_valid, _queue, _pool              692.5       725    416
+refill_full         out    refill_rsp_full                              567.7       600    541
+register_answer     out    reg_ack, reg_rdata                           728.3       760    381
+=================== ====== ============================================ =========== ====== ==========
+
+The record group is the tightest: its top share is the far pair's record
+run down the spine to the record queue, and the slice must deliver its
+record within 256 ps of its mean arrival, which its output register beside
+the pins gives with 55 ps to spare alone. The scan ports are timed in shift
+mode, at 60% of its period. In function mode scan_in and scan_out carry no
+paths and scan_en and test_mode are held constant.
 
 6. Clocks and resets
 ====================
@@ -199,11 +256,30 @@ The clk tree of the top is a trunk up the spine with a tap between the
 two slices of each pair. The top's own registers hang from roots of their
 own, one for each strip and one for each register band of the spine, fed
 from the nearest node of the trunk. Each root is padded until its
-registers see the edge at a tap's arrival plus the slice's mean insertion,
-taken midway between the min_clock_tree_path and max_clock_tree_path arcs
-of the slice's timing view (329 ps at SS). Gated branches are padded ahead
-of their clock gate, so that the gate's enable keeps the edge of its
-registers. axi_clk follows the same way as clk to the bottom strip and is
+registers see the edge at a tap's arrival plus the slice's mean flop
+insertion, which the slice writes beside its slow view, corrected for the
+slew at its clk pin by the view's max_clock_tree_path arc. The arcs' own
+midpoint had stood in, but their ends are an SRAM tap and the latest leaf,
+and it put the top's registers 35 ps before the slices' (top-route-10).
+Where a strip cannot be clocked that early, all four slice taps are padded
+together instead. Gated branches are padded ahead of their clock gate, so that the
+gate's enable keeps the edge of its registers. At FF the top's tree, mostly
+wire, runs up to 20 ps ahead of the slices', so the top's clk outputs are
+repaired for 30 ps more hold, and the slices accept inputs 20 ps ahead of
+their mean arrival (section 5.6).
+
+Each SRAM of a slice is clocked about 40 ps ahead of the slice's mean flop
+arrival at SS, which gives back hold at its inputs (50 ps in its Liberty)
+and time on its read path (the SRAM's view is typical only, so its 50 ps is
+an estimate). It has a BUFx12f of its own beside the nearest
+leaf driver of the slice's tree, fed from the leaf net, the leaf driver's
+input or one of the two nets ahead of it, whichever gives the lead nearest
+40 ps. The choice steps by one buffer, 20 to 35 ps, and is made on
+placement parasitics, so the lead lands within 40 +/- 30 ps, which flat
+timing checks at SS. Clock skew is counted over the flops alone, against
+5% of the period. Hung on a tree net directly, an SRAM's clock pin had
+slowed the sibling leaves of a BUFx3 by up to 95 ps (skew 92.5 ps in
+slice-signoff-2). axi_clk follows the same way as clk to the bottom strip and is
 balanced there. fab_clk has a root at each fabric stage, and its reset
 synchronizer hangs on the first stage's root.
 

@@ -27,6 +27,12 @@ top-route-6      routed, GDS       +20.8  0      +9.4   13       0    334,539
 top-route-7      routed, GDS       -8.7   -17    +2.0   8        0    334,539
 top-route-8      routed, GDS       +4.5   0      +11.1  7        0    334,539
 top-route-9      routed, GDS       +4.5   0      +11.1  7        0    334,539
+slice-route-3    routed, GDS       +38.1  0      +10.1  --       0    27,046
+top-route-10     routed, GDS       +35.6  0      -4.1   --       0    334,539
+top-route-11     routed, GDS       +26.6  0      +4.0   --       0    334,539
+slice-route-4    routed, GDS       +34.3  0      +8.6   --       0    27,046
+top-route-12     routed, GDS       +21.3  0      -0.6   --       0    334,539
+top-route-13     routed, GDS       +9.3   0      +2.2   9        0    334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
@@ -38,7 +44,10 @@ mode, where that run stopped. Those of slice-route-2 are sign-off's, with
 hold at the worst of SS, TT and FF, and its overflow counts the edges over
 the derated capacity at the end of the flow's global route. The top's
 routed runs give sign-off's figures in the same way, with the slices timed
-by their views.
+by their views. From slice-route-3 on, the slice's figures are the flow's
+report, and the top's are flat timing of both levels on OpenROAD's
+extraction, with hold at the worse of SS and FF (make flat-timing).
+top-route-12 lists its third layout.
 
 2. RTL freeze
 =============
