@@ -213,3 +213,12 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to   [get_ports scan_out*]
 }
+
+# In functional mode scan_en is held low, so the scan input of a fabric
+# register selects nothing, as the equivalence of the netlist with the RTL
+# at scan_en = 0 shows. The fabric chain jumps once between the two stages,
+# 494 um apart, and that jump was timed at 1 GHz into a scan input (-10.4 ps
+# at sign-off, top-route-14). Shift mode times it at 100 MHz.
+if {$mode eq "func"} {
+  set_false_path -to [get_pins u_fabric.*/SI]
+}

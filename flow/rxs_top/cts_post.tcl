@@ -303,6 +303,17 @@ set ::SIGNOFF_MODE shift
 read_sdc $::env(RXS_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The scan inputs are repaired for 15 ps more hold, because scan_in[8]
+# into the record queue kept 1.7 ps short at FF at sign-off (top-route-13).
+# A margin on every shift path instead put a delay cell on the chain's jump
+# between the fabric stages, which function mode times at 1 GHz, and that
+# path then missed setup by 7.4 ps (top-route-14).
+set chain 0
+foreach clock {clk clk clk clk clk clk clk clk clk axi_clk fab_clk sns_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] -min -15 [get_ports "scan_in\[$chain\]"]
+  incr chain
+}
 repair_timing_helper -hold
 detailed_placement
 

@@ -32,6 +32,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
 
+# The VSS strap of M5 next to the spine's left rows falls in the row halo
+# beside the slices, where no rail reaches it, so the cells at that edge
+# drew their ground 7 to 9 um along the M1 and M2 rails: 2.2% of drop on
+# VSS against the top's 2.0% (top-route-13). One more VSS strap stands
+# over the first sites of those rows.
+set edge_strap_x [expr { $spine_llx + $::env(RXS_ROW_HALO) + 0.7 - $core_llx }]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset $edge_strap_x -nets VSS \
+  -number_of_straps 1
+
 # M9 is laid out for the bumps. Bump columns are 25 um apart and alternate
 # VDD and VSS from the spine's centre line (VDD), so each rail has a bump
 # every 50 um across. Under every column run two straps 6 um apart, which a
