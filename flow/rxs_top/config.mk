@@ -169,7 +169,7 @@ export RXS_SLEW_MARGIN = $(SLEW_MARGIN)
 
 # ---------------------------------------------------------------- finish
 # The GDS takes in the slices' and the sensor's own layouts
-export ADDITIONAL_GDS = $(BUILD_ROOT)/flow/rxs_slice/final/rxs_slice.gds $(BUILD_ROOT)/views/supply_sensor.gds
+export ADDITIONAL_GDS = $(dir $(RXS_SLICE_LEF))final/rxs_slice.gds $(BUILD_ROOT)/views/supply_sensor.gds
 
 # The drop is analysed on the real bumps by the report after routing, and
 # not by the final step's own model of them
