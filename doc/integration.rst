@@ -12,28 +12,35 @@ vertical spine, and the supply sensor macro supply_sensor (u_sensor) in the
 middle of the spine. The DPU places two engines. Each engine is a complete
 rxs_top with its own ports, its own sensor and its own sensor supply bumps.
 
-The levels are listed below with the run that last signed each off.
+The levels are listed below with their sign-off result in release-1.
 
-============= ============== ==================== =========== ====================
-Level         Module         Outline (um)         Signal pins Sign-off
-============= ============== ==================== =========== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       SIGNOFF PASS,
-                                                              top-signoff-4 on
-                                                              top-route-9
-Slice         rxs_slice      117.936 x 234.900    731         SIGNOFF PASS,
-                                                              slice-signoff-2
-Sensor        supply_sensor  20.000 x 20.000      12          views checked in
-                                                              top-signoff-4
-============= ============== ==================== =========== ====================
+============= ============== ==================== =========== ======================
+Level         Module         Outline (um)         Signal pins Sign-off, release-1
+============= ============== ==================== =========== ======================
+Top           rxs_top        337.986 x 1,027.620  2,282       not finished, stopped
+                                                              during DRC with four
+                                                              checks failed
+                                                              (section 11)
+Slice         rxs_slice      117.936 x 234.900    731         FAIL on the constraint
+                                                              check alone
+                                                              (section 6.2)
+Sensor        supply_sensor  20.000 x 20.000      12          views checked in the
+                                                              top's sign-off
+============= ============== ==================== =========== ======================
 
-Both levels pass the machine's ``signoff`` command. The block as a whole
-still fails two of the project's own checks, flat timing and the clock skew
-target (section 11). Figures of the top in this document come from
-top-signoff-4 on the layout of top-route-9, whose figures equal those of
-top-signoff-3. Figures of the slice come from slice-signoff-2, on the slice
-layout of the frozen RTL. Behaviour at the ports is specified in the
-interface and register manual, and this document repeats only what the
-surrounding chip must provide.
+Release-1 is ``make signoff`` run from a clean clone of the repository. It
+synthesizes and lays out both levels, writes the hand-off views, runs the
+sign-off command on the slice and then the top, and ends with the project's
+own checks: flat timing, the targets and ``make handoff-check``. Every
+figure in this document comes from release-1 unless another run is named.
+
+Release-1 did not finish. It was terminated during the top's DRC, after
+the slice's sign-off had failed one check and the top's four, so the top
+has no sign-off report and none of the project's own checks ran. Where
+release-1 gave no figure, the last earlier one is kept and named with its
+run. Behaviour at the ports is specified in the interface and register
+manual, and this document repeats only what the surrounding chip must
+provide.
 
 2. Outline and placement
 ========================
@@ -62,16 +69,20 @@ u_slice7    MY        (213.984, 776.640)   3 (top)
 u_sensor    R0        (158.976, 522.816)   between 1 and 2
 =========== ========= ==================== ============
 
-A bottom strip under pair 0 holds the record queue, the register bridge, the
-AXI4-Lite slave and the pause bits of slices 0 to 3, and a top strip over
-pair 3 holds the refill ports. Signals of the top route on M2 to M7, and M8
-and M9 carry power only.
+A bottom strip under pair 0 holds the record queue with the last gate of
+the record merge, the register bridge, the AXI4-Lite slave and the pause
+bits of slices 0 to 3, and a top strip over pair 3 holds the refill ports.
+The other registers of the top stand in bands of the spine between their
+sources and loads. Signals of the top route on M2 to M7, and M8 and M9
+carry power only.
 
 2.2 Slice
 ---------
 
-The slice is 117.936 x 234.900 um (27,703 um2). Its signal pins stand on the
-east edge of its own frame (x = 117.936 um), alternating between M4 and M6.
+The slice outline is held at its size at RTL freeze, 117.936 x 234.900 um
+(27,703 um2), and every netlist is checked against it. Its signal pins
+stand on the east edge of its own frame (x = 117.936 um), alternating
+between M4 and M6.
 Its signals route on M2 to M6, and its abstract obstructs M1 to M6 over the
 whole outline, so the top crosses a slice on M7 and above only. The supply
 pins are M6 straps across the full width (x = 0.864 to 117.072 um), 0.288 um
@@ -171,22 +182,26 @@ slice's hand-off file pin_order.csv (section 10.1).
 4. Clocks
 =========
 
+4.1 Clock ports
+---------------
+
 The block has four clocks, each on the port of the same name. Their names
 in the constraints equal the port names in both modes, function (func) and
 scan shift (shift). The table gives the mean clock arrival at the top's
-registers, measured from the port in top-signoff-4.
+registers, measured from the port on the routed clock trees, as the
+hand-off constraints of release-1 record it.
 
 ======== ========== ====== ========================== ======== ================
 Clock    Function   Shift  Relation                   Setup/   Mean arrival
                                                       hold     SS/TT/FF (ps)
                                                       uncert.
 ======== ========== ====== ========================== ======== ================
-clk      1.176 ns   10 ns  core clock                 35/8 ps  851.5/654.1/538.6
-axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  852.5/664.1/553.2
+clk      1.176 ns   10 ns  core clock                 35/8 ps  828.2/635.5/523.1
+axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  822.6/638.5/530.1
                            the block, rising edges
                            aligned at the ports
-fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  484.6/372.6/307.1
-sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  352.1/269.5/218.4
+fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  455.8/351.9/291.5
+sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  351.6/274.9/225.7
                            the sensor
 ======== ========== ====== ========================== ======== ================
 
@@ -196,12 +211,60 @@ crossing between the two as synchronous, and its register bridge has a
 fixed latency, so any misalignment at the ports counts against the 35 ps
 setup and 8 ps hold uncertainty of those paths. Inside the block axi_clk
 follows the same way as clk to the bottom strip and is balanced there, and
-the two mean arrivals differ by 1.0 ps at SS. fab_clk and sns_clk may have
-any phase relation to the others. In shift mode the setup uncertainty of
-fab_clk is 35 ps.
+the two mean arrivals differ by 5.6 ps at SS. fab_clk and sns_clk may
+have any phase relation to the others. In shift mode the setup uncertainty
+of fab_clk is 35 ps.
 
 Every clock must run while any reset is asserted. In shift mode
 (``test_mode`` and ``scan_en`` high) every clock runs at 100 MHz.
+
+4.2 Balance between the top and the slices
+------------------------------------------
+
+The clk tree of the top is a trunk up the spine with a tap between the two
+slices of each pair. The top's own registers hang from roots of their own,
+one for each strip and one for each register band of the spine. Each root
+is padded until its registers see the edge at a slice tap's arrival plus
+the slices' mean flop insertion, which the slice's layout writes beside its
+slow view (rxs_slice_slow.clock). Where a strip cannot be clocked that
+early, the four slice taps are padded together instead. The top's
+registers and the slices' flops are therefore balanced to one mean arrival
+at SS, which is the reference of every spine hop (section 6.2).
+
+The balance holds at SS. At FF the top's registers run about 24 ps ahead
+of the slices' (top-route-13). The top's output ports on clk are repaired
+for 30 ps of hold beyond their constraints, and the slices accept inputs
+up to 20 ps ahead of their mean arrival (section 6.2).
+
+Each SRAM of a slice is clocked 40 +/- 30 ps ahead of the slice's mean flop
+arrival at SS by a clock buffer of its own, which gives back hold at the
+SRAM inputs and time on its read path. Flat timing checks this offset at
+SS, and it landed from 15.0 to 58.3 ps (slice-route-4). The slice's clock
+skew is counted over its flops alone.
+
+The insertion figures are listed below with their source and run. The
+flat figures were measured over both levels on OpenROAD's extraction.
+
+=================================== ============= ====== ====== ============
+Figure                              SS (ps)       TT     FF     Run
+                                                  (ps)   (ps)
+=================================== ============= ====== ====== ============
+slices' mean flop insertion, as     327.9         237.1  185.0  release-1
+written beside the slice views
+slice's mean clock arrival at its   347.6         248.2  191.1  release-1
+port registers (slice sign-off)
+top's mean clk arrival              828.2         635.5  523.1  release-1
+(hand-off constraints)
+clk insertion flat, top / slice     828.2 / 347.6 n/a    n/a    top-route-13
+clk skew flat over the flops of     40.6          n/a    50.7   top-route-13
+both levels
+=================================== ============= ====== ====== ============
+
+The flat skew target is 5% of the period, 58.8 ps for clk. Release-1
+stopped before flat timing and the targets, so it gave no flat insertion or
+skew for any clock. The top's sign-off clock check passed for every clock
+in release-1, with every port register within 5% of the period of its
+clock's mean arrival.
 
 5. Resets
 =========
@@ -270,7 +333,7 @@ surrounding blocks must then do, are listed below.
 
 The block's constraints set each reset port's input delay to 0 from the mean
 arrival of its clock and check no hold from it. The recovery slack of rst_n
-into its synchronizer is +57.7 ps at SS (top-signoff-4).
+into its synchronizer is +130.0 ps at SS (release-1).
 
 6. Port budgets
 ===============
@@ -280,100 +343,144 @@ into its synchronizer is +57.7 ps at SS (top-signoff-4).
 
 The port delays of the top are the I/O delays of the specification. Every
 delay counts from the mean clock arrival at the block's registers of its
-clock (section 4), and not from the clock port. An input must arrive at its
-port no later than its maximum delay after that edge, and must not change
-before it (minimum delay 0). An output is needed its maximum delay before
-the capturing edge and holds past that edge (minimum delay 0). Inputs are
-timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF load.
+clock (section 4.1), and not from the clock port. An input must arrive at
+its port no later than its maximum delay after that edge, and must not
+change before it (minimum delay 0). An output is needed its maximum delay
+before the capturing edge and holds past that edge (minimum delay 0).
+Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF
+load.
 
-The budgets are listed below with the worst slack that top-signoff-4 found
-in the function mode, setup at SS and hold at the worst of SS, TT and FF.
+The budgets are listed below with the worst slack that the top's sign-off
+found in release-1 in the function mode, setup at SS and hold at the worst
+of SS, TT and FF.
 
 =========== ==================================== ==== ======== ===== ==== ====== ======
 Interface   Ports                                Dir  Clock    Max   Min  Setup  Hold
                                                                (ps)  (ps) (ps)   (ps)
 =========== ==================================== ==== ======== ===== ==== ====== ======
-descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +91.3  +88.1
+descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +41.6  +229.9
             desc_tag
-descriptors desc_ready                           out  clk      470   0    +422.7 +75.6
-records     rec_ready                            in   clk      590   0    +80.5  +48.2
-records     rec_valid, rec_data                  out  clk      590   0    +176.8 +69.6
-pause       pause_queue                          out  clk      530   0    +179.2 +62.3
-refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +6.5   +12.1
+descriptors desc_ready                           out  clk      470   0    +381.1 +95.4
+records     rec_ready                            in   clk      590   0    +68.5  +32.7
+records     rec_valid, rec_data                  out  clk      590   0    +238.6 +85.7
+pause       pause_queue                          out  clk      530   0    +156.2 +74.1
+refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +12.6  +7.3
             refill_rsp_qid, refill_rsp_pool,
             refill_rsp_tag, refill_rsp_addr
-refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +140.7 +107.7
+refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +147.3 +117.4
             refill_req_pool, refill_req_tag,
             refill_rsp_ready
-control     s_axi_* inputs                       in   axi_clk  1,180 0    +478.6 +22.3
-control     s_axi_* outputs                      out  axi_clk  1,180 0    +720.3 +67.0
-fabric      fabric_in                            in   fab_clk  450   0    +4.5   +70.5
-fabric      fabric_out                           out  fab_clk  450   0    +96.3  +106.0
+control     s_axi_* inputs                       in   axi_clk  1,180 0    +491.0 +22.3
+control     s_axi_* outputs                      out  axi_clk  1,180 0    +831.2 +66.2
+fabric      fabric_in                            in   fab_clk  450   0    +53.6  +65.8
+fabric      fabric_out                           out  fab_clk  450   0    +144.8 +108.2
 =========== ==================================== ==== ======== ===== ==== ====== ======
 
-The fabric inputs and the refill response inputs leave the least margin.
-The worst paths into the first fabric stage (fabric_in[383]) and into the
-refill response band (refill_rsp_addr[236]) keep only +4.5 ps and +6.5 ps at
-SS, so the chip must deliver these inputs within their 450 ps and 650 ps
-with no allowance taken from the block.
+Sign-off reports the worst path into each register, so a port appears only
+where its path is the worst at some register. The descriptor inputs are
+the worst at a register at SS alone, and their hold figure is that of SS.
+
+The refill inputs leave the least margin, +12.6 ps of setup at SS
+(refill_rsp_addr[22]) and +7.3 ps of hold at FF (refill_req_ready). The
+chip must deliver them within their 650 ps with no allowance taken from
+the block.
 
 In shift mode the port delays above are unchanged. Scan port ``k`` takes
 30% of the period of its chain's clock (3,000 ps in shift), counted from the
 mean arrival of that clock, with a minimum of 0. In the function mode the
 chains are not timed. scan_en and test_mode are static while any clock runs.
-The worst scan port slack in shift mode is +5,893 ps for setup (scan_in[7])
-and +18.3 ps for hold at FF (scan_in[9]).
+In shift mode the worst scan port setup slack is +5,806.6 ps (scan_in[5],
+SS), and hold misses by 1.7 ps at FF from scan_in[8] (section 11).
 
 6.2 Slice by pin group
 ----------------------
 
 Each spine hop runs from a register on one side of a slice pin to a
-register on the other within one cycle. The budget of a pin group is the
-top's side of the hop (clock to output, buffers and spine wire), counted
-from the slice's mean clock arrival. A slice input arrives that late, and a
-slice output is needed that long before the capturing edge. The slice keeps
-the rest of the period less the 35 ps setup uncertainty for its pin buffer,
-wire and register, which is ample because every slice input is registered
-before use and every output comes from a register. The plan (section 5.5)
-gives the top and the spine 60% of the cycle, 706 ps, which leaves the slice
-435 ps. The budgets by pin group are listed below, each with a minimum of 0.
+register on the other within one cycle. The 1,141 ps that the 35 ps setup
+uncertainty leaves of the 1,176 ps period are shared between the top and
+the slice at every pin. The budget of a pin group is the top's share,
+counted from the slice's mean clock arrival. A slice input arrives no later
+than its budget after that arrival, and a slice output is needed its budget
+before the capturing edge. The slice keeps the rest, 1,141 ps less the
+budget, for its pin buffer, wire and register. Each budget is derived from
+the top's measured share in the plan, section 5.6. The budgets are listed
+below.
 
-================ ==================================== ===== =====================
-Pin group        Ports                                Dir   Budget from the mean
-                                                            clock arrival (ps)
-================ ==================================== ===== =====================
-descriptor       desc_valid, desc_replay, desc_qid,   in    input delay 706
-                 desc_len, desc_tag
-refill response  refill_rsp_valid, refill_rsp_qid,    in    input delay 706
-                 refill_rsp_pool, refill_rsp_addr
-refill grant     refill_req_grant                     in    input delay 706
-register bus     reg_valid, reg_write, reg_slice,     in    input delay 706
-                 reg_index, reg_wdata
-settings         slice_id, cfg_*                      in    input delay 706
-reset            rst_n                                in    input delay 706
-records          rec_valid, rec_data                  out   output delay 706
-credit           credit_return                        out   output delay 706
-replay           replay_request                       out   output delay 706
-pause            pause_queue                          out   output delay 706
-refill request   refill_req_valid, refill_req_queue,  out   output delay 706
-                 refill_req_pool
-refill full      refill_rsp_full                      out   output delay 706
-register answer  reg_ack, reg_rdata                   out   output delay 706
-scan             scan_en, test_mode, scan_in,         both  input or output delay
-                 scan_out                                   706, 6,000 in shift
-================ ==================================== ===== =====================
+=================== ==== ============================================ ====== ===========
+Group               Dir  Ports                                        Budget Slice keeps
+                                                                      (ps)   (ps)
+=================== ==== ============================================ ====== ===========
+descriptor          in   desc_valid, desc_replay, desc_qid,           755    386
+                         desc_len, desc_tag
+refill_response     in   refill_rsp_valid, refill_rsp_qid,            780    361
+                         refill_rsp_pool, refill_rsp_addr
+refill_grant        in   refill_req_grant                             685    456
+register_bus        in   reg_valid, reg_write, reg_slice, reg_index,  705    436
+                         reg_wdata
+settings            in   slice_id, cfg_*                              790    351
+reset               in   rst_n                                        540    601
+record              out  rec_valid, rec_data                          885    256
+credit              out  credit_return                                705    436
+replay              out  replay_request                               730    411
+pause               out  pause_queue                                  685    456
+refill_request      out  refill_req_valid, refill_req_queue,          725    416
+                         refill_req_pool
+refill_full         out  refill_rsp_full                              600    541
+register_answer     out  reg_ack, reg_rdata                           760    381
+=================== ==== ============================================ ====== ===========
 
-The slice's mean clock arrival is 310.3 ps at SS, 226.1 ps at TT and
-177.7 ps at FF (slice-signoff-2). The top balances its own registers to the
-middle of the slice view's min_clock_tree_path and max_clock_tree_path arcs,
-329 ps at SS. In slice-signoff-2 the worst slack at the pins was +34.4 ps
-for setup (desc_replay into the input register) and +10.9 ps for hold
-(refill_rsp_addr into the refill response register, SS).
+An input may change 20 ps before the slice's mean clock arrival (minimum
+input delay -20 ps), because the top's registers run ahead of the slices'
+at FF (section 4.2). Outputs have a minimum delay of 0. The scan ports are
+timed in shift mode only, at 60% of its period (6,000 ps). In function mode
+scan_in and scan_out carry no paths, and scan_en and test_mode are held
+constant. The budgets go to the hand-off as slice_port_budgets.csv
+(section 10.1).
 
-Flat timing of top-route-9 met setup at SS and FF, but the top's share of
-the hops exceeded the 706 ps budget on 13 of 16 pin groups, worst 882.1 ps
-on the outputs of slice 0. The budgets therefore stand open (the design
-review, section 3, finding F1).
+Flat timing checks both shares of every group on every slice instance. The
+margins are the budget less the top's worst share over the eight
+instances, and what the slice keeps less its own worst share. They are
+listed below.
+
+=================== ========== ============
+Group               Top (ps)   Slice (ps)
+=================== ========== ============
+descriptor          97.8       63.1
+refill_response     78.6       90.6
+refill_grant        77.9       223.3
+register_bus        108.7      165.5
+settings            137.8      103.5
+reset               49.5       329.9
+record              66.4       13.9
+credit              151.6      130.9
+replay              112.3      166.5
+pause               41.6       136.8
+refill_request      96.5       122.9
+refill_full         88.4       240.6
+register_answer     75.7       135.6
+=================== ========== ============
+
+The margins come from flat timing of top-route-13 at SS, in which every
+group of every instance stayed inside its budget. The thinnest are the
+pause group's 41.6 ps on the top's side and the record group's 13.9 ps on
+the slice's side. The top's layout closes against a slice view whose pins
+are timed to the budgets less 20 ps, and the slice's layout keeps 15 ps of
+setup margin of its own. Release-1 stopped before flat timing, so it gave
+no margins.
+
+In the slice's own sign-off, timed from its mean clock arrival
+(section 4.2), the worst setup slack at its pins is +35.1 ps (desc_replay
+into the input register, SS), the worst output slack +82.0 ps
+(rec_data[255], SS), and the worst hold slack +8.0 ps (desc_qid[2] into
+the input register, FF).
+
+The sign-off command's constraint check expects every port delay of the
+slice to be at least 60% of the period, 706 ps, from the mean clock
+arrival. Four groups have smaller budgets, refill_grant (685 ps), reset
+(540 ps), pause (685 ps) and refill_full (600 ps), so the check fails in
+both modes and the slice's sign-off fails in release-1. Every other
+check of the slice passed, and the budgets of these groups leave the slice
+more time than the 706 ps would (section 11).
 
 7. Behaviour at the ports
 =========================
@@ -385,7 +492,7 @@ The classifier presents at most one descriptor per clk cycle and obeys
 desc_ready, which never depends on desc_valid in the same cycle. A
 descriptor accepted at rising edge 0 has its record presented after edge 6
 when the record queue is empty and no replay is pending. The bench measured
-6 cycles on every slice and 850.3 Mpps on the workload (top-signoff-4).
+6 cycles and 850.3 Mpps on the workload (release-1).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
 presented. The classifier must stop presenting the descriptors of a queue in
@@ -442,11 +549,16 @@ non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.
 
-The path measured 211.6 ps at SS and 172.8 ps at FF (top-signoff-3 on
-top-route-9), with the port load of section 6.1. A larger load on
-droop_alarm adds to these figures. The chip's own delay from the port to
-its clock stretching is outside this bound. Inside the block the alarm also
-sets ALARM.seen through a two-stage synchronizer on axi_clk.
+The path measured 204.1 ps at SS in flat timing of top-route-13. The
+top's sign-off timing in release-1 left it 46.0 ps of the bound at SS and
+84.2 ps at FF, so it takes 204.0 ps and 165.8 ps, with the port load of
+section 6.1. A larger load on droop_alarm adds to these figures. The
+chip's own delay from the port to its clock stretching is outside this
+bound. Inside the block the alarm also sets ALARM.seen through a two-stage
+synchronizer on axi_clk.
+
+In release-1 the sign-off routing check found one M7 spacing violation on
+the alarm net between the last repeater and the port buffer (section 11).
 
 8. Supplies
 ===========
@@ -509,12 +621,12 @@ run (7,794.5 ns of traffic, every clock at its function-mode period). The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Each SRAM counts 4 mW above its Liberty power, as the
 specification sets, and the sensor counts its specified power on VDDA
-(section 8.2). The power per level is listed below.
+(section 8.2). The power per level is listed below with its run.
 
 =================== ======== ================================ ===============
 Level               Power    Parts                            Run
 =================== ======== ================================ ===============
-rxs_slice           43.4 mW  SRAMs 38.5, clock tree 1.5,      slice-signoff-2
+rxs_slice           43.4 mW  SRAMs 38.5, clock tree 1.3,      release-1
                              registers 2.2, logic 1.3
 rxs_top             383.2 mW eight slices 347.5, sensor 1.5,  top-signoff-4
                              clock tree 3.1, registers 4.9,
@@ -522,27 +634,36 @@ rxs_top             383.2 mW eight slices 347.5, sensor 1.5,  top-signoff-4
 two engines         766.4 mW twice rxs_top                    top-signoff-4
 =================== ======== ================================ ===============
 
+The top's power check passed in release-1, but the run stopped before the
+top's report was written, so the top's figure is that of top-signoff-4, on
+the layout of top-route-9.
+
 The static IR drop is checked per rail with ideal supplies at the feed
 points, on the power above. The slice is fed over its M6 pin shapes. The top
-is fed at the bumps of section 8.1, with each slice drawing its own
-measured 43.4 mW at its M6 pins. The 3% limit of the specification is shared
-as 1.0% in the slice and 2.0% in the top. The results are listed below.
+is fed at the bumps of section 8.1, with each slice drawing the power of
+its own sign-off at its M6 pins. The 3% limit of the specification is
+shared as 1.0% in the slice and 2.0% in the top. The results of release-1
+are listed below.
 
 ========== ====== ====== ======== ========== ================================
 Level      Rail   Limit  Drop     Drop (mV)  Worst place (um)
 ========== ====== ====== ======== ========== ================================
 rxs_slice  VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
 rxs_slice  VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
-rxs_top    VDD    2.0%   1.58%    11.1       first fabric stage's clock
-                                             buffer, (148.608, 272.430)
-rxs_top    VSS    2.0%   1.81%    12.7       spine, (130.005, 765.720)
+rxs_top    VDD    2.0%   1.66%    11.6       first fabric stage's clock
+                                             root, (169.047, 272.970)
+rxs_top    VSS    2.0%   2.20%    15.4       spine beside pair 0,
+                                             (130.248, 202.500)
 rxs_top    VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
 rxs_top    VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
 ========== ====== ====== ======== ========== ================================
 
-The slice figures come from slice-signoff-2 and the top figures from
-top-signoff-4. Power and drop rest on the SRAMs' typical-only Liberty and on
-the sensor's specified power, so both are estimates.
+The top's figures come from the drop analysis of its sign-off, which
+finished before the run stopped. The top's VSS drop exceeds its 2.0%
+share and fails the check (section 11).
+
+Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
+specified power, so both are estimates.
 
 10. Hand-off views
 ==================
@@ -551,10 +672,11 @@ the sensor's specified power, so both are estimates.
 ----------
 
 ``make handoff`` builds every level from the repository and writes the views
-of each into ``build/handoff/<level>/``, then ``make handoff-check`` reads
-them back. The views of the slice are listed below. Those marked as
-estimates rest on the SRAMs' Liberty, which is typical only and stands in
-at every corner with a cell derate of 0.90 early and 1.10 late.
+of each into ``build/handoff/<level>/``, and ``make signoff`` writes the
+same views after the layouts. The views of the slice are listed below.
+Those marked as estimates rest on the SRAMs' Liberty, which is typical only
+and stands in at every corner with a cell derate of 0.90 early and 1.10
+late.
 
 ====================== ================================================ ======== ========
 File                   Contents                                         Written  Estimate
@@ -565,14 +687,16 @@ rxs_slice.gds          routed slice with its pins on drawn metal, the   layout, 
 rxs_slice.lef          abstract with the signal pins on the east edge,  layout   no
                        VDD and VSS on the M6 straps, M1 to M6 closed
 rxs_slice.v            routed netlist without taps, fill and decaps     layout   no
-rxs_slice.spef         parasitics for SS, TT and FF alike, since the    layout   no
-                       kit's extraction rules hold one RC corner
+rxs_slice.spef         parasitics extracted from the final DEF with     OpenROAD no
+                       the kit's rules and the platform's cut
+                       resistances, for SS, TT and FF alike
 rxs_slice_ss.lib,      timing model of each corner, from the layout     layout   yes
 _tt.lib, _ff.lib       mode of the constraints without port drivers,
                        so it holds the arcs of both modes
-rxs_slice_func.sdc,    each mode of the constraints rendered on the     layout   no
-rxs_slice_shift.sdc    routed clock tree, with the register that
-                       stands for the mean clock arrival written out
+rxs_slice_func_ss.sdc, one file for each mode and corner (six in all),  layout   no
+_func_tt.sdc, ...,     rendered on the routed clock tree, each naming
+_shift_ff.sdc          the register that stands for the mean clock
+                       arrival at its corner
 pin_order.csv          pin order of the floorplan, checked against the  layout   no
                        routed database
 slice_port_budgets.csv budgets by pin group (section 6.2), read from    budget   no
@@ -593,16 +717,24 @@ rxs_top.lef            abstract with the signal pins on the bottom and  layout  
                        straps, M1 to M9 closed
 rxs_top.v              routed netlist with the slices and the sensor    layout   no
                        as instances, without taps, fill and decaps
-rxs_top.spef           parasitics of the top for SS, TT and FF alike,   layout   no
+rxs_top.spef           parasitics of the top, extracted as the slice's, OpenROAD no
                        the slices' own in rxs_slice.spef
 rxs_top_ss.lib,        timing model of each corner, written as the      layout   yes
-_tt.lib, _ff.lib       slice's, with the slice model and the sensor
+_tt.lib, _ff.lib       slice's, on the slice model and the sensor
                        view of the same corner
-rxs_top_func.sdc,      each mode rendered on the routed clock trees,    layout   no
-rxs_top_shift.sdc      with the reference registers written out
+rxs_top_func_ss.sdc,   one file for each mode and corner (six in all),  layout   no
+_func_tt.sdc, ...,     rendered on the routed clock trees, each naming
+_shift_ff.sdc          the reference register of every clock
 pin_order.csv          pins of the bottom and top edges with their      layout   no
                        layer and place, from the routed database
 ====================== ================================================ ======== ========
+
+The kit's extraction rules hold one RC corner, so one SPEF of each level
+serves SS, TT and FF. The layout tool's own parasitics give the cuts no
+resistance, so they are not handed off. An SDC is written for each corner
+because the register that stands for the mean arrival of a clock can
+differ from corner to corner, and each file names the one that sign-off
+picks at its corner.
 
 The views of the sensor are listed below. They are the project's views of
 the macro, written to the specification.
@@ -624,26 +756,49 @@ view, its sources and their checksums, whether it is an estimate, a note,
 and the commit that wrote it. The merged top holds the sensor's GDS
 abstract, and the chip must merge the sensor's own layout in its place.
 
-``make handoff-check`` compares the netlist's ports with the pin order and
-the edges, the GDS with the abstract's outline and the merged cells, and the
-hand-off's netlist, SPEF and SDC timed alone with the sign-off figures
-(within 5 ps). It allows each timing model to be optimistic against that
-flat timing by at most 6 ps, the hold that the slice loses when it is timed
-flat in the top.
+10.2 Checks
+-----------
 
-10.2 Tool versions
+``make handoff-check`` reads the views back and compares them with the
+sign-off run of the same layout. It runs the checks below on each level.
+
+* The manifest lists every expected view with its checksum.
+* The netlist's ports equal the pins of the routed database and of
+  pin_order.csv, and every pin stands on its level's pin edges.
+* The GDS fits the abstract's outline and holds the expected instances.
+  In the top the merged slice and sensor cells equal their own GDS.
+* The SPEF equals sign-off's extraction line for line at every corner.
+* Sign-off ran on the handed-off GDS, DEF and constraints.
+* The netlist, SPEF and SDC timed alone give the worst setup and hold
+  slack of sign-off within 2 ps, in each mode and corner.
+* Each timing model has an arc for every port that flat timing times, and
+  is optimistic against flat timing by at most 10 ps, the hold margin that
+  both layouts keep.
+
+Release-1 wrote every view of the three levels with its manifest (15
+files of the slice, 14 of the top and 7 of the sensor), but stopped before
+``make handoff-check``, so no run of the check is recorded.
+
+``make handoff-check-fault`` plants 17 faults in a copy of the slice and
+sensor views, one for each kind of check, and fails unless every check
+fails on its fault. It is not part of ``make signoff`` and was not
+run in release-1.
+
+10.3 Tool versions
 ------------------
 
 The views were written by the tool versions below. The tool that runs each
-step is listed in the tools notes in ``tools/``, sections 1 and 2.
+step is listed in the tools notes, sections 1 and 2.
 
 ============================ ============================== =====================
 Tool                         Version                        Writes or checks
 ============================ ============================== =====================
 synthesis                    0.19.0 (source 058d8684d804)   netlists before layout
 layout tool                  0.25.0 (source a6fef608b6be)   DEF, abstracts,
-                                                            netlists, SPEF,
-                                                            timing models, SDC
+                                                            netlists, timing
+                                                            models, SDC
+OpenROAD                     26Q2                           SPEF of the hand-off
+                                                            and of flat timing
 KLayout                      0.30.8                         GDS merge, pins on
                                                             drawn metal, sensor
                                                             GDS abstract
@@ -656,28 +811,48 @@ sign-off command signoff     1.6d                           every sign-off figur
 11. Open items and what was not measured
 ========================================
 
-The points below were not measured, or were measured and fail a check of
-the project's own.
+The points below were not measured, or were measured and fail a check.
 
-* Flat timing of both levels with extracted parasitics (make flat-timing on
-  top-route-9) met setup at SS and FF and hold at FF, but missed hold at SS
-  by 1.5 ps on two refill_rsp_addr inputs, and the top's share of the slice
-  hops exceeds the slices' port budgets (section 6.2).
-* The project's clock skew target failed on top-route-9 (make targets), with
-  skew within the slice of 92.5 ps and flat of 93.7 ps at SS against its own
-  bound of 58.8 ps.
+* Release-1 was terminated during the top's DRC. The top has no sign-off
+  report, its DRC was not finished, and none of the project's own checks
+  ran (equivalence of the placed slice, the scan shift and unknown-value
+  simulations, the counter carry test, flat timing, the targets and
+  ``make handoff-check``).
+* The slice's sign-off fails its constraint check alone, on the four pin
+  groups whose budgets are below the command's 706 ps (section 6.2).
+* Before it stopped, the top's sign-off failed four checks, listed below.
+  The top's last completed sign-off, top-signoff-4, was on the older
+  layout of top-route-9.
+
+  ============ ===========================================================
+  Check        Result in release-1
+  ============ ===========================================================
+  electrical   slew over 320 ps at SS on 29 pins, worst 384.4 ps at
+               rebuffer3241/A, in both modes
+  slack        hold in shift mode at FF misses by 1.7 ps, from scan_in[8]
+               into the record queue's scan chain, 1 of 16,928 endpoints
+  ir           VSS drop 2.20% (15.4 mV) against the top's 2.0% share
+  routing      one M7 spacing violation on the alarm net
+               (alarm_repeater2_out) at (175.408, 55.760) um, where the
+               check holds the non-default rule's net to the LEF spacing
+  ============ ===========================================================
+
+* Flat timing of both levels passed on top-route-13 (596 flat targets,
+  the clock skew among them) but did not run in release-1, so the margins
+  of section 6.2 and the flat clock figures of section 4.2 come from
+  top-route-13.
 * Only static IR drop was analysed. Dynamic drop and electromigration were
   not checked.
 * The SRAM timing and power are estimates (section 10.1). The sensor's power
   is the specification's figure and its views are the project's, so neither
   was measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice (slice-signoff-2) and 701 of 3,502 in the top
+  288 in the slice (release-1) and 701 of 3,502 in the top
   (top-signoff-4). The kit has no LVS deck and no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, and inside the top
   the slices and the sensor were traced to their pins only.
-* No run of ``make handoff-check`` is recorded yet, so the agreement of the
-  hand-off views with sign-off and with flat timing (section 10.1) is not
-  yet shown.
+* No run of ``make handoff-check`` is recorded, so the agreement of the
+  hand-off views with sign-off and with flat timing (section 10.2) is not
+  yet shown. ``make handoff-check-fault`` was not run in release-1.
 * Two engines were never analysed together, and no chip-level timing, drop
   or coupling over the engine was run.
