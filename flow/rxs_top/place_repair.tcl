@@ -9,10 +9,11 @@
 # sign-off's check of port buffers fails. The clock ports feed the trees,
 # and supply nets must stay open to the global connections.
 #
-# A port whose first or last cell stands more than 20 um from its pin gets
+# A port whose first or last cell stands more than 80 um from its pin gets
 # a BUFx6f at the pin first. The first cells of fabric_in[454] to [470]
 # stood 160 um up the spine, and the ports' own drivers reached them with
-# 384 ps of slew against 320 at sign-off (top-route-13).
+# 384 ps of slew against 320 at sign-off (top-route-13). At 20 um, 1,860
+# ports took a buffer, and the router no longer converged at the edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -28,7 +29,7 @@ foreach bterm [$block getBTerms] {
   set far 0
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] x y
-    if { abs($x - $pin_x) + abs($y - $pin_y) > 20 * $dbu } {
+    if { abs($x - $pin_x) + abs($y - $pin_y) > 80 * $dbu } {
       set far 1
     }
   }
