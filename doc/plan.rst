@@ -333,7 +333,10 @@ placement, from the cell area of the first synthesis.
 
 The slice grid has M1 rails and M5 and M6 straps, with M5 straps over the
 SRAMs down to their M4 pins, and supply pins on M6. The top adds M7, M8 and
-M9 straps and is fed from bumps on M9. VDDA and VSSA have their own two
+M9 straps and is fed from bumps on M9. Its M5 straps alternate VDD and VSS
+every 5.4 um, and the VSS strap next to the spine's left rows falls in the
+5 um row halo beside the slices, so one more VSS strap stands over the
+first sites of those rows (VSS drop 2.20% without it, top-route-14). VDDA and VSSA have their own two
 bumps above the sensor and their own straps, with a hole in the VDD and VSS
 straps there. The 3% static IR-drop limit is shared as 1.0% in the slice
 and 2.0% in the top. In the power and IR checks each SRAM counts 4 mW above

@@ -33,6 +33,8 @@ top-route-11     routed, GDS       +26.6  0      +4.0   --       0    334,539
 slice-route-4    routed, GDS       +34.3  0      +8.6   --       0    27,046
 top-route-12     routed, GDS       +21.3  0      -0.6   --       0    334,539
 top-route-13     routed, GDS       +9.3   0      +2.2   9        0    334,539
+top-route-14     routed, GDS       -10.1  -10.1  +12.0  --       0    334,539
+top-route-15     routed, GDS       +1.8   0      +10.4  --       0    334,539
 ================ ================= ====== ====== ====== ======== ==== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
