@@ -13,49 +13,78 @@ sensor in its middle. The block holds 48 SRAMs and is built in ASAP7 for
 <img src="doc/images/rxs_top_routed.png" alt="Routed top: eight slices round the spine, the sensor at mid-spine, the bottom and top strips" width="160">
 
 The specification is in `doc/`: the interface and register manual
-(`doc/interface.rst`), the plan with its floorplan, clocking and derived
-figures (`doc/plan.rst`), the integration notes (`doc/integration.rst`) and
-the design review (`doc/design_review.rst`). Runs and their records are in
-`runs/`.
+(`doc/interface.rst`), the plan with its floorplan, clocking, port budgets
+and derived figures (`doc/plan.rst`), the integration notes
+(`doc/integration.rst`) and the design review (`doc/design_review.rst`).
+Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels pass the sign-off command: rxs_slice and rxs_top give SIGNOFF
-PASS (runs slice-signoff-2 and top-signoff-4). The design as a
-whole is not signed off yet. Two of the project's own checks fail: flat
-timing, where hold misses by 1.5 ps at SS on two port inputs and the top's
-share of the slice hops exceeds the slices' port budget, and the clock skew
-bound of the target checks. `make signoff` from a clean clone of commit
-dcc7ea4 rebuilt both levels in 71 minutes, gave SIGNOFF PASS for both and
-failed only on those two checks.
+Both levels pass the sign-off command on the current layouts: rxs_slice
+gives SIGNOFF PASS in slice-signoff-3 and rxs_top in top-signoff-5 (on
+top-route-15), in a build of commit 49b6ff9. Every project check run on
+those layouts passes: flat timing across both levels (610 targets, both
+modes, SS and FF, every slice pin group on every instance, the alarm and
+the fabric), the target checks, the scan shift of the top's 12 chains, the
+unknown-value check, the scan shift of the slice and the counter carry
+test. The hand-off check fails on the slice's timing view only, which
+differs from its sign-off by up to 20.1 ps at FF, and stands in
+signoff/pending. make signoff from a clean clone of the commit that holds
+these records has not been run yet, so the design is not yet signed off by
+one clean run. The last clean run, release-1 on an earlier commit, was
+stopped on the failures that top-route-14 and -15 then removed.
 
-The targets of the specification are listed below against the last measured
-figure, with the run and the commit behind each.
+The targets of the specification are listed below against the figures of
+those runs, all on commit 49b6ff9.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-signoff-2 | 24fb6c0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-4 on top-route-9 | e137078 |
-| Slice clock at SS, every mode | 1.176 ns | setup +34.4 ps, hold +10.9 ps | slice-signoff-2 | 24fb6c0 |
-| Top clock at SS, every mode | 1.176 ns | setup +4.5 ps, hold +11.1 ps (at FF) | top-signoff-3 on top-route-9 | 24fb6c0 |
-| Droop alarm to the bottom edge | 250 ps | 211.6 ps at SS, 172.8 ps at FF | top-signoff-3 on top-route-9 | 24fb6c0 |
-| Flat timing, both levels with extracted parasitics | setup and hold met | setup met at SS and FF, hold met at FF and -1.5 ps at SS on two port inputs | make flat-timing on top-route-9 | 24fb6c0 |
-| Throughput | at least 850 Mpps | 850.3 Mpps | bench workload in top-signoff-3 | 24fb6c0 |
-| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | bench in top-signoff-3 | 24fb6c0 |
-| Slice size | about 27,000 cells, six SRAMs | 28,286 cells after synthesis | slice-signoff-2 | 24fb6c0 |
-| Top size | about 14,000 cells of its own | 15,568 cells after synthesis | top-signoff-3 | 24fb6c0 |
-| Slice utilization | 53% | 52.9% | make targets on top-route-9 | 24fb6c0 |
-| Channels | at most 12 um | 6.06 um | make targets on top-route-9 | 24fb6c0 |
-| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.4% | make targets on top-route-9 | 24fb6c0 |
-| Static IR drop, slice | 1.0% | pass | slice-signoff-2 | 24fb6c0 |
-| Static IR drop, top, with the slices' power | 2.0% per rail, VDDA included | pass on VDD, VSS, VDDA and VSSA | top-signoff-3 | 24fb6c0 |
-| Slice power on the workload | | 43.4 mW | slice-signoff-2 | 24fb6c0 |
-| Top power on the workload, slices included | | 383.2 mW | top-signoff-3 | 24fb6c0 |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-signoff-5 |
+| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | slice +35.1 ps, top +0.7 ps (refill_rsp_valid to the response gate) | slice-signoff-3, top-signoff-5 |
+| Hold, FF, both modes | uncertainty 8 ps | slice +8.0 ps, top +10.4 ps | slice-signoff-3, top-signoff-5 |
+| axi_clk | 425 MHz, synchronous | flat setup +268.2 ps, hold +14.2 ps at FF | make flat-timing on top-route-15 |
+| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +20.5 ps, hold +24.2 ps at FF | make flat-timing on top-route-15 |
+| sns_clk | 25 MHz, asynchronous | flat hold +13.5 ps at FF | make flat-timing on top-route-15 |
+| Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | top-signoff-5, make scan-shift-top |
+| I/O delays of the top | 470, 590, 530, 650, 1,180, 450 ps | met in the sign-off timing of every mode and corner | top-signoff-5 |
+| Slice port budgets | per pin group (plan, section 5.6) | every group on every instance inside its budget; thinnest margins 41.6 ps top, 13.9 ps slice (record) | make flat-timing on top-route-15, top-route-13 |
+| Flat timing, both levels with extracted parasitics | setup and hold met | setup +1.8 ps at SS, hold +10.4 ps at FF | make flat-timing on top-route-15 |
+| Droop alarm to the bottom edge | 250 ps | 216.5 ps at SS, 177.7 ps at FF | make flat-timing on top-route-15 |
+| Fabric bus ports | 450 ps | fabric_in +72.8 ps, fabric_out +56.1 ps at SS | make flat-timing on top-route-15 |
+| Clock skew, clk | 5% of the period (58.8 ps) | slice 16.5, top 28.0, flat 31.2 ps at SS; 12.1, 18.0, 32.1 ps at FF | make targets on top-route-15 |
+| Clock insertion, clk | | slice 347.6, top 852.0, flat 848.8 ps at SS; 191.1, 541.5, 555.6 ps at FF | make targets on top-route-15 |
+| Other clocks, flat at SS | | insertion / skew: axi_clk 847.7 / 1.5, fab_clk 487.8 / 3.2, sns_clk 333.1 / 0.2 ps | make targets on top-route-15 |
+| SRAM clock lead | 40 +/- 30 ps at SS (plan, section 6) | 15.0 to 58.3 ps | make targets on top-route-15 |
+| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | bench in slice-signoff-3 |
+| Throughput | 850 Mpps, one packet per clock | 850.3 Mpps | bench workload in slice-signoff-3 |
+| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.8% | make targets on top-route-15 |
+| Static IR drop, slice | 1.0% of 3% | VDD 0.30%, VSS 0.30% | slice-signoff-3 |
+| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 1.84%, VSS 1.67%, VDDA 0.65%, VSSA 0.69% | top-signoff-5 |
+| Power, 4 mW per SRAM included | | slice 43.4 mW (SRAMs 38.5), top with its slices 386.1 mW (slices 348.4) | slice-signoff-3, top-signoff-5 |
+| Slice size | about 27,000 cells, six SRAMs | 26,837 cells after synthesis | slice-signoff-3 |
+| Top size | about 14,000 cells of its own | 15,568 cells after synthesis | top-signoff-5 |
+| Slice utilization | 53% | 53.0% | make targets on top-route-15 |
+| Channels | at most 12 um | 6.06 um between slices, 6.07 um to the edge | make targets on top-route-15 |
+| Sensor halo | 5 um free of cells, no signal wire below M7 | 0 cells, 0 wires | make targets on top-route-15 |
+| Die area, slice | at most 27,800 um2 | 27,703 um2 | slice-signoff-3 |
+| Die area, top | at most 348,000 um2 | 347,321 um2 | top-signoff-5 |
 
-Figures that rest on the SRAMs' typical-only Liberty are estimates, as the
-sign-off reports note. Every open item stands in `signoff/pending` with its
-figure. The clean rebuild gave final netlists and DEF files identical to
-those signed off in the working build.
+Figures that rest on the SRAMs' typical-only Liberty (the SRAM lead, power
+and IR drop with SRAMs) are estimates, as the sign-off reports note.
+
+## Release 1.0
+
+Release 1.0 is commit 2eadfa2: the design and flow of the runs above
+(commit 49b6ff9) with the sign-off record file that they wrote. Later
+commits add only records and documents. It is not signed off: the one make
+signoff from a clean clone of it that the sign-off requires has not been
+run. Both
+levels pass the sign-off command and every project check passes on its
+layouts, built in a separate build of the same commit, except the
+hand-off check of the slice's timing, the one open item of
+signoff/pending. `make handoff` writes its views into `build/handoff/`
+(doc/integration.rst, section 10).
 
 ## Tools
 
@@ -63,8 +92,8 @@ The sign-off command `signoff` is required: `signoff run signoff/NAME.toml`
 judges a level, and only SIGNOFF PASS is signed off. The synthesis, layout,
 simulation and equivalence tools, their versions and the step that each
 runs are listed in `tools/README.rst`. The flow uses the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, and `make model` needs the Debian
-package rumur.
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for the parasitics of flat
+timing and the hand-off, and `make model` needs the Debian package rumur.
 
 ## Use
 
@@ -77,5 +106,7 @@ slice flow through global placement with its floorplan and scan checks, the
 equivalence of the placed slice netlist with the RTL, and the early sign-off
 check of both levels. `make model` runs the protocol models, `make synth`
 and `make place` build both levels, `make signoff` rebuilds every level from
-a clean checkout to GDS and runs the sign-off command and the project's own
-checks, and `make handoff` gathers the hand-off views in `build/handoff/`.
+a clean checkout to GDS, writes the hand-off views and runs the sign-off
+command and the project's own checks, and `make handoff` builds the
+hand-off views of the slice, the top and the sensor in `build/handoff/`,
+each with a manifest of its files, their sources and the commit.
