@@ -7,8 +7,8 @@ Run top-signoff-5: the top signed off again
 
 The top of top-route-15 was signed off whole, with the slices of
 slice-route-4 by their views and slice-signoff-3 as their level's run, in a
-separate build of the same commit, on ten jobs, with --record. It took 45
-minutes, 30 of them in the DRC of 701 windows.
+separate build of the same commit, on ten jobs, with --record. It took 51
+minutes, about 26 of them in the DRC of 701 windows.
 
 2. Results
 ==========
