@@ -12,35 +12,33 @@ vertical spine, and the supply sensor macro supply_sensor (u_sensor) in the
 middle of the spine. The DPU places two engines. Each engine is a complete
 rxs_top with its own ports, its own sensor and its own sensor supply bumps.
 
-The levels are listed below with their sign-off result in release-1.
+The levels are listed below with their current layout and sign-off.
 
-============= ============== ==================== =========== ======================
-Level         Module         Outline (um)         Signal pins Sign-off, release-1
-============= ============== ==================== =========== ======================
-Top           rxs_top        337.986 x 1,027.620  2,282       not finished, stopped
-                                                              during DRC with four
-                                                              checks failed
-                                                              (section 11)
-Slice         rxs_slice      117.936 x 234.900    731         FAIL on the constraint
-                                                              check alone
-                                                              (section 6.2)
-Sensor        supply_sensor  20.000 x 20.000      12          views checked in the
-                                                              top's sign-off
-============= ============== ==================== =========== ======================
+============= ============== ==================== =========== ============== ====================
+Level         Module         Outline (um)         Signal pins Layout         Sign-off
+============= ============== ==================== =========== ============== ====================
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-15   top-signoff-5,
+                                                                             PASS on 29 checks
+Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  slice-signoff-3,
+                                                                             PASS on 29 checks
+Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
+                                                                             top's sign-off
+============= ============== ==================== =========== ============== ====================
 
-Release-1 is ``make signoff`` run from a clean clone of the repository. It
-synthesizes and lays out both levels, writes the hand-off views, runs the
-sign-off command on the slice and then the top, and ends with the project's
-own checks: flat timing, the targets and ``make handoff-check``. Every
-figure in this document comes from release-1 unless another run is named.
+Slice-signoff-3 and top-signoff-5 are the whole sign-off of each level on
+the layouts above, run in a separate build of the current sources. Flat
+timing and the targets were run on top-route-15 in the same build, and
+all 671 targets passed. Every figure in this document comes from these
+runs unless another run is named.
 
-Release-1 did not finish. It was terminated during the top's DRC, after
-the slice's sign-off had failed one check and the top's four, so the top
-has no sign-off report and none of the project's own checks ran. Where
-release-1 gave no figure, the last earlier one is kept and named with its
-run. Behaviour at the ports is specified in the interface and register
-manual, and this document repeats only what the surrounding chip must
-provide.
+``make signoff`` synthesizes and lays out both levels, writes the hand-off
+views, runs the sign-off command on the slice and then the top, and ends
+with flat timing, the targets and ``make handoff-check``. It has not yet
+been run from a clean clone of the current commit. The last clean-clone
+run, release-1, was made on an earlier commit and was stopped during the
+top's DRC. Behaviour at the ports is specified in the interface and
+register manual, and this document repeats only what the surrounding chip
+must provide.
 
 2. Outline and placement
 ========================
@@ -188,20 +186,21 @@ slice's hand-off file pin_order.csv (section 10.1).
 The block has four clocks, each on the port of the same name. Their names
 in the constraints equal the port names in both modes, function (func) and
 scan shift (shift). The table gives the mean clock arrival at the top's
-registers, measured from the port on the routed clock trees, as the
-hand-off constraints of release-1 record it.
+registers, measured from the port on the routed clock trees. It is the
+arrival of the register that stands for the mean in the top's sign-off
+timing of top-signoff-5.
 
 ======== ========== ====== ========================== ======== ================
 Clock    Function   Shift  Relation                   Setup/   Mean arrival
                                                       hold     SS/TT/FF (ps)
                                                       uncert.
 ======== ========== ====== ========================== ======== ================
-clk      1.176 ns   10 ns  core clock                 35/8 ps  828.2/635.5/523.1
-axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  822.6/638.5/530.1
+clk      1.176 ns   10 ns  core clock                 35/8 ps  851.9/656.3/541.5
+axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  847.5/654.7/541.2
                            the block, rising edges
                            aligned at the ports
-fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  455.8/351.9/291.5
-sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  351.6/274.9/225.7
+fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  487.8/390.1/333.5
+sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  332.9/256.0/208.6
                            the sensor
 ======== ========== ====== ========================== ======== ================
 
@@ -211,7 +210,7 @@ crossing between the two as synchronous, and its register bridge has a
 fixed latency, so any misalignment at the ports counts against the 35 ps
 setup and 8 ps hold uncertainty of those paths. Inside the block axi_clk
 follows the same way as clk to the bottom strip and is balanced there, and
-the two mean arrivals differ by 5.6 ps at SS. fab_clk and sns_clk may
+the two mean arrivals differ by 4.4 ps at SS. fab_clk and sns_clk may
 have any phase relation to the others. In shift mode the setup uncertainty
 of fab_clk is 35 ps.
 
@@ -231,40 +230,45 @@ early, the four slice taps are padded together instead. The top's
 registers and the slices' flops are therefore balanced to one mean arrival
 at SS, which is the reference of every spine hop (section 6.2).
 
-The balance holds at SS. At FF the top's registers run about 24 ps ahead
-of the slices' (top-route-13). The top's output ports on clk are repaired
-for 30 ps of hold beyond their constraints, and the slices accept inputs
-up to 20 ps ahead of their mean arrival (section 6.2).
+The balance holds at SS. At FF the top's registers ran about 24 ps ahead
+of the slices' on top-route-13, and this offset has not been measured
+since. The top's output ports on clk are repaired for 30 ps of hold beyond
+their constraints, and the slices accept inputs up to 20 ps ahead of their
+mean arrival (section 6.2).
 
 Each SRAM of a slice is clocked 40 +/- 30 ps ahead of the slice's mean flop
 arrival at SS by a clock buffer of its own, which gives back hold at the
 SRAM inputs and time on its read path. Flat timing checks this offset at
-SS, and it landed from 15.0 to 58.3 ps (slice-route-4). The slice's clock
-skew is counted over its flops alone.
+SS, and on top-route-15 it lies from 15.0 to 58.3 ps in every slice
+instance, against limits of 10 and 70 ps. At FF it lies from 7.1 to
+35.1 ps. The slice's clock skew is counted over its flops alone.
 
-The insertion figures are listed below with their source and run. The
-flat figures were measured over both levels on OpenROAD's extraction.
+The mean flop insertion that the slice's layout writes beside its views is
+327.9 ps at SS, 237.1 ps at TT and 185.0 ps at FF (slice-route-4). The
+slice's mean clock arrival at its port registers is 347.6, 248.2 and
+191.1 ps in slice-signoff-3.
 
-=================================== ============= ====== ====== ============
-Figure                              SS (ps)       TT     FF     Run
-                                                  (ps)   (ps)
-=================================== ============= ====== ====== ============
-slices' mean flop insertion, as     327.9         237.1  185.0  release-1
-written beside the slice views
-slice's mean clock arrival at its   347.6         248.2  191.1  release-1
-port registers (slice sign-off)
-top's mean clk arrival              828.2         635.5  523.1  release-1
-(hand-off constraints)
-clk insertion flat, top / slice     828.2 / 347.6 n/a    n/a    top-route-13
-clk skew flat over the flops of     40.6          n/a    50.7   top-route-13
-both levels
-=================================== ============= ====== ====== ============
+The insertion and skew of every clock are listed below, from the targets
+on top-route-15. The flat figures were timed over both levels on
+OpenROAD's extraction. The skew limit is 5% of each clock's period.
 
-The flat skew target is 5% of the period, 58.8 ps for clk. Release-1
-stopped before flat timing and the targets, so it gave no flat insertion or
-skew for any clock. The top's sign-off clock check passed for every clock
-in release-1, with every port register within 5% of the period of its
-clock's mean arrival.
+======== ====== ================ ============= ==========
+Clock    Level  Insertion        Skew          Skew limit
+                SS / FF (ps)     SS / FF (ps)  (ps)
+======== ====== ================ ============= ==========
+clk      top    852.0 / 541.5    28.0 / 18.0   58.8
+clk      slice  347.6 / 191.1    16.5 / 12.1   58.8
+clk      flat   848.8 / 555.6    31.2 / 32.1   58.8
+axi_clk  top    847.7 / 541.2    1.5 / 3.1     117.6
+fab_clk  top    487.8 / 311.2    3.2 / 26.3    50.0
+sns_clk  top    333.1 / 208.6    0.2 / 0.1     2,000
+======== ====== ================ ============= ==========
+
+axi_clk, fab_clk and sns_clk reach no slice, so their flat figures equal
+the top's. The flat clk skew was 40.6 ps at SS and 50.7 ps at FF on
+top-route-13. The top's sign-off clock check passed for every clock in
+top-signoff-5 (25 of 25 items), with every port register within 5% of the
+period of its clock's mean arrival.
 
 5. Resets
 =========
@@ -333,7 +337,7 @@ surrounding blocks must then do, are listed below.
 
 The block's constraints set each reset port's input delay to 0 from the mean
 arrival of its clock and check no hold from it. The recovery slack of rst_n
-into its synchronizer is +130.0 ps at SS (release-1).
+into its synchronizer is +83.7 ps at SS (top-signoff-5).
 
 6. Port budgets
 ===============
@@ -351,46 +355,49 @@ Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF
 load.
 
 The budgets are listed below with the worst slack that the top's sign-off
-found in release-1 in the function mode, setup at SS and hold at the worst
-of SS, TT and FF.
+found in top-signoff-5 in the function mode, setup at SS and hold at the
+worst of SS, TT and FF.
 
 =========== ==================================== ==== ======== ===== ==== ====== ======
 Interface   Ports                                Dir  Clock    Max   Min  Setup  Hold
                                                                (ps)  (ps) (ps)   (ps)
 =========== ==================================== ==== ======== ===== ==== ====== ======
-descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +41.6  +229.9
+descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +84.7  +137.6
             desc_tag
-descriptors desc_ready                           out  clk      470   0    +381.1 +95.4
-records     rec_ready                            in   clk      590   0    +68.5  +32.7
-records     rec_valid, rec_data                  out  clk      590   0    +238.6 +85.7
-pause       pause_queue                          out  clk      530   0    +156.2 +74.1
-refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +12.6  +7.3
+descriptors desc_ready                           out  clk      470   0    +358.1 +111.3
+records     rec_ready                            in   clk      590   0    +60.5  +45.4
+records     rec_valid, rec_data                  out  clk      590   0    +199.4 +93.8
+pause       pause_queue                          out  clk      530   0    +147.3 +89.7
+refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +0.7   +12.5
             refill_rsp_qid, refill_rsp_pool,
             refill_rsp_tag, refill_rsp_addr
-refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +147.3 +117.4
+refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +132.8 +123.9
             refill_req_pool, refill_req_tag,
             refill_rsp_ready
-control     s_axi_* inputs                       in   axi_clk  1,180 0    +491.0 +22.3
-control     s_axi_* outputs                      out  axi_clk  1,180 0    +831.2 +66.2
-fabric      fabric_in                            in   fab_clk  450   0    +53.6  +65.8
-fabric      fabric_out                           out  fab_clk  450   0    +144.8 +108.2
+control     s_axi_* inputs                       in   axi_clk  1,180 0    +533.6 +25.0
+control     s_axi_* outputs                      out  axi_clk  1,180 0    +718.7 +49.8
+fabric      fabric_in                            in   fab_clk  450   0    +72.8  +111.6
+fabric      fabric_out                           out  fab_clk  450   0    +100.5 +101.9
 =========== ==================================== ==== ======== ===== ==== ====== ======
 
 Sign-off reports the worst path into each register, so a port appears only
 where its path is the worst at some register. The descriptor inputs are
 the worst at a register at SS alone, and their hold figure is that of SS.
 
-The refill inputs leave the least margin, +12.6 ps of setup at SS
-(refill_rsp_addr[22]) and +7.3 ps of hold at FF (refill_req_ready). The
-chip must deliver them within their 650 ps with no allowance taken from
-the block.
+The refill inputs leave the least margin, +0.7 ps of setup at SS
+(refill_rsp_valid into the enable of the refill response clock gate) and
++12.5 ps of hold at FF (refill_req_ready). This setup slack is the
+thinnest of the top's sign-off. The chip must deliver these inputs within
+their 650 ps with no allowance taken from the block.
 
 In shift mode the port delays above are unchanged. Scan port ``k`` takes
 30% of the period of its chain's clock (3,000 ps in shift), counted from the
 mean arrival of that clock, with a minimum of 0. In the function mode the
 chains are not timed. scan_en and test_mode are static while any clock runs.
-In shift mode the worst scan port setup slack is +5,806.6 ps (scan_in[5],
-SS), and hold misses by 1.7 ps at FF from scan_in[8] (section 11).
+In shift mode the worst scan port slack is +5,865.2 ps of setup
+(scan_in[7], SS) and +39.3 ps of hold (scan_in[9], FF). The worst hold
+slack of the shift mode is +10.4 ps at FF, inside the pause register's
+scan chain.
 
 6.2 Slice by pin group
 ----------------------
@@ -440,47 +447,45 @@ constant. The budgets go to the hand-off as slice_port_budgets.csv
 Flat timing checks both shares of every group on every slice instance. The
 margins are the budget less the top's worst share over the eight
 instances, and what the slice keeps less its own worst share. They are
-listed below.
+listed below for flat timing at SS on top-route-15, with those of
+top-route-13 for comparison.
 
-=================== ========== ============
-Group               Top (ps)   Slice (ps)
-=================== ========== ============
-descriptor          97.8       63.1
-refill_response     78.6       90.6
-refill_grant        77.9       223.3
-register_bus        108.7      165.5
-settings            137.8      103.5
-reset               49.5       329.9
-record              66.4       13.9
-credit              151.6      130.9
-replay              112.3      166.5
-pause               41.6       136.8
-refill_request      96.5       122.9
-refill_full         88.4       240.6
-register_answer     75.7       135.6
-=================== ========== ============
+=================== ============ ============ ============ ============
+Group               Top (ps)     Slice (ps)   Top (ps)     Slice (ps)
+                    top-route-15 top-route-15 top-route-13 top-route-13
+=================== ============ ============ ============ ============
+descriptor          61.5         75.7         97.8         63.1
+refill_response     59.1         97.2         78.6         90.6
+refill_grant        123.9        226.9        77.9         223.3
+register_bus        86.5         167.6        108.7        165.5
+settings            89.0         101.6        137.8        103.5
+reset               59.0         322.1        49.5         329.9
+record              44.1         5.3          66.4         13.9
+credit              115.2        127.0        151.6        130.9
+replay              154.8        167.3        112.3        166.5
+pause               31.1         131.2        41.6         136.8
+refill_request      98.7         127.6        96.5         122.9
+refill_full         115.4        239.9        88.4         240.6
+register_answer     106.5        133.5        75.7         135.6
+=================== ============ ============ ============ ============
 
-The margins come from flat timing of top-route-13 at SS, in which every
-group of every instance stayed inside its budget. The thinnest are the
-pause group's 41.6 ps on the top's side and the record group's 13.9 ps on
-the slice's side. The top's layout closes against a slice view whose pins
-are timed to the budgets less 20 ps, and the slice's layout keeps 15 ps of
-setup margin of its own. Release-1 stopped before flat timing, so it gave
-no margins.
+Every group of every instance stays inside its budget on top-route-15. The
+thinnest margins are the pause group's 31.1 ps on the top's side and the
+record group's 5.3 ps on the slice's side (record output of a slice
+instance, 250.7 ps of 256 ps). The top's layout closes against a slice
+view whose pins are timed to the budgets less 20 ps, and the slice's
+layout keeps 15 ps of setup margin of its own.
 
 In the slice's own sign-off, timed from its mean clock arrival
 (section 4.2), the worst setup slack at its pins is +35.1 ps (desc_replay
 into the input register, SS), the worst output slack +82.0 ps
 (rec_data[255], SS), and the worst hold slack +8.0 ps (desc_qid[2] into
-the input register, FF).
+the input register, FF), all in slice-signoff-3.
 
-The sign-off command's constraint check expects every port delay of the
-slice to be at least 60% of the period, 706 ps, from the mean clock
-arrival. Four groups have smaller budgets, refill_grant (685 ps), reset
-(540 ps), pause (685 ps) and refill_full (600 ps), so the check fails in
-both modes and the slice's sign-off fails in release-1. Every other
-check of the slice passed, and the budgets of these groups leave the slice
-more time than the 706 ps would (section 11).
+The slice's sign-off configuration gives every pin group its own budget,
+as listed at the start of this section, in place of one port delay for
+every pin. The slice's constraint check passes in both modes in
+slice-signoff-3.
 
 7. Behaviour at the ports
 =========================
@@ -492,7 +497,7 @@ The classifier presents at most one descriptor per clk cycle and obeys
 desc_ready, which never depends on desc_valid in the same cycle. A
 descriptor accepted at rising edge 0 has its record presented after edge 6
 when the record queue is empty and no replay is pending. The bench measured
-6 cycles and 850.3 Mpps on the workload (release-1).
+6 cycles and 850.3 Mpps on the workload (targets on top-route-15).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
 presented. The classifier must stop presenting the descriptors of a queue in
@@ -549,16 +554,17 @@ non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.
 
-The path measured 204.1 ps at SS in flat timing of top-route-13. The
-top's sign-off timing in release-1 left it 46.0 ps of the bound at SS and
-84.2 ps at FF, so it takes 204.0 ps and 165.8 ps, with the port load of
-section 6.1. A larger load on droop_alarm adds to these figures. The
-chip's own delay from the port to its clock stretching is outside this
-bound. Inside the block the alarm also sets ALARM.seen through a two-stage
+Flat timing on top-route-15 measured the path at 216.5 ps at SS and
+177.7 ps at FF, with the port load of section 6.1. The top's sign-off
+timing in top-signoff-5 agrees, with 33.5 ps of the bound left at SS. The
+path took 204.1 ps at SS on top-route-13. A larger load on droop_alarm
+adds to these figures. The chip's own delay from the port to its clock
+stretching is outside this bound. Inside the block the alarm also sets ALARM.seen through a two-stage
 synchronizer on axi_clk.
 
-In release-1 the sign-off routing check found one M7 spacing violation on
-the alarm net between the last repeater and the port buffer (section 11).
+The sign-off routing check of top-signoff-5 found no violation on the alarm
+net. It holds the net to the LEF's spacing rather than to its non-default
+rule.
 
 8. Supplies
 ===========
@@ -626,41 +632,41 @@ specification sets, and the sensor counts its specified power on VDDA
 =================== ======== ================================ ===============
 Level               Power    Parts                            Run
 =================== ======== ================================ ===============
-rxs_slice           43.4 mW  SRAMs 38.5, clock tree 1.3,      release-1
+rxs_slice           43.4 mW  SRAMs 38.5, clock tree 1.3,      slice-signoff-3
                              registers 2.2, logic 1.3
-rxs_top             383.2 mW eight slices 347.5, sensor 1.5,  top-signoff-4
-                             clock tree 3.1, registers 4.9,
-                             logic 26.2
-two engines         766.4 mW twice rxs_top                    top-signoff-4
+rxs_top             386.1 mW eight slices 346.9, sensor 1.5,  top-signoff-5
+                             clock tree 3.2, registers 5.1,
+                             logic 29.3
+two engines         772.1 mW twice rxs_top                    top-signoff-5
 =================== ======== ================================ ===============
 
-The top's power check passed in release-1, but the run stopped before the
-top's report was written, so the top's figure is that of top-signoff-4, on
-the layout of top-route-9.
+In the top's figure each slice counts with the 43.36 mW of
+slice-signoff-3, and the top's own cells draw 37.6 mW.
 
 The static IR drop is checked per rail with ideal supplies at the feed
 points, on the power above. The slice is fed over its M6 pin shapes. The top
 is fed at the bumps of section 8.1, with each slice drawing the power of
 its own sign-off at its M6 pins. The 3% limit of the specification is
-shared as 1.0% in the slice and 2.0% in the top. The results of release-1
-are listed below.
+shared as 1.0% in the slice and 2.0% in the top. The results of
+slice-signoff-3 and top-signoff-5 are listed below.
 
 ========== ====== ====== ======== ========== ================================
 Level      Rail   Limit  Drop     Drop (mV)  Worst place (um)
 ========== ====== ====== ======== ========== ================================
 rxs_slice  VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
 rxs_slice  VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
-rxs_top    VDD    2.0%   1.66%    11.6       first fabric stage's clock
-                                             root, (169.047, 272.970)
-rxs_top    VSS    2.0%   2.20%    15.4       spine beside pair 0,
-                                             (130.248, 202.500)
+rxs_top    VDD    2.0%   1.84%    12.9       clock buffer of the first
+                                             fabric stage, (147.474, 272.430)
+rxs_top    VSS    2.0%   1.67%    11.7       spine above the bottom strip,
+                                             (164.106, 55.080)
 rxs_top    VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
 rxs_top    VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
 ========== ====== ====== ======== ========== ================================
 
-The top's figures come from the drop analysis of its sign-off, which
-finished before the run stopped. The top's VSS drop exceeds its 2.0%
-share and fails the check (section 11).
+Every rail of both levels stays inside its share, and the top's drop check
+passed in top-signoff-5 (4 of 4 items). The top's VSS drop was 2.20% in
+release-1, on top-route-13, and fell below 2.0% with the added VSS strap
+in the spine's rows. The VDD drop rose from 1.66% in release-1 to 1.84%.
 
 Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
 specified power, so both are estimates.
@@ -775,14 +781,16 @@ sign-off run of the same layout. It runs the checks below on each level.
   is optimistic against flat timing by at most 10 ps, the hold margin that
   both layouts keep.
 
-Release-1 wrote every view of the three levels with its manifest (15
-files of the slice, 14 of the top and 7 of the sensor), but stopped before
-``make handoff-check``, so no run of the check is recorded.
+The views in ``build/handoff`` are written by ``make handoff``. On
+slice-route-4 and top-route-15 it wrote every view of the three levels
+with its manifest (15 files of the slice, 14 of the top and 7 of the
+sensor). ``make handoff-check`` has not been run on these views, so no run
+of the check is recorded.
 
 ``make handoff-check-fault`` plants 17 faults in a copy of the slice and
 sensor views, one for each kind of check, and fails unless every check
-fails on its fault. It is not part of ``make signoff`` and was not
-run in release-1.
+fails on its fault. It is not part of ``make signoff``, and no run of it
+is recorded.
 
 10.3 Tool versions
 ------------------
@@ -811,48 +819,33 @@ sign-off command signoff     1.6d                           every sign-off figur
 11. Open items and what was not measured
 ========================================
 
-The points below were not measured, or were measured and fail a check.
+The points below were not measured, or were measured and leave little
+margin.
 
-* Release-1 was terminated during the top's DRC. The top has no sign-off
-  report, its DRC was not finished, and none of the project's own checks
-  ran (equivalence of the placed slice, the scan shift and unknown-value
-  simulations, the counter carry test, flat timing, the targets and
-  ``make handoff-check``).
-* The slice's sign-off fails its constraint check alone, on the four pin
-  groups whose budgets are below the command's 706 ps (section 6.2).
-* Before it stopped, the top's sign-off failed four checks, listed below.
-  The top's last completed sign-off, top-signoff-4, was on the older
-  layout of top-route-9.
-
-  ============ ===========================================================
-  Check        Result in release-1
-  ============ ===========================================================
-  electrical   slew over 320 ps at SS on 29 pins, worst 384.4 ps at
-               rebuffer3241/A, in both modes
-  slack        hold in shift mode at FF misses by 1.7 ps, from scan_in[8]
-               into the record queue's scan chain, 1 of 16,928 endpoints
-  ir           VSS drop 2.20% (15.4 mV) against the top's 2.0% share
-  routing      one M7 spacing violation on the alarm net
-               (alarm_repeater2_out) at (175.408, 55.760) um, where the
-               check holds the non-default rule's net to the LEF spacing
-  ============ ===========================================================
-
-* Flat timing of both levels passed on top-route-13 (596 flat targets,
-  the clock skew among them) but did not run in release-1, so the margins
-  of section 6.2 and the flat clock figures of section 4.2 come from
+* ``make signoff`` has not been run from a clean clone of the current
+  commit. The sign-off of both levels, flat timing and the targets were
+  run in a separate build in which the layouts had been built
+  beforehand. Release-1, the last clean-clone run, was made on an
+  earlier commit and was stopped during the top's DRC.
+* Top-signoff-5 passed all 29 checks that apply, among them slew,
+  shift-mode hold, IR drop and routing, which failed in release-1 on
   top-route-13.
+* The thinnest margins of the design are +0.7 ps of setup at SS on
+  refill_rsp_valid in top-signoff-5 (section 6.1), +1.8 ps of flat setup
+  at SS on clk and the record group's 5.3 ps on the slice's side in flat
+  timing on top-route-15 (section 6.2).
+* No run of ``make handoff-check`` is recorded, so the agreement of the
+  hand-off views with sign-off and with flat timing (section 10.2) is not
+  yet shown.
 * Only static IR drop was analysed. Dynamic drop and electromigration were
   not checked.
 * The SRAM timing and power are estimates (section 10.1). The sensor's power
   is the specification's figure and its views are the project's, so neither
   was measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice (release-1) and 701 of 3,502 in the top
-  (top-signoff-4). The kit has no LVS deck and no antenna rules. LVS traced
+  288 in the slice (slice-signoff-3) and 701 of 3,502 in the top
+  (top-signoff-5), with no violation in either. The kit has no LVS deck and no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, and inside the top
   the slices and the sensor were traced to their pins only.
-* No run of ``make handoff-check`` is recorded, so the agreement of the
-  hand-off views with sign-off and with flat timing (section 10.2) is not
-  yet shown. ``make handoff-check-fault`` was not run in release-1.
 * Two engines were never analysed together, and no chip-level timing, drop
   or coupling over the engine was run.
