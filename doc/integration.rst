@@ -784,8 +784,11 @@ sign-off run of the same layout. It runs the checks below on each level.
 The views in ``build/handoff`` are written by ``make handoff``. On
 slice-route-4 and top-route-15 it wrote every view of the three levels
 with its manifest (15 files of the slice, 14 of the top and 7 of the
-sensor). ``make handoff-check`` has not been run on these views, so no run
-of the check is recorded.
+sensor). ``make handoff-check`` on these views passed 147 of its 153
+checks (top-signoff-5). The six that failed time the slice's hand-off
+views against slice-signoff-3: their worst setup slack lies up to 20.1 ps
+from sign-off's (153.5 against 173.6 ps at FF, 37.5 against 35.1 ps at
+SS), against a bound of 2 ps. The top's views agree with its sign-off.
 
 ``make handoff-check-fault`` plants 17 faults in a copy of the slice and
 sensor views, one for each kind of check, and fails unless every check
@@ -834,9 +837,10 @@ margin.
   refill_rsp_valid in top-signoff-5 (section 6.1), +1.8 ps of flat setup
   at SS on clk and the record group's 5.3 ps on the slice's side in flat
   timing on top-route-15 (section 6.2).
-* No run of ``make handoff-check`` is recorded, so the agreement of the
-  hand-off views with sign-off and with flat timing (section 10.2) is not
-  yet shown.
+* The slice's hand-off timing differs from its sign-off by up to 20.1 ps
+  of worst setup slack (section 10), and the cause is not yet found. Its
+  setup figures should be taken from the sign-off figures of section 6.2
+  until it is.
 * Only static IR drop was analysed. Dynamic drop and electromigration were
   not checked.
 * The SRAM timing and power are estimates (section 10.1). The sensor's power

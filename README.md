@@ -48,7 +48,7 @@ those runs, all on commit 49b6ff9.
 | sns_clk | 25 MHz, asynchronous | flat hold +13.5 ps at FF | make flat-timing on top-route-15 |
 | Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | top-signoff-5, make scan-shift-top |
 | I/O delays of the top | 470, 590, 530, 650, 1,180, 450 ps | met in the sign-off timing of every mode and corner | top-signoff-5 |
-| Slice port budgets | per pin group (plan, section 5.6) | every group on every instance inside its budget; thinnest margins 41.6 ps top, 13.9 ps slice (record) | make flat-timing on top-route-15, top-route-13 |
+| Slice port budgets | per pin group (plan, section 5.6) | every group on every instance inside its budget; thinnest margins 31.1 ps on the top side (pause), 5.3 ps on the slice side (record) | make flat-timing on top-route-15 |
 | Flat timing, both levels with extracted parasitics | setup and hold met | setup +1.8 ps at SS, hold +10.4 ps at FF | make flat-timing on top-route-15 |
 | Droop alarm to the bottom edge | 250 ps | 216.5 ps at SS, 177.7 ps at FF | make flat-timing on top-route-15 |
 | Fabric bus ports | 450 ps | fabric_in +72.8 ps, fabric_out +56.1 ps at SS | make flat-timing on top-route-15 |
