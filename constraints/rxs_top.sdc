@@ -219,6 +219,8 @@ if {$mode eq "func"} {
 # at scan_en = 0 shows. The fabric chain jumps once between the two stages,
 # 494 um apart, and that jump was timed at 1 GHz into a scan input (-10.4 ps
 # at sign-off, top-route-14). Shift mode times it at 100 MHz.
-if {$mode eq "func"} {
-  set_false_path -to [get_pins u_fabric.*/SI]
+# The scan inputs exist once the layout has stitched the chains.
+set fabric_scan_inputs [get_pins -quiet u_fabric.*/SI]
+if {$mode eq "func" && [llength $fabric_scan_inputs] > 0} {
+  set_false_path -to $fabric_scan_inputs
 }
