@@ -75,9 +75,11 @@ and IR drop with SRAMs) are estimates, as the sign-off reports note.
 
 ## Release 1.0
 
-Release 1.0 is commit 2eadfa2: the design and flow of the runs above
-(commit 49b6ff9) with the sign-off record file that they wrote. Later
-commits add only records and documents. It is not signed off: the one make
+Release 1.0 is commit 4c5d5d5: the design and flow of the runs above
+(commit 49b6ff9) with the sign-off record file that they wrote, and a
+constraint written so that the early check of the synthesized top can read
+it, which leaves the synthesized netlist unchanged. Later commits add only
+records and documents. It is not signed off: the one make
 signoff from a clean clone of it that the sign-off requires has not been
 run. Both
 levels pass the sign-off command and every project check passes on its
