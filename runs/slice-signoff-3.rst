@@ -37,7 +37,8 @@ The worst setup path is desc_replay into the input register, and the worst
 hold is at FF. The flop skew is the project's own figure (every flop from
 the mean, make targets), the port register skew sign-off's.
 
-3. Not checked
-==============
+3. Other checks
+===============
 
-The placed slice's equivalence with the RTL was not run on this layout.
+The placed slice's netlist was proved equal to the RTL by the landing
+checks of the same flow, from an empty build (equivalence exit 0).
