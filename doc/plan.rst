@@ -320,9 +320,11 @@ clock. The droop alarm runs straight down the spine from the sensor's pin
 to droop_alarm, on a 0.16 um M7 wire at 0.16 um spacing through three
 repeaters and a port buffer.
 
-The pins are placed by interface. The bottom edge carries descriptors,
-records, pause, AXI4-Lite, clocks, resets, test, the droop alarm and
-fabric_in. The top edge carries the refill ports and fabric_out. Slices
+The pins are placed by interface. A port whose first or last cell stands
+more than 80 um from its pin after placement gets a buffer at the pin, so
+that no port net runs up the spine (618 ports in top-route-15). The bottom
+edge carries descriptors, records, pause, AXI4-Lite, clocks, resets, test,
+the droop alarm and fabric_in. The top edge carries the refill ports and fabric_out. Slices
 route up to M6, the top up to M7, and M8 and M9 carry power.
 
 The outline and the spine are derived in the run records of the first
