@@ -53,9 +53,19 @@ foreach side {max min} {
   puts [format "RESULT %s.%s.%s worst_%s %.1f" $level $corner $mode $side [tcl::mathfunc::min {*}$slacks]]
 }
 
-# Worst slack through each port, for the comparison with the model
-proc finite { value } {
-  return [expr { [string is double -strict $value] && abs($value) < 1e20 }]
+# Worst slack through each port, for the comparison with the model. A port
+# that starts or ends no constrained path has none. OpenSTA's port slack
+# property gives such a port a figure against a required time of zero.
+proc port_slack { port side } {
+  if { [get_property $port direction] eq "input" } {
+    set paths [find_timing_paths -from $port -path_delay $side]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay $side]
+  }
+  if { [llength $paths] == 0 } {
+    return "-"
+  }
+  return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
 set channel [open $::env(CHECK_OUT) w]
@@ -63,8 +73,7 @@ puts $channel "port\tdirection\tslack_max\tslack_min"
 foreach port [get_ports *] {
   set row [list [get_full_name $port] [get_property $port direction]]
   foreach side {max min} {
-    set value [get_property $port slack_$side]
-    lappend row [expr { [finite $value] ? [format %.2f $value] : "-" }]
+    lappend row [port_slack $port $side]
   }
   puts $channel [join $row \t]
 }

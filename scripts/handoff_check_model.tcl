@@ -205,7 +205,8 @@ link_design ${level}_check
 # by its own clock arrival at this corner. Statements on inner cells and
 # pins have no object here and are left out, and the ports that they name
 # are not compared. The derates stay, because the model's arcs are written
-# without them.
+# without them. Sign-off's timer reads a reference register at its late
+# arrival for setup and its early one for hold, on inputs and outputs alike.
 set channel [open $reference]
 foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
   lassign [split $line \t] clock pin at mean early late
@@ -248,10 +249,11 @@ foreach statement $statements {
     }
     lassign [dict get $arrival $pin,$corner] early late
     set side [expr { [string match "*-max*" $middle] ? "max" : "min" }]
+    set at [expr { $side eq "max" ? $late : $early }]
     if { $kind eq "input" } {
-      set value [expr { $value + ($side eq "max" ? $late : $early) }]
+      set value [expr { $value + $at }]
     } else {
-      set value [expr { $value - ($side eq "max" ? $early : $late) }]
+      set value [expr { $value - $at }]
     }
     set statement "set_${kind}_delay [format %.3f $value] $middle$rest"
   }

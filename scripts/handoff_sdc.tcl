@@ -5,7 +5,8 @@
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set sdc_out $::env(HANDOFF_SDC_OUT)
-foreach file [concat $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $::env(HANDOFF_LIBERTY)] {
+foreach file [concat $::env(HANDOFF_LEFS) $::env(HANDOFF_DEF) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) \
+  $::env(HANDOFF_LIBERTY)] {
   if { ![file exists $file] } {
     utl::error FLW 963 "handoff_sdc: missing $file"
   }
@@ -15,11 +16,15 @@ foreach file [concat $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)
 # One corner a session, as in sign-off, so each file holds the reference
 # register that sign-off picks at its corner. With all corners loaded the
 # pick is a compromise, which moved the top's fab_clk ports 6 ps from
-# sign-off at SS.
+# sign-off at SS. The level is read from its DEF in OpenROAD, whose timer
+# picks the register as sign-off does.
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
 foreach library $::env(HANDOFF_LIBERTY) {
   read_liberty $library
 }
-read_db $::env(HANDOFF_DB)
+read_def $::env(HANDOFF_DEF)
 set design [[ord::get_db_block] getName]
 read_spef $::env(HANDOFF_SPEF)
 
