@@ -57,6 +57,8 @@ handoff-views:
 
 HANDOFF_LAYOUT_TOOL = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 HANDOFF_OPEN_TOOL   = $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+STA_EXE            ?= sta
+HANDOFF_TIMER       = $(STA_EXE) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # Session name, environment, tool and script. A session that fails shows
 # the end of its log.
@@ -76,13 +78,37 @@ HANDOFF_LIBERTY_rxs_slice = $(call handoff_cells,$(1))
 HANDOFF_LIBERTY_rxs_top   = $(call handoff_cells,$(1)) $(PROJECT_DIR)/views/supply_sensor_$(1).lib \
   $(HANDOFF_SLICE)/rxs_slice_$(1).lib
 
+# Sign-off's timer, OpenSTA, passes no clock edge through an ICG whose SE
+# is held at 1, so in shift mode it leaves the gated registers unclocked.
+# The sessions that must time as sign-off does read a run-time copy of the
+# kit's sequential Liberty whose clock gates' falling arc has no condition.
+HANDOFF_TIMER_LIBERTY = $(PROJECT_DIR)/build/timer_liberty
+HANDOFF_TIMER_SEQ    := $(foreach corner,SS TT FF,$(foreach vt,R L SL,asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+timer_cells = $(patsubst $(ASAP7_NLDM)/asap7sc7p5t_SEQ_%,$(HANDOFF_TIMER_LIBERTY)/asap7sc7p5t_SEQ_%, \
+  $(call handoff_cells,$(1)))
+
+HANDOFF_TIMER_LIBERTY_rxs_slice = $(call timer_cells,$(1))
+HANDOFF_TIMER_LIBERTY_rxs_top   = $(call timer_cells,$(1)) $(PROJECT_DIR)/views/supply_sensor_$(1).lib \
+  $(HANDOFF_SLICE)/rxs_slice_$(1).lib
+
+.PHONY: handoff-timer-liberty
+handoff-timer-liberty:
+	@mkdir -p $(HANDOFF_TIMER_LIBERTY)
+	@for file in $(HANDOFF_TIMER_SEQ); do \
+	  $(PYTHON_EXE) scripts/icg_liberty.py $(ASAP7_NLDM)/$$file $(HANDOFF_TIMER_LIBERTY)/$$file > /dev/null || exit 1; \
+	done
+
 HANDOFF_LEFS_rxs_slice = $(CELL_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef
 HANDOFF_LEFS_rxs_top   = $(CELL_LEFS) $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)
 
 # Level, database, DEF, constraints, output folder, estimate note. The
 # parasitics come from OpenROAD's extraction of the DEF, because the layout
 # tool's own read the top's clock trunk 50 ps faster at SS than the
-# sign-off extraction, which OpenROAD's matches.
+# sign-off extraction, which OpenROAD's matches. The constraints are
+# rendered in OpenROAD from the DEF, because the layout tool's reading of
+# the port reference picked other registers than sign-off's, 2.5 ps apart
+# on the slice at SS.
 define handoff_level_views
 	$(call handoff_session,$(1)_layout,HANDOFF_DB=$(2) HANDOFF_OUT=$(5) HANDOFF_WORK=$(HANDOFF_LOGS)/$(1) \
 	  HANDOFF_PINS=$(HANDOFF_LOGS)/$(1)/pins.csv,$(HANDOFF_LAYOUT_TOOL) scripts/handoff_layout.tcl)
@@ -98,10 +124,10 @@ define handoff_level_views
 	)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_session,$(1)_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
-	  HANDOFF_DB=$(2) HANDOFF_SPEF=$(5)/$(1).spef HANDOFF_SDC=$(4) \
-	  HANDOFF_LIBERTY="$(call HANDOFF_LIBERTY_$(1),$(corner))" HANDOFF_SDC_OUT=$(5)/$(1)_$(mode)_$(corner).sdc \
+	  HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(3) HANDOFF_SPEF=$(5)/$(1).spef HANDOFF_SDC=$(4) \
+	  HANDOFF_LIBERTY="$(call HANDOFF_TIMER_LIBERTY_$(1),$(corner))" HANDOFF_SDC_OUT=$(5)/$(1)_$(mode)_$(corner).sdc \
 	  HANDOFF_REFERENCE=$(HANDOFF_LOGS)/$(1)/reference_$(mode)_$(corner).tsv, \
-	  $(HANDOFF_LAYOUT_TOOL) scripts/handoff_sdc.tcl)
+	  $(HANDOFF_OPEN_TOOL) scripts/handoff_sdc.tcl)
 	))
 endef
 
@@ -115,7 +141,7 @@ HANDOFF_SRAM_NOTE = The SRAM fakeram7_64x256 has a typical view only, which stan
 # The budgets by pin group come from the targets include
 HANDOFF_WITH_BUDGETS = $(if $(filter slice_port_budgets.csv,$(HANDOFF_SKIP)),,1)
 
-handoff-slice: $(if $(HANDOFF_WITH_BUDGETS),port-budgets)
+handoff-slice: $(if $(HANDOFF_WITH_BUDGETS),port-budgets) handoff-timer-liberty
 	@rm -rf $(HANDOFF_SLICE)
 	@mkdir -p $(HANDOFF_SLICE) $(HANDOFF_LOGS)/rxs_slice
 	$(call handoff_level_views,rxs_slice,$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_DEF),$(SLICE_SDC),$(HANDOFF_SLICE), \
@@ -130,7 +156,7 @@ handoff-slice: $(if $(HANDOFF_WITH_BUDGETS),port-budgets)
 HANDOFF_TOP_NOTE = It rests on the slice models, whose SRAM fakeram7_64x256 has a typical view only, \
   which stands in at every corner with a cell derate of 0.90 early and 1.10 late.
 
-handoff-top:
+handoff-top: handoff-timer-liberty
 	@for corner in $(HANDOFF_CORNERS); do \
 	  test -f $(HANDOFF_SLICE)/rxs_slice_$$corner.lib \
 	    || { echo "handoff: no slice model at $$corner, make handoff-slice first"; exit 1; }; \
@@ -245,16 +271,19 @@ define handoff_check_step
 	fi
 endef
 
-# A session must also reach its closing line
+# A session must also reach its closing line. It runs in the layout tool
+# unless a fourth argument names another.
 define handoff_check_session
-	$(call handoff_check_step,$(1),$(2) $(HANDOFF_LAYOUT_TOOL) $(3))
+	$(call handoff_check_step,$(1),$(2) $(or $(4),$(HANDOFF_LAYOUT_TOOL)) $(3))
 	@grep -q "^handoff_check: .* done$$" $(HANDOFF_CHECK)/$(1).log \
 	  || echo "CHECK $(1).session FAIL stopped before its end" >> $(HANDOFF_CHECK)/$(1).log
 endef
 
 # The models may be optimistic on flat timing by no more than the 10 ps of
-# hold margin that both layouts keep. The flat timing of the hand-off reads
-# sign-off's parasitics and picks its reference registers by the same rule.
+# hold margin that both layouts keep. The hand-off's own timing runs in
+# OpenSTA, sign-off's timer. The layout tool captures an output at its
+# reference register's early arrival where OpenSTA takes the late one, which
+# put the slice's worst setup 20 ps from sign-off's at FF.
 HANDOFF_OPTIMISM          ?= 10
 HANDOFF_SIGNOFF_TOLERANCE ?= 2
 HANDOFF_SIGNOFF           ?= $(PROJECT_DIR)/build/signoff
@@ -280,8 +309,8 @@ define handoff_level_checks
 	  --spef $(HANDOFF)/$(1)/$(1).spef --signoff $(HANDOFF_SIGNOFF)/$(1))
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff_check_session,$(1)_$(corner)_$(mode),CHECK_LEVEL=$(1) CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_DIR=$(HANDOFF)/$(1) \
-	  CHECK_LIBERTY="$(call HANDOFF_LIBERTY_$(1),$(corner))" CHECK_OUT=$(HANDOFF_CHECK)/$(1)_$(corner)_$(mode).tsv, \
-	  scripts/handoff_check_flat.tcl)
+	  CHECK_LIBERTY="$(call HANDOFF_TIMER_LIBERTY_$(1),$(corner))" CHECK_OUT=$(HANDOFF_CHECK)/$(1)_$(corner)_$(mode).tsv, \
+	  scripts/handoff_check_flat.tcl,$(HANDOFF_TIMER))
 	)
 	$(call handoff_check_session,$(1)_$(corner)_model,CHECK_LEVEL=$(1) CHECK_CORNER=$(corner) \
 	  CHECK_DIR=$(HANDOFF)/$(1) CHECK_WORK=$(HANDOFF_LOGS)/$(1) CHECK_TECH_LEF=$(HANDOFF_TECH) CHECK_EDGES="$(3)" \
@@ -298,14 +327,14 @@ define handoff_level_checks
 	)
 endef
 
-handoff-check-slice:
+handoff-check-slice: handoff-timer-liberty
 	@rm -f $(HANDOFF_CHECK)/rxs_slice_*
 	$(call handoff_level_checks,rxs_slice,$(HANDOFF_SLICE_FILES),east)
 	$(call handoff_check_step,rxs_slice_gds,$(PYTHON_EXE) scripts/handoff_check.py gds --level rxs_slice \
 	  --gds $(HANDOFF_SLICE)/rxs_slice.gds --size $(call handoff_lef_size,$(HANDOFF_SLICE)/rxs_slice.lef) \
 	  --empty fakeram7_64x256=6)
 
-handoff-check-top:
+handoff-check-top: handoff-timer-liberty
 	@rm -f $(HANDOFF_CHECK)/rxs_top_*
 	$(call handoff_level_checks,rxs_top,$(HANDOFF_TOP_FILES),bottom top)
 	$(call handoff_check_step,rxs_top_gds,$(PYTHON_EXE) scripts/handoff_check.py gds --level rxs_top \
