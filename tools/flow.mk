@@ -87,9 +87,16 @@ route-slice: slice-inputs
 SLICE_FINAL := $(SLICE_WORK)/final
 SLICE_VIEWS := $(SLICE_WORK)/views
 
+# The top's layout reads these files, and its stages follow their dates,
+# so a file written again with the same content keeps its old date
+KEEP_DATES = $(COMMON_FLOW_FILES)/keep_dates.sh
+
 # The DEF is written by the layout tool from its own database, and the GDS
 # gets its pin shapes on drawn metal too
 final-slice:
+	@mkdir -p $(SLICE_FINAL)
+	@$(KEEP_DATES) save $(SLICE_FINAL)/dates.txt $(SLICE_WORK)/rxs_slice.lef $(SLICE_FINAL)/rxs_slice.def \
+	  $(SLICE_FINAL)/rxs_slice.gds $(SLICE_FINAL)/rxs_slice.v $(SLICE_FINAL)/rxs_slice.spef $(SLICE_FINAL)/rxs_slice.sdc
 	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/write_final.tcl RUN_LOG_NAME_STEM=6_write_final \
 	  SLICE_FINAL_DIR=$(SLICE_FINAL)
 	klayout -zz -rd in_gds=$(SLICE_RESULTS)/6_final.gds -rd out_gds=$(SLICE_FINAL)/rxs_slice.gds \
@@ -97,10 +104,15 @@ final-slice:
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/rxs_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/rxs_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/rxs_slice.sdc
+	@$(KEEP_DATES) restore $(SLICE_FINAL)/dates.txt
 
 # One session for each corner, then the slow view timed to the port
 # budgets, which the top's layout uses
 views-slice:
+	@mkdir -p $(SLICE_VIEWS)
+	@$(KEEP_DATES) save $(SLICE_VIEWS)/dates.txt $(foreach corner,slow typical fast, \
+	  $(SLICE_VIEWS)/rxs_slice_$(corner).lib $(SLICE_VIEWS)/rxs_slice_$(corner).clock) \
+	  $(SLICE_VIEWS)/rxs_slice_budget_slow.lib
 	for corner in slow typical fast; do \
 	  $(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/write_views.tcl RUN_LOG_NAME_STEM=6_view_$$corner \
 	    VIEW_CORNER=$$corner VIEW_FILE=$(SLICE_VIEWS)/rxs_slice_$$corner.lib RXS_NO_PORT_DRIVERS=1 || exit 1; \
@@ -109,6 +121,7 @@ views-slice:
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/slice_budget_view.py --view $(SLICE_VIEWS)/rxs_slice_slow.lib \
 	  --budgets $(SLICE_BUDGETS) --clock $(SLICE_VIEWS)/rxs_slice_slow.clock --period 1176 --uncertainty 35 \
 	  --derate 1.05 --margin $(SLICE_BUDGET_MARGIN) --out $(SLICE_VIEWS)/rxs_slice_budget_slow.lib
+	@$(KEEP_DATES) restore $(SLICE_VIEWS)/dates.txt
 
 # The top closes its side of each hop 20 ps inside the budget
 SLICE_BUDGET_MARGIN ?= 20
