@@ -17,28 +17,26 @@ The levels are listed below with their current layout and sign-off.
 ============= ============== ==================== =========== ============== ====================
 Level         Module         Outline (um)         Signal pins Layout         Sign-off
 ============= ============== ==================== =========== ============== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       top-route-15   top-signoff-5,
-                                                                             PASS on 29 checks
-Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  slice-signoff-3,
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-15   release-3,
+                                                                             PASS on 30 checks
+Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  release-3,
                                                                              PASS on 29 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
 ============= ============== ==================== =========== ============== ====================
 
-Slice-signoff-3 and top-signoff-5 are the whole sign-off of each level on
-the layouts above, run in a separate build of the current sources. Flat
-timing and the targets were run on top-route-15 in the same build, and
-all 671 targets passed. Every figure in this document comes from these
-runs unless another run is named.
-
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends
-with flat timing, the targets and ``make handoff-check``. It has not yet
-been run from a clean clone of the current commit. The last clean-clone
-run, release-1, was made on an earlier commit and was stopped during the
-top's DRC. Behaviour at the ports is specified in the interface and
-register manual, and this document repeats only what the surrounding chip
-must provide.
+with the project's checks: flat timing, the targets and
+``make handoff-check`` among them. Release-3 ran it from a clean clone of
+commit 80a1f10, release 1.0. Both levels gave SIGNOFF PASS and every
+project check passed, the 703 targets of flat timing and the target
+checks included. It rebuilt the layouts of slice-route-4 and top-route-15
+byte for byte, and every sign-off figure equals that of slice-signoff-3
+and top-signoff-5, the earlier sign-off runs of the same layouts, which
+this document also names. Behaviour at the ports is specified in the
+interface and register manual, and this document repeats only what the
+surrounding chip must provide.
 
 2. Outline and placement
 ========================
@@ -699,7 +697,7 @@ rxs_slice.spef         parasitics extracted from the final DEF with     OpenROAD
 rxs_slice_ss.lib,      timing model of each corner, from the layout     layout   yes
 _tt.lib, _ff.lib       mode of the constraints without port drivers,
                        so it holds the arcs of both modes
-rxs_slice_func_ss.sdc, one file for each mode and corner (six in all),  layout   no
+rxs_slice_func_ss.sdc, one file for each mode and corner (six in all),  OpenROAD no
 _func_tt.sdc, ...,     rendered on the routed clock tree, each naming
 _shift_ff.sdc          the register that stands for the mean clock
                        arrival at its corner
@@ -728,7 +726,7 @@ rxs_top.spef           parasitics of the top, extracted as the slice's, OpenROAD
 rxs_top_ss.lib,        timing model of each corner, written as the      layout   yes
 _tt.lib, _ff.lib       slice's, on the slice model and the sensor
                        view of the same corner
-rxs_top_func_ss.sdc,   one file for each mode and corner (six in all),  layout   no
+rxs_top_func_ss.sdc,   one file for each mode and corner (six in all),  OpenROAD no
 _func_tt.sdc, ...,     rendered on the routed clock trees, each naming
 _shift_ff.sdc          the reference register of every clock
 pin_order.csv          pins of the bottom and top edges with their      layout   no
@@ -741,6 +739,17 @@ resistance, so they are not handed off. An SDC is written for each corner
 because the register that stands for the mean arrival of a clock can
 differ from corner to corner, and each file names the one that sign-off
 picks at its corner.
+
+Two properties of the timer matter when these files are read. OpenSTA,
+which sign-off runs, takes a reference register's late arrival for setup
+and its early arrival for hold, on inputs and outputs alike. A timer that
+captures outputs at the early arrival reads the slice's outputs more
+pessimistic, by 20.1 ps of worst setup at FF on slice-route-4. With the
+kit's sequential Liberty, OpenSTA passes no clock edge through an ICG
+whose SE is held at 1, so in shift mode every register behind a clock
+gate is left untimed. The hand-off's own timing therefore reads a copy of
+that Liberty in which the clock gates' falling CLK to GCLK arc carries no
+``when`` condition (``scripts/icg_liberty.py``), as sign-off does.
 
 The views of the sensor are listed below. They are the project's views of
 the macro, written to the specification.
@@ -775,8 +784,8 @@ sign-off run of the same layout. It runs the checks below on each level.
   In the top the merged slice and sensor cells equal their own GDS.
 * The SPEF equals sign-off's extraction line for line at every corner.
 * Sign-off ran on the handed-off GDS, DEF and constraints.
-* The netlist, SPEF and SDC timed alone give the worst setup and hold
-  slack of sign-off within 2 ps, in each mode and corner.
+* The netlist, SPEF and SDC timed alone in OpenSTA give the worst setup
+  and hold slack of sign-off within 2 ps, in each mode and corner.
 * Each timing model has an arc for every port that flat timing times, and
   is optimistic against flat timing by at most 10 ps, the hold margin that
   both layouts keep.
@@ -784,16 +793,15 @@ sign-off run of the same layout. It runs the checks below on each level.
 The views in ``build/handoff`` are written by ``make handoff``. On
 slice-route-4 and top-route-15 it wrote every view of the three levels
 with its manifest (15 files of the slice, 14 of the top and 7 of the
-sensor). ``make handoff-check`` on these views passed 147 of its 153
-checks (top-signoff-5). The six that failed time the slice's hand-off
-views against slice-signoff-3: their worst setup slack lies up to 20.1 ps
-from sign-off's (153.5 against 173.6 ps at FF, 37.5 against 35.1 ps at
-SS), against a bound of 2 ps. The top's views agree with its sign-off.
+sensor). ``make handoff-check`` on these views passed all 153 of its
+checks in release-3. Every worst setup and hold slack of the views equals
+sign-off's to 0.1 ps, in both modes at SS, TT and FF on both levels.
 
 ``make handoff-check-fault`` plants 17 faults in a copy of the slice and
 sensor views, one for each kind of check, and fails unless every check
-fails on its fault. It is not part of ``make signoff``, and no run of it
-is recorded.
+fails on its fault. It is not part of ``make signoff``. Run on the views of
+slice-route-4 and top-route-15 in a separate build, it found all 17
+faults.
 
 10.3 Tool versions
 ------------------
@@ -807,9 +815,12 @@ Tool                         Version                        Writes or checks
 synthesis                    0.19.0 (source 058d8684d804)   netlists before layout
 layout tool                  0.25.0 (source a6fef608b6be)   DEF, abstracts,
                                                             netlists, timing
-                                                            models, SDC
-OpenROAD                     26Q2                           SPEF of the hand-off
-                                                            and of flat timing
+                                                            models
+OpenROAD                     26Q2                           SDC and SPEF of the
+                                                            hand-off, SPEF of
+                                                            flat timing
+OpenSTA                      3.1.0                          hand-off timing
+                                                            against sign-off
 KLayout                      0.30.8                         GDS merge, pins on
                                                             drawn metal, sensor
                                                             GDS abstract
@@ -825,30 +836,22 @@ sign-off command signoff     1.6d                           every sign-off figur
 The points below were not measured, or were measured and leave little
 margin.
 
-* ``make signoff`` has not been run from a clean clone of the current
-  commit. The sign-off of both levels, flat timing and the targets were
-  run in a separate build in which the layouts had been built
-  beforehand. Release-1, the last clean-clone run, was made on an
-  earlier commit and was stopped during the top's DRC.
-* Top-signoff-5 passed all 29 checks that apply, among them slew,
-  shift-mode hold, IR drop and routing, which failed in release-1 on
-  top-route-13.
 * The thinnest margins of the design are +0.7 ps of setup at SS on
   refill_rsp_valid in top-signoff-5 (section 6.1), +1.8 ps of flat setup
   at SS on clk and the record group's 5.3 ps on the slice's side in flat
   timing on top-route-15 (section 6.2).
-* The slice's hand-off timing differs from its sign-off by up to 20.1 ps
-  of worst setup slack (section 10), and the cause is not yet found. Its
-  setup figures should be taken from the sign-off figures of section 6.2
-  until it is.
+* The hand-off SDCs were timed in OpenSTA and in the layout tool only.
+  A timer that reads a reference register otherwise, or the kit's clock
+  gates with their shift-mode condition, gives other figures (section
+  10.1).
 * Only static IR drop was analysed. Dynamic drop and electromigration were
   not checked.
 * The SRAM timing and power are estimates (section 10.1). The sensor's power
   is the specification's figure and its views are the project's, so neither
   was measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice (slice-signoff-3) and 701 of 3,502 in the top
-  (top-signoff-5), with no violation in either. The kit has no LVS deck and no antenna rules. LVS traced
+  288 in the slice and 701 of 3,502 in the top (release-3), with no
+  violation in either. The kit has no LVS deck and no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, and inside the top
   the slices and the sensor were traced to their pins only.
 * Two engines were never analysed together, and no chip-level timing, drop

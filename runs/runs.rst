@@ -63,3 +63,20 @@ candidates (a second writer that the four-state simulator reported). From
 here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Coverage is part of the landing checks from
 this commit on.
+
+3. Clean-clone runs
+===================
+
+Each run below is make signoff in a fresh clone with an empty build
+folder, and has its record in this folder.
+
+========= ======= ============================= ================== ==========
+Run       Commit  Sign-off                      Project checks     Wall time
+========= ======= ============================= ================== ==========
+release-1 561a725 slice FAIL (1), top FAIL (4)  not run            stopped
+release-2 832783c slice PASS, top PASS          not run            stopped
+release-3 80a1f10 slice PASS, top PASS          all passed         2 h 11 min
+========= ======= ============================= ================== ==========
+
+Release-2 and release-3 rebuilt the layouts of slice-route-4 and
+top-route-15 byte for byte.

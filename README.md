@@ -20,73 +20,78 @@ Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels pass the sign-off command on the current layouts: rxs_slice
-gives SIGNOFF PASS in slice-signoff-3 and rxs_top in top-signoff-5 (on
-top-route-15), in a build of commit 49b6ff9. Every project check run on
-those layouts passes: flat timing across both levels (610 targets, both
-modes, SS and FF, every slice pin group on every instance, the alarm and
-the fabric), the target checks, the scan shift of the top's 12 chains, the
-unknown-value check, the scan shift of the slice and the counter carry
-test. The hand-off check fails on the slice's timing view only, which
-differs from its sign-off by up to 20.1 ps at FF, and stands in
-signoff/pending. make signoff from a clean clone of the commit that holds
-these records has not been run yet, so the design is not yet signed off by
-one clean run. The last clean run, release-1 on an earlier commit, was
-stopped on the failures that top-route-14 and -15 then removed.
+The design is signed off. One `make signoff` from a clean clone of commit
+80a1f10 (run release-3) gave SIGNOFF PASS for rxs_slice and rxs_top, and
+every project check passed on the same layouts: the placed slice's
+equivalence with the RTL, the scan shift of the slice and of the top's 12
+chains, the unknown-value check, the counter carry test, flat timing across
+both levels (610 targets, both modes, SS and FF, every slice pin group on
+every instance, the alarm and the fabric), the target checks (93) and the
+hand-off check (153). signoff/pending is empty. The run rebuilt the
+layouts of slice-route-4 and top-route-15 byte for byte.
 
 The targets of the specification are listed below against the figures of
-those runs, all on commit 49b6ff9.
+release-3 on commit 80a1f10.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-signoff-5 |
-| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | slice +35.1 ps, top +0.7 ps (refill_rsp_valid to the response gate) | slice-signoff-3, top-signoff-5 |
-| Hold, FF, both modes | uncertainty 8 ps | slice +8.0 ps, top +10.4 ps | slice-signoff-3, top-signoff-5 |
-| axi_clk | 425 MHz, synchronous | flat setup +268.2 ps, hold +14.2 ps at FF | make flat-timing on top-route-15 |
-| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +20.5 ps, hold +24.2 ps at FF | make flat-timing on top-route-15 |
-| sns_clk | 25 MHz, asynchronous | flat hold +13.5 ps at FF | make flat-timing on top-route-15 |
-| Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | top-signoff-5, make scan-shift-top |
-| I/O delays of the top | 470, 590, 530, 650, 1,180, 450 ps | met in the sign-off timing of every mode and corner | top-signoff-5 |
-| Slice port budgets | per pin group (plan, section 5.6) | every group on every instance inside its budget; thinnest margins 31.1 ps on the top side (pause), 5.3 ps on the slice side (record) | make flat-timing on top-route-15 |
-| Flat timing, both levels with extracted parasitics | setup and hold met | setup +1.8 ps at SS, hold +10.4 ps at FF | make flat-timing on top-route-15 |
-| Droop alarm to the bottom edge | 250 ps | 216.5 ps at SS, 177.7 ps at FF | make flat-timing on top-route-15 |
-| Fabric bus ports | 450 ps | fabric_in +72.8 ps, fabric_out +56.1 ps at SS | make flat-timing on top-route-15 |
-| Clock skew, clk | 5% of the period (58.8 ps) | slice 16.5, top 28.0, flat 31.2 ps at SS; 12.1, 18.0, 32.1 ps at FF | make targets on top-route-15 |
-| Clock insertion, clk | | slice 347.6, top 852.0, flat 848.8 ps at SS; 191.1, 541.5, 555.6 ps at FF | make targets on top-route-15 |
-| Other clocks, flat at SS | | insertion / skew: axi_clk 847.7 / 1.5, fab_clk 487.8 / 3.2, sns_clk 333.1 / 0.2 ps | make targets on top-route-15 |
-| SRAM clock lead | 40 +/- 30 ps at SS (plan, section 6) | 15.0 to 58.3 ps | make targets on top-route-15 |
-| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | bench in slice-signoff-3 |
-| Throughput | 850 Mpps, one packet per clock | 850.3 Mpps | bench workload in slice-signoff-3 |
-| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.8% | make targets on top-route-15 |
-| Static IR drop, slice | 1.0% of 3% | VDD 0.30%, VSS 0.30% | slice-signoff-3 |
-| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 1.84%, VSS 1.67%, VDDA 0.65%, VSSA 0.69% | top-signoff-5 |
-| Power, 4 mW per SRAM included | | slice 43.4 mW (SRAMs 38.5), top with its slices 386.1 mW (slices 348.4) | slice-signoff-3, top-signoff-5 |
-| Slice size | about 27,000 cells, six SRAMs | 26,837 cells after synthesis | slice-signoff-3 |
-| Top size | about 14,000 cells of its own | 15,568 cells after synthesis | top-signoff-5 |
-| Slice utilization | 53% | 53.0% | make targets on top-route-15 |
-| Channels | at most 12 um | 6.06 um between slices, 6.07 um to the edge | make targets on top-route-15 |
-| Sensor halo | 5 um free of cells, no signal wire below M7 | 0 cells, 0 wires | make targets on top-route-15 |
-| Die area, slice | at most 27,800 um2 | 27,703 um2 | slice-signoff-3 |
-| Die area, top | at most 348,000 um2 | 347,321 um2 | top-signoff-5 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-3 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks | release-3 |
+| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | slice +35.1 ps, top +0.7 ps (refill_rsp_valid to the response gate) | release-3, sign-off of each level |
+| Hold, FF, both modes | uncertainty 8 ps | slice +8.0 ps, top +10.4 ps | release-3, sign-off of each level |
+| axi_clk | 425 MHz, synchronous | flat setup +268.2 ps, hold +14.2 ps at FF | release-3, flat timing |
+| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +20.5 ps, hold +24.2 ps at FF | release-3, flat timing |
+| sns_clk | 25 MHz, asynchronous | flat hold +13.5 ps at FF | release-3, flat timing |
+| Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | release-3, top sign-off and scan shift |
+| I/O delays of the top | 470, 590, 530, 650, 1,180, 450 ps | met in the sign-off timing of every mode and corner | release-3, top sign-off |
+| Slice port budgets | per pin group (plan, section 5.6) | every group on every instance inside its budget; thinnest margins 31.1 ps on the top side (pause), 5.3 ps on the slice side (record) | release-3, flat timing |
+| Flat timing, both levels with extracted parasitics | setup and hold met | setup +1.8 ps at SS, hold +10.4 ps at FF | release-3, flat timing |
+| Droop alarm to the bottom edge | 250 ps | 216.5 ps at SS, 177.7 ps at FF | release-3, flat timing |
+| Fabric bus ports | 450 ps | fabric_in +72.8 ps, fabric_out +56.1 ps at SS | release-3, flat timing |
+| Clock skew, clk | 5% of the period (58.8 ps) | slice 16.5, top 28.0, flat 31.2 ps at SS; 12.1, 18.0, 32.1 ps at FF | release-3, target checks |
+| Clock insertion, clk | | slice 347.6, top 852.0, flat 848.8 ps at SS; 191.1, 541.5, 555.6 ps at FF | release-3, target checks |
+| Other clocks, flat at SS | | insertion / skew: axi_clk 847.7 / 1.5, fab_clk 487.8 / 3.2, sns_clk 333.1 / 0.2 ps | release-3, target checks |
+| SRAM clock lead | 40 +/- 30 ps at SS (plan, section 6) | 15.0 to 58.3 ps | release-3, target checks |
+| Latency | at most 11 cycles, same for every slice | 6 cycles, every slice | release-3, slice sign-off bench |
+| Throughput | 850 Mpps, one packet per clock | 850.3 Mpps | release-3, slice sign-off bench workload |
+| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.8% | release-3, target checks |
+| Static IR drop, slice | 1.0% of 3% | VDD 0.30%, VSS 0.30% | release-3, slice sign-off |
+| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 1.84%, VSS 1.67%, VDDA 0.65%, VSSA 0.69% | release-3, top sign-off |
+| Power, 4 mW per SRAM included | | slice 43.4 mW (SRAMs 38.5), top with its slices 386.1 mW (slices 348.4) | release-3, sign-off of each level |
+| Slice size | about 27,000 cells, six SRAMs | 26,837 cells after synthesis | release-3, slice sign-off |
+| Top size | about 14,000 cells of its own | 15,568 cells after synthesis | release-3, top sign-off |
+| Slice utilization | 53% | 53.0% | release-3, target checks |
+| Channels | at most 12 um | 6.06 um between slices, 6.07 um to the edge | release-3, target checks |
+| Sensor halo | 5 um free of cells, no signal wire below M7 | 0 cells, 0 wires | release-3, target checks |
+| Die area, slice | at most 27,800 um2 | 27,703 um2 | release-3, slice sign-off |
+| Die area, top | at most 348,000 um2 | 347,321 um2 | release-3, top sign-off |
 
 Figures that rest on the SRAMs' typical-only Liberty (the SRAM lead, power
 and IR drop with SRAMs) are estimates, as the sign-off reports note.
 
 ## Release 1.0
 
-Release 1.0 is commit 4c5d5d5: the design and flow of the runs above
-(commit 49b6ff9) with the sign-off record file that they wrote, and a
-constraint written so that the early check of the synthesized top can read
-it, which leaves the synthesized netlist unchanged. Later commits add only
-records and documents. It is not signed off: the one make
-signoff from a clean clone of it that the sign-off requires has not been
-run. Both
-levels pass the sign-off command and every project check passes on its
-layouts, built in a separate build of the same commit, except the
-hand-off check of the slice's timing, the one open item of
-signoff/pending. `make handoff` writes its views into `build/handoff/`
-(doc/integration.rst, section 10).
+Release 1.0 is commit 80a1f10 (tag v1.0), and it is signed off:
+release-3 ran make signoff and then make handoff from a clean clone of it
+with an empty build folder, and every level and project check passed.
+signoff/pending holds no open item. `make handoff` writes the views into
+`build/handoff/` (doc/integration.rst, section 10).
+
+Later commits add records, documents and one make rule (commits fa289bd
+and 087702a). The rule keeps the slice's rewritten views at their old
+date when their content is unchanged, so that make handoff after make
+signoff does not lay out the top again, and it changes no result.
+
+The points below are known and not open items:
+- The thinnest margins are +0.7 ps of setup at SS in the top
+  (refill_rsp_valid to the response gate), +1.8 ps of flat setup at SS and
+  the record group's 5.3 ps on the slice's side of its budget.
+- Mutant 107 of the slice's counters survives the sign-off mutant run,
+  within its bar, and is killed by the counter carry test.
+- Only static IR drop was analysed.
+- A build rewrites the four pictures in `doc/images` with other bytes, so
+  the checkout shows them as changed after it.
 
 ## Tools
 
@@ -95,7 +100,9 @@ judges a level, and only SIGNOFF PASS is signed off. The synthesis, layout,
 simulation and equivalence tools, their versions and the step that each
 runs are listed in `tools/README.rst`. The flow uses the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for the parasitics of flat
-timing and the hand-off, and `make model` needs the Debian package rumur.
+timing and the hand-off and for the hand-off's constraints, OpenSTA (`sta`)
+for the hand-off's timing check, and `make model` needs the Debian package
+rumur.
 
 ## Use
 
