@@ -9,6 +9,28 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := help
 
+# ---------------------------------------------------------------- product
+# Release 1.0 (rxs, 48 queues a slice) or the derivative (rxs512, 64 queues
+# a slice). Both are built from the same sources and scripts. Each has its
+# own design files, sign-off configurations and build folder, and the
+# derivative's design files set the queue count with one define.
+PRODUCT        ?= rxs
+SLICE_NAME     := $(PRODUCT)_slice
+TOP_NAME       := $(PRODUCT)_top
+SLICE_DESIGN   := designs/$(SLICE_NAME).json
+TOP_DESIGN     := designs/$(TOP_NAME).json
+BUILD          := $(if $(filter rxs,$(PRODUCT)),build,build/$(PRODUCT))
+
+ifeq ($(wildcard $(SLICE_DESIGN) $(TOP_DESIGN)),)
+$(error product $(PRODUCT) has no design files $(SLICE_DESIGN) and $(TOP_DESIGN))
+endif
+
+# The queue count that every bench and check of the product must find
+PRODUCT_QUEUES := $(shell $(PYTHON_EXE) scripts/design_info.py $(TOP_DESIGN) product-queues)
+ifeq ($(PRODUCT_QUEUES),)
+$(error $(TOP_DESIGN) gives no queue count)
+endif
+
 include tools/synth.mk
 include tools/flow_top.mk
 include views/views.mk
@@ -20,15 +42,19 @@ include tools/targets.mk
 include tools/handoff.mk
 
 # ---------------------------------------------------------------- entry points
-.PHONY: help synth place ci ci-function ci-early signoff handoff
+.PHONY: help synth place ci ci-function ci-early ci-derivative queue-count-synth signoff signoff-rxs512 handoff \
+  handoff-rxs512
 
 help:
-	@echo "make ci        checks of every landing (bench, mutants, slice placement, equivalence, early sign-off)"
-	@echo "make synth     synthesis of both levels"
-	@echo "make place     floorplan and placement of both levels"
-	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, and the sign-off runs"
-	@echo "make handoff   every level from a clean checkout to GDS, and the hand-off views in build/handoff"
+	@echo "make ci             checks of every landing (bench, mutants, slice placement, equivalence, early sign-off)"
+	@echo "make synth          synthesis of both levels"
+	@echo "make place          floorplan and placement of both levels"
+	@echo "make model          protocol models (outside CI)"
+	@echo "make signoff        release 1.0 from a clean checkout to GDS, and its release sign-off runs"
+	@echo "make signoff-rxs512 the 512-queue derivative to GDS, and its sign-off runs"
+	@echo "make handoff        release 1.0 to GDS, and the hand-off views in build/handoff"
+	@echo "make images         copies the product's layout pictures into doc/images"
+	@echo "Add PRODUCT=rxs512 to a target of one stage or check to run it on the derivative."
 
 synth: synth-slice synth-top
 
@@ -37,6 +63,7 @@ place: place-slice place-top
 # ---------------------------------------------------------------- landing checks
 SIGNOFF_JOBS ?= 8
 
+# The derivative's bench and synthesis run too, and its layout stays out
 ci:
 	$(MAKE) synth
 	$(MAKE) ci-function
@@ -44,18 +71,39 @@ ci:
 	$(MAKE) check-floorplan-slice-gp
 	$(MAKE) equivalence-slice-placed
 	$(MAKE) ci-early
+	$(MAKE) PRODUCT=rxs512 ci-derivative
 
 ci-function:
-	signoff run signoff/rxs_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
-	signoff run signoff/rxs_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-slice
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-$(TOP_NAME)
+	signoff run signoff/$(SLICE_NAME).toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(SLICE_NAME)
 
 ci-early: ci-def-slice
-	signoff run signoff/rxs_slice.toml --early build/ci/rxs_slice_gp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-slice
-	signoff run signoff/rxs_top.toml --early build/synth/rxs_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-top
+	signoff run signoff/$(SLICE_NAME).toml --early $(BUILD)/ci/rxs_slice_gp.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-early-$(SLICE_NAME)
+	signoff run signoff/$(TOP_NAME).toml --early $(SYNTH_DIR)/rxs_top/synth.v -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-early-$(TOP_NAME)
+
+ci-derivative:
+	$(MAKE) synth
+	$(MAKE) queue-count-synth
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP_NAME)
+	signoff run signoff/$(SLICE_NAME).toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(SLICE_NAME)
+
+QUEUE_COUNT = $(PYTHON_EXE) scripts/queue_count.py --expect $(PRODUCT_QUEUES)
+
+queue-count-synth:
+	$(QUEUE_COUNT) --top rxs_slice $(SYNTH_DIR)/rxs_slice/synth.v
+	$(QUEUE_COUNT) --top rxs_top $(SYNTH_DIR)/rxs_top/synth.v
 
 # ---------------------------------------------------------------- sign-off of every level
 SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry flat-timing targets \
                   handoff-check
+
+# Release 1.0 is signed off with the release bars. The derivative's first
+# pass has open items, so its runs go without them.
+SIGNOFF_FLAGS_rxs    := --release
+SIGNOFF_FLAGS_rxs512 :=
 
 signoff:
 	$(MAKE) synth
@@ -67,7 +115,13 @@ signoff:
 	$(MAKE) route-top
 	$(MAKE) handoff-views
 	status=0; \
-	signoff run signoff/rxs_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/rxs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(SLICE_NAME).toml $(SIGNOFF_FLAGS_$(PRODUCT)) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS_$(PRODUCT)) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+signoff-rxs512:
+	$(MAKE) PRODUCT=rxs512 signoff
+
+handoff-rxs512:
+	$(MAKE) PRODUCT=rxs512 handoff

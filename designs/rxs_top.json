@@ -95,7 +95,10 @@
       "+test=sensor_reset",
       "+test=fabric_sensor"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "RXS_PRODUCT_QUEUES=384"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rxs_ref_model.sv",

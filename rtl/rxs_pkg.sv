@@ -6,7 +6,13 @@ package rxs_pkg;
 
   // ---------------------------------------------------------------- sizing
   localparam int SLICES            = 8;
-  localparam int QUEUES_PER_SLICE  = 48;
+
+  // Release 1.0 serves 48 queues a slice. The derivative's design files
+  // define RXS_QUEUES_PER_SLICE as 64.
+`ifndef RXS_QUEUES_PER_SLICE
+`define RXS_QUEUES_PER_SLICE 48
+`endif
+  localparam int QUEUES_PER_SLICE  = `RXS_QUEUES_PER_SLICE;
   localparam int QUEUES            = SLICES * QUEUES_PER_SLICE;
   localparam int POOLS             = 3;
   localparam int SLOTS             = 8;

@@ -17,17 +17,17 @@ FIGURE = re.compile(r"^FIGURE (latency|mpps) ([0-9.]+)\s*$")
 SLICE_MISMATCH = re.compile(r"slice \d+ latency \d+ to \d+ cycles")
 
 
-def last_bench_run(root):
-    """Logs of the newest sign-off run whose report holds a bench check."""
+def last_bench_run(root, name):
+    """Logs of the newest sign-off run of the named level whose report holds a bench check."""
     runs = []
     for report in glob.glob(os.path.join(root, "*", "report.json")):
         folder = os.path.dirname(report)
         logs = sorted(glob.glob(os.path.join(folder, "bench", "run.*.log")))
         try:
-            checks = json.load(open(report)).get("checks", {})
+            content = json.load(open(report))
         except (OSError, ValueError):
             continue
-        if logs and "bench" in checks:
+        if logs and "bench" in content.get("checks", {}) and content.get("name") == name:
             runs.append((os.path.getmtime(report), folder, logs))
     if not runs:
         return None, []
@@ -43,12 +43,13 @@ def line(name, value, limit, passed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--name", default="rxs_top", help="sign-off name of the level whose runs are read")
     parser.add_argument("--show-run", action="store_true", help="print the folder of the last run and stop")
     parser.add_argument("logs", nargs="*", help="bench logs, in place of the last sign-off run")
     args = parser.parse_args()
 
     if args.show_run:
-        folder, _ = last_bench_run(args.signoff)
+        folder, _ = last_bench_run(args.signoff, args.name)
         if folder is None:
             sys.exit(f"no bench run under {args.signoff}")
         print(folder)
@@ -58,7 +59,7 @@ def main():
     if logs:
         print(f"bench logs given: {len(logs)}")
     else:
-        folder, logs = last_bench_run(args.signoff)
+        folder, logs = last_bench_run(args.signoff, args.name)
         print(f"bench logs of {folder}: {len(logs)}" if folder else f"no bench run under {args.signoff}")
 
     latencies = {}

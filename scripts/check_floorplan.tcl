@@ -4,9 +4,11 @@
 
 set db_file $::env(FLOORPLAN_CHECK_DB)
 set config_file $::env(FLOORPLAN_CHECK_CONFIG)
-if { ![file exists $db_file] || ![file exists $config_file] } {
-  puts "check_floorplan: FAIL, missing $db_file or $config_file"
-  exit 1
+foreach file [concat $db_file $config_file] {
+  if { ![file exists $file] } {
+    puts "check_floorplan: FAIL, missing $file"
+    exit 1
+  }
 }
 read_db $db_file
 
@@ -21,14 +23,17 @@ proc fail { text } {
   puts "  fail: $text"
 }
 
-proc config_value { file name } {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if { ![regexp -line "^\\s*(?:override\\s+)?(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value] } {
-    return ""
+# The last file that sets the name wins, as in make
+proc config_value { files name } {
+  foreach file [lreverse $files] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if { [regexp -line "^\\s*(?:override\\s+)?(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value] } {
+      return $value
+    }
   }
-  return $value
+  return ""
 }
 
 # ---------------------------------------------------------------- utilization

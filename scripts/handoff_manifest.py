@@ -83,7 +83,7 @@ def write(args):
 
     commit, state = tree_state(root)
     with open(os.path.join(args.dir, MANIFEST), "w") as stream:
-        stream.write(f"# {MANIFEST} : hand-off views of {args.level}\n")
+        stream.write(f"# {MANIFEST} : hand-off views of {args.level}, product {args.product}\n")
         stream.write(f"# commit {commit}, {state}\n")
         for name in sorted(skipped & listed):
             stream.write(f"# left out: {name}\n")
@@ -147,6 +147,7 @@ def main():
 
     writer = commands.add_parser("write")
     writer.add_argument("--level", required=True)
+    writer.add_argument("--product", required=True)
     writer.add_argument("--dir", required=True)
     writer.add_argument("--records", required=True)
     writer.add_argument("--root", default=".")

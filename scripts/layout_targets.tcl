@@ -25,14 +25,17 @@ proc target { name value limit } {
   puts "TARGET $::level.$name $value $limit $status"
 }
 
-proc config_value { file name } {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if { ![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value] } {
-    return ""
+# The last file that sets the name wins, as in make
+proc config_value { files name } {
+  foreach file [lreverse $files] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if { [regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $text -> value] } {
+      return $value
+    }
   }
-  return $value
+  return ""
 }
 
 foreach file [concat $::env(LAYOUT_LEFS) $def] {

@@ -3,7 +3,7 @@
 # ============================================================================
 
 PYTHON_EXE    ?= python3
-VIEWS_BUILD   ?= build/views
+VIEWS_BUILD   ?= $(BUILD)/views
 
 SENSOR_LEF    := views/supply_sensor.lef
 SENSOR_LIBS   := $(foreach corner,ss tt ff,views/supply_sensor_$(corner).lib)

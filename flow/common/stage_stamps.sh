@@ -3,7 +3,7 @@
 # stage_stamps.sh : redo a layout stage when its inputs' content changes
 # ============================================================================
 #
-# stage_stamps.sh RESULTS_DIR CONFIG STAGE:SECTION:FILE,FILE ...
+# stage_stamps.sh RESULTS_DIR CONFIG[,CONFIG] STAGE:SECTION:FILE,FILE ...
 #
 # Stages are given in flow order. A stage's stamp hashes its own files, the
 # config sections whose titles SECTION matches (a regular expression such as
@@ -14,14 +14,15 @@
 set -euo pipefail
 
 results=$1
-config=$2
+configs=${2//,/ }
 shift 2
 mkdir -p "$results/stamps"
 
 section_of() {
   awk -v title="$1" '
+    FNR == 1 { inside = 0 }
     /^# -+ / { inside = ($0 ~ ("-+ (" title ")$")); next }
-    inside' "$config"
+    inside' $configs
 }
 
 previous=""

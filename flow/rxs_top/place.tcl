@@ -33,16 +33,16 @@ set unit_regions {u_record_queue spine_foot u_dispatch spine_foot u_bridge spine
 # instead, so that no spine wire crosses the die within one clock
 # (top-signoff-1 missed setup on all four sets):
 #   refill_response   the response broadcast, its gate, the ready flag and
-#                     the epoch copy, 0.78 of the die up: 225 um below the
-#                     refill ports and 520 um above the lowest pair's pins
+#                     the epoch copy, 226 um below the refill ports and
+#                     520 um above the lowest pair's pins in release 1.0
 #   register_bus      the slice register requests, the merged answers and
 #                     the engine-wide settings, just under the sensor's
 #                     keep-out, about 480 um from the bridge and from the
 #                     farthest slice pins
-#   descriptor_sent   the descriptor broadcast, 0.40 of the die up: 410 um
-#                     from the descriptor ports, 560 um below the far pair
-#   far_pause         the pause bits of slices 4 to 7, 0.33 of the die up,
-#                     between their pins and the pause ports; at 0.25 the
+#   descriptor_sent   the descriptor broadcast, 411 um from the descriptor
+#                     ports, 560 um below the far pair in release 1.0
+#   far_pause         the pause bits of slices 4 to 7, 339 um up, between
+#                     their pins and the pause ports; at 0.25 of the die the
 #                     top took 773 ps of the far pair's cycle, and the pause
 #                     ports had 125 ps to spare (top-route-10)
 set spine_sets {
@@ -133,11 +133,14 @@ proc spine_band { centre_y insts llx urx } {
   return [list $llx [snap [expr { $centre_y - $height / 2.0 }] 0.27] $urx [snap [expr { $centre_y + $height / 2.0 }] 0.27]]
 }
 
+# Bands that serve an edge interface keep their distance from that edge,
+# so a taller die lengthens only their hops to the slices. The distances
+# are the places that 0.78, 0.40 and 0.33 of release 1.0's die gave them.
 set spine_centres [dict create \
-  refill_response [expr { 0.78 * $die_h }] \
+  refill_response [expr { $die_h - 226.08 }] \
   register_bus    [expr { [lindex $keepout 1] - 6.0 }] \
-  descriptor_sent [expr { 0.40 * $die_h }] \
-  far_pause       [expr { 0.33 * $die_h }]]
+  descriptor_sent 411.05 \
+  far_pause       339.11]
 dict for {set centre_y} $spine_centres {
   set insts [dict get $region_registers $set]
   set band [spine_band $centre_y $insts [expr { $spine_llx + 6.0 }] [expr { $spine_urx - 6.0 }]]

@@ -1,0 +1,95 @@
+{
+  "top": "rxs_slice",
+  "files": [
+    "rtl/rxs_pkg.sv",
+    "rtl/rxs_clock_gate.sv",
+    "rtl/rxs_sync.sv",
+    "rtl/rxs_reset_sync.sv",
+    "rtl/rxs_sram_64x256.sv",
+    "rtl/rxs_slice_input.sv",
+    "rtl/rxs_slice_queue_state.sv",
+    "rtl/rxs_slice_choice.sv",
+    "rtl/rxs_slice_cache.sv",
+    "rtl/rxs_slice_select.sv",
+    "rtl/rxs_slice_record.sv",
+    "rtl/rxs_slice_refill.sv",
+    "rtl/rxs_slice_retry.sv",
+    "rtl/rxs_slice_registers.sv",
+    "rtl/rxs_slice.sv"
+  ],
+  "inc": [],
+  "defines": [
+    "RXS_QUEUES_PER_SLICE=64"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxs_tb",
+    "files": [
+      "rtl/rxs_top_arbiter.sv",
+      "rtl/rxs_top_dispatch.sv",
+      "rtl/rxs_top_record_queue.sv",
+      "rtl/rxs_top_refill.sv",
+      "rtl/rxs_top_pause.sv",
+      "rtl/rxs_top_axi.sv",
+      "rtl/rxs_top_bridge.sv",
+      "rtl/rxs_top_sensor.sv",
+      "rtl/rxs_top_fabric.sv",
+      "rtl/rxs_top.sv",
+      "tb/sensor_stimulus_pkg.sv",
+      "tb/rxs_ref_model.sv",
+      "tb/rxs_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=pools",
+      "+test=three_buffer",
+      "+test=refill",
+      "+test=park",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=fabric_reset",
+      "+test=sensor_reset",
+      "+test=fabric_sensor"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "RXS_QUEUES_PER_SLICE=64",
+      "RXS_PRODUCT_QUEUES=512"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rxs_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxs512_slice/config.mk",
+    "sdc": [
+      "constraints/rxs_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
