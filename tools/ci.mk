@@ -2,7 +2,7 @@
 # ci.mk : database and DEF steps of the landing checks
 # ============================================================================
 
-CI_DIR ?= $(PROJECT_DIR)/build/ci
+CI_DIR ?= $(PROJECT_DIR)/$(BUILD)/ci
 
 .PHONY: ci-def-slice check-floorplan-slice-gp
 
@@ -14,5 +14,5 @@ ci-def-slice:
 	test -s $(CI_DIR)/rxs_slice_gp.def
 
 check-floorplan-slice-gp:
-	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb FLOORPLAN_CHECK_CONFIG=$(SLICE_CONFIG) \
+	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb FLOORPLAN_CHECK_CONFIG="$(SLICE_CONFIG_LIST)" \
 	  $(LAYOUT_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl

@@ -8,15 +8,29 @@ FLOW_HOME     ?= /opt/orfs/flow
 LAYOUT_EXE    ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 4
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 # ---------------------------------------------------------------- slice inputs
-SLICE_NETLIST ?= $(PROJECT_DIR)/build/synth/rxs_slice/synth.v
+SLICE_NETLIST ?= $(PROJECT_DIR)/$(BUILD)/synth/rxs_slice/synth.v
 SLICE_SDC     ?= $(PROJECT_DIR)/constraints/rxs_slice.sdc
-SLICE_CONFIG  := $(PROJECT_DIR)/flow/rxs_slice/config.mk
-SLICE_WORK    ?= $(PROJECT_DIR)/build/flow/rxs_slice
+SLICE_WORK    ?= $(PROJECT_DIR)/$(BUILD)/flow/rxs_slice
+
+# Release 1.0's settings, and the derivative's own on top of them. The
+# stage stamps read the sections of both.
+SLICE_BASE_CONFIG := $(PROJECT_DIR)/flow/rxs_slice/config.mk
+SLICE_CONFIG  := $(PROJECT_DIR)/flow/$(SLICE_NAME)/config.mk
+SLICE_CONFIGS := $(SLICE_BASE_CONFIG)$(if $(filter-out $(SLICE_BASE_CONFIG),$(SLICE_CONFIG)),$(comma)$(SLICE_CONFIG))
+SLICE_CONFIG_LIST := $(subst $(comma),$(space),$(SLICE_CONFIGS))
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rxs_slice/base
 SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/rxs_slice/base
 
 SLICE_FLOW_FILES := $(PROJECT_DIR)/flow/rxs_slice
+
+# Layout pictures stay in the build folder, and 'make images' copies them
+# into the documents
+IMAGES_DIR    := $(PROJECT_DIR)/$(BUILD)/images
 COMMON_FLOW_FILES := $(PROJECT_DIR)/flow/common
 
 # The stock flow redoes synthesis on every call unless its netlist is held
@@ -36,7 +50,7 @@ SLICE_ROUTE_THREADS ?= 8
 # port paths must stay within 30 ps of the mean arrival.
 SLICE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25
 
-.PHONY: slice-inputs floorplan-slice place-slice route-trial-slice report-place-slice ci-place-slice check-floorplan-slice image-slice \
+.PHONY: images slice-inputs floorplan-slice place-slice route-trial-slice report-place-slice ci-place-slice check-floorplan-slice image-slice \
   cts-slice grt-slice route-slice final-slice report-route-slice views-slice image-routed-slice
 
 # ---------------------------------------------------------------- stamps
@@ -46,7 +60,7 @@ slice-inputs:
 	@mkdir -p $(SLICE_RESULTS) $(SLICE_LOGS)
 	@cmp -s $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v || cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	@cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc || cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
-	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(SLICE_RESULTS) $(SLICE_CONFIG) \
+	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(SLICE_RESULTS) $(SLICE_CONFIGS) \
 	  "1_synth:design|libraries:$(SLICE_RESULTS)/1_2_yosys.v,$(SLICE_RESULTS)/1_2_yosys.sdc" \
 	  "2_1_floorplan:floorplan|routing layers|hand-off:$(SLICE_FLOW_FILES)/floorplan.tcl,$(SLICE_FLOW_FILES)/scan_swap.tcl,$(COMMON_FLOW_FILES)/scan.tcl" \
 	  "2_2_floorplan_macro::$(SLICE_FLOW_FILES)/macro_place.tcl" \
@@ -69,7 +83,7 @@ floorplan-slice: slice-inputs
 
 place-slice: slice-inputs
 	$(SLICE_MAKE) place
-	$(MAKE) -f $(SLICE_MAKEFILE) report-place-slice check-floorplan-slice image-slice
+	$(MAKE) --no-print-directory report-place-slice check-floorplan-slice image-slice
 
 cts-slice: slice-inputs
 	$(SLICE_MAKE) cts
@@ -81,7 +95,7 @@ route-slice: slice-inputs
 	$(SLICE_MAKE) cts grt
 	$(call slice_make,$(SLICE_ROUTE_THREADS)) route
 	$(SLICE_MAKE) finish
-	$(MAKE) -f $(SLICE_MAKEFILE) final-slice report-route-slice image-routed-slice
+	$(MAKE) --no-print-directory final-slice report-route-slice image-routed-slice
 
 # ---------------------------------------------------------------- hand-off
 SLICE_FINAL := $(SLICE_WORK)/final
@@ -133,7 +147,8 @@ image-routed-slice:
 	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
 	  SLICE_DEF=$(SLICE_FINAL)/rxs_slice.def SLICE_IMAGE=$(SLICE_WORK)/rxs_slice_routed.png \
 	  openroad -exit -no_init $(SLICE_FLOW_FILES)/image_routed.tcl
-	convert $(SLICE_WORK)/rxs_slice_routed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_slice_routed.png
+	@mkdir -p $(IMAGES_DIR)
+	convert $(SLICE_WORK)/rxs_slice_routed.png -colors 32 $(IMAGES_DIR)/$(SLICE_NAME)_routed.png
 
 route-trial-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/route_trial.tcl RUN_LOG_NAME_STEM=3_place_route_trial
@@ -151,7 +166,7 @@ ci-place-slice: slice-inputs
 
 # ---------------------------------------------------------------- floorplan targets
 check-floorplan-slice:
-	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CHECK_CONFIG=$(SLICE_CONFIG) \
+	cd $(SLICE_WORK) && FLOORPLAN_CHECK_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CHECK_CONFIG="$(SLICE_CONFIG_LIST)" \
 	  $(LAYOUT_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The layout tool draws no picture, so the open tool draws it from a DEF.
@@ -162,4 +177,10 @@ image-slice:
 	cd $(SLICE_WORK) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp FLOW_HOME=$(FLOW_HOME) \
 	  SLICE_DEF=$(SLICE_RESULTS)/3_place.def SLICE_IMAGE=$(SLICE_WORK)/rxs_slice_placed.png \
 	  openroad -exit -no_init $(PROJECT_DIR)/scripts/slice_image.tcl
-	convert $(SLICE_WORK)/rxs_slice_placed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_slice_placed.png
+	@mkdir -p $(IMAGES_DIR)
+	convert $(SLICE_WORK)/rxs_slice_placed.png -colors 32 $(IMAGES_DIR)/$(SLICE_NAME)_placed.png
+
+# ---------------------------------------------------------------- pictures
+images:
+	@test -n "$(wildcard $(IMAGES_DIR)/*.png)" || { echo "no pictures in $(IMAGES_DIR): lay the product out first"; exit 1; }
+	cp $(IMAGES_DIR)/*.png $(PROJECT_DIR)/doc/images/

@@ -6,10 +6,14 @@ TOP_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 include $(dir $(TOP_MAKEFILE))flow.mk
 
 # ---------------------------------------------------------------- top inputs
-TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/rxs_top/synth.v
+TOP_NETLIST ?= $(PROJECT_DIR)/$(BUILD)/synth/rxs_top/synth.v
 TOP_SDC     ?= $(PROJECT_DIR)/constraints/rxs_top.sdc
-TOP_CONFIG  := $(PROJECT_DIR)/flow/rxs_top/config.mk
-TOP_WORK    ?= $(PROJECT_DIR)/build/flow/rxs_top
+TOP_WORK    ?= $(PROJECT_DIR)/$(BUILD)/flow/rxs_top
+
+# Release 1.0's settings, and the derivative's own on top of them
+TOP_BASE_CONFIG := $(PROJECT_DIR)/flow/rxs_top/config.mk
+TOP_CONFIG  := $(PROJECT_DIR)/flow/$(TOP_NAME)/config.mk
+TOP_CONFIGS := $(TOP_BASE_CONFIG)$(if $(filter-out $(TOP_BASE_CONFIG),$(TOP_CONFIG)),$(comma)$(TOP_CONFIG))
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/rxs_top/base
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/rxs_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rxs_top/base
@@ -29,16 +33,12 @@ TOP_VIEWS = $(RXS_SLICE_LEF) $(RXS_SLICE_VIEWS)/rxs_slice_slow.lib $(RXS_SLICE_V
 # port paths must stay within 30 ps of the mean arrival.
 TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25
 
-empty :=
-space := $(empty) $(empty)
-comma := ,
-
 # The top's stages run on eight threads, pinned so that its runs repeat
 TOP_LAYOUT_THREADS ?= 8
 
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) BUILD_ROOT=$(PROJECT_DIR)/$(BUILD) \
   SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v SDC_FILE=$(TOP_SDC) \
   RXS_SLICE_LEF=$(RXS_SLICE_LEF) RXS_SLICE_VIEWS=$(RXS_SLICE_VIEWS) \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
@@ -59,7 +59,7 @@ top-inputs:
 	@mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
 	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(TOP_RESULTS) $(TOP_CONFIG) \
+	@$(COMMON_FLOW_FILES)/stage_stamps.sh $(TOP_RESULTS) $(TOP_CONFIGS) \
 	  "1_synth:inputs|libraries:$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_2_yosys.sdc,$(subst $(space),$(comma),$(TOP_VIEWS))" \
 	  "2_1_floorplan:floorplan:$(TOP_FLOW_FILES)/floorplan.tcl,$(TOP_FLOW_FILES)/pins.tcl,$(TOP_FLOW_FILES)/scan_swap.tcl,$(COMMON_FLOW_FILES)/scan.tcl" \
 	  "2_2_floorplan_macro::$(TOP_FLOW_FILES)/macro_place.tcl,$(TOP_FLOW_FILES)/blockages.tcl" \
@@ -82,7 +82,7 @@ floorplan-top: top-inputs
 
 place-top: top-inputs
 	$(TOP_MAKE) place
-	$(MAKE) -f $(TOP_MAKEFILE) report-top image-top
+	$(MAKE) --no-print-directory report-top image-top
 
 cts-top: top-inputs
 	$(TOP_MAKE) cts
@@ -94,7 +94,7 @@ grt-top: top-inputs
 route-top: grt-top
 	$(TOP_MAKE) route
 	$(TOP_MAKE) finish
-	$(MAKE) -f $(TOP_MAKEFILE) final-top report-route-top image-routed-top
+	$(MAKE) --no-print-directory final-top report-route-top image-routed-top
 
 # ---------------------------------------------------------------- hand-off
 TOP_FINAL := $(TOP_WORK)/final
@@ -112,19 +112,19 @@ final-top:
 
 # The sign-off drop check is fed at the bumps. Their feed points replace the
 # power table at the end of the sign-off configuration.
-TOP_SIGNOFF := $(PROJECT_DIR)/signoff/rxs_top.toml
+TOP_SIGNOFF := $(PROJECT_DIR)/signoff/$(TOP_NAME).toml
 TOP_POWER_TITLE := \# ---------------------------------------------------------------- power
 
 power-sources-top:
 	mkdir -p $(TOP_FINAL)
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_BUMPS=$(TOP_REPORTS)/bumps.txt TOP_SOURCES=$(TOP_FINAL)/power_sources.toml \
 	  $(LAYOUT_EXE) -exit -no_init $(TOP_FLOW_FILES)/power_sources.tcl
-	sed '/^$(TOP_POWER_TITLE)$$/,$$d' $(TOP_SIGNOFF) > $(TOP_FINAL)/rxs_top.toml
+	sed '/^$(TOP_POWER_TITLE)$$/,$$d' $(TOP_SIGNOFF) > $(TOP_FINAL)/$(TOP_NAME).toml
 	{ echo '$(TOP_POWER_TITLE)'; \
 	  echo '# Feed points at the bumps, written by power_sources.tcl (make power-sources-top)'; \
-	  cat $(TOP_FINAL)/power_sources.toml; } >> $(TOP_FINAL)/rxs_top.toml
-	signoff validate $(TOP_FINAL)/rxs_top.toml
-	cp $(TOP_FINAL)/rxs_top.toml $(TOP_SIGNOFF)
+	  cat $(TOP_FINAL)/power_sources.toml; } >> $(TOP_FINAL)/$(TOP_NAME).toml
+	signoff validate $(TOP_FINAL)/$(TOP_NAME).toml
+	cp $(TOP_FINAL)/$(TOP_NAME).toml $(TOP_SIGNOFF)
 
 report-route-top:
 	for mode in func shift; do \
@@ -139,7 +139,8 @@ image-routed-top:
 	  TOP_DEF=$(TOP_FINAL)/rxs_top.def TOP_LEFS="$(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)" \
 	  TOP_IMAGE=$(TOP_WORK)/rxs_top_routed.png \
 	  openroad -threads $(LAYOUT_THREADS) -exit -no_init $(TOP_FLOW_FILES)/image_routed.tcl
-	convert $(TOP_WORK)/rxs_top_routed.png -colors 32 $(PROJECT_DIR)/doc/images/rxs_top_routed.png
+	@mkdir -p $(IMAGES_DIR)
+	convert $(TOP_WORK)/rxs_top_routed.png -colors 32 $(IMAGES_DIR)/$(TOP_NAME)_routed.png
 
 # The trial route reads the congestion and the spine's cross-section at the
 # sensor, and saves no database
@@ -161,8 +162,8 @@ report-top:
 image-top:
 	cd $(TOP_WORK) && TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_RESULTS)/3_place.def \
 	  $(LAYOUT_EXE) -exit -no_init $(TOP_FLOW_FILES)/write_def.tcl
-	mkdir -p $(PROJECT_DIR)/doc/images
+	mkdir -p $(IMAGES_DIR)
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def \
 	  TOP_LEFS="$(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)" FLOW_HOME=$(FLOW_HOME) \
-	  TOP_IMAGE=$(PROJECT_DIR)/doc/images/rxs_top_placed.png \
+	  TOP_IMAGE=$(IMAGES_DIR)/$(TOP_NAME)_placed.png \
 	  openroad -threads $(LAYOUT_THREADS) -exit -no_init $(TOP_FLOW_FILES)/image.tcl

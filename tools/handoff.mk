@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of every level for chip integration
 # ============================================================================
 
-HANDOFF       ?= $(PROJECT_DIR)/build/handoff
+HANDOFF       ?= $(PROJECT_DIR)/$(BUILD)/handoff
 HANDOFF_LOGS   = $(HANDOFF)/logs
 HANDOFF_CHECK  = $(HANDOFF)/check
 HANDOFF_SKIP  ?=
@@ -82,7 +82,7 @@ HANDOFF_LIBERTY_rxs_top   = $(call handoff_cells,$(1)) $(PROJECT_DIR)/views/supp
 # is held at 1, so in shift mode it leaves the gated registers unclocked.
 # The sessions that must time as sign-off does read a run-time copy of the
 # kit's sequential Liberty whose clock gates' falling arc has no condition.
-HANDOFF_TIMER_LIBERTY = $(PROJECT_DIR)/build/timer_liberty
+HANDOFF_TIMER_LIBERTY = $(PROJECT_DIR)/$(BUILD)/timer_liberty
 HANDOFF_TIMER_SEQ    := $(foreach corner,SS TT FF,$(foreach vt,R L SL,asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 
 timer_cells = $(patsubst $(ASAP7_NLDM)/asap7sc7p5t_SEQ_%,$(HANDOFF_TIMER_LIBERTY)/asap7sc7p5t_SEQ_%, \
@@ -243,7 +243,7 @@ HANDOFF_SENSOR_FILES := supply_sensor.lef $(foreach corner,$(HANDOFF_CORNERS),su
 # Make writes a records file while it expands the recipe, before any line
 # runs, so the folder is made in the same expansion
 handoff_records  = $(shell mkdir -p $(HANDOFF_LOGS))$(HANDOFF_LOGS)/$(1).records
-handoff_manifest = $(PYTHON_EXE) scripts/handoff_manifest.py write --level $(1) --dir $(HANDOFF)/$(1) \
+handoff_manifest = $(PYTHON_EXE) scripts/handoff_manifest.py write --level $(1) --product $(PRODUCT) --dir $(HANDOFF)/$(1) \
   --records $(HANDOFF_LOGS)/$(1).records --root $(PROJECT_DIR) --skip $(HANDOFF_SKIP)
 
 handoff-manifests:
@@ -287,6 +287,8 @@ endef
 HANDOFF_OPTIMISM          ?= 10
 HANDOFF_SIGNOFF_TOLERANCE ?= 2
 HANDOFF_SIGNOFF           ?= $(PROJECT_DIR)/build/signoff
+SIGNOFF_NAME_rxs_slice    := $(SLICE_NAME)
+SIGNOFF_NAME_rxs_top      := $(TOP_NAME)
 
 HANDOFF_OUTPUTS_rxs_slice := rec_valid reg_ack
 HANDOFF_INPUTS_rxs_slice  := desc_replay refill_rsp_addr[233]
@@ -306,7 +308,7 @@ define handoff_level_checks
 	  --netlist $(HANDOFF)/$(1)/$(1).v --pins $(HANDOFF_LOGS)/$(1)/pins.csv --order $(HANDOFF)/$(1)/pin_order.csv \
 	  --edges $(3))
 	$(call handoff_check_step,$(1)_spef,$(PYTHON_EXE) scripts/handoff_check.py spef --level $(1) \
-	  --spef $(HANDOFF)/$(1)/$(1).spef --signoff $(HANDOFF_SIGNOFF)/$(1))
+	  --spef $(HANDOFF)/$(1)/$(1).spef --signoff $(HANDOFF_SIGNOFF)/$(SIGNOFF_NAME_$(1)))
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff_check_session,$(1)_$(corner)_$(mode),CHECK_LEVEL=$(1) CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_DIR=$(HANDOFF)/$(1) \
 	  CHECK_LIBERTY="$(call HANDOFF_TIMER_LIBERTY_$(1),$(corner))" CHECK_OUT=$(HANDOFF_CHECK)/$(1)_$(corner)_$(mode).tsv, \
@@ -321,7 +323,7 @@ define handoff_level_checks
 	  --corner $(corner) --flat $(HANDOFF_CHECK)/$(1)_$(corner)_func.tsv \
 	  --model $(HANDOFF_CHECK)/$(1)_$(corner)_model.tsv \
 	  --flat-func $(HANDOFF_CHECK)/$(1)_$(corner)_func.log --flat-shift $(HANDOFF_CHECK)/$(1)_$(corner)_shift.log \
-	  --signoff $(HANDOFF_SIGNOFF)/$(1) --manifest $(HANDOFF)/$(1)/manifest.tsv --clocks $(HANDOFF_CLOCKS_$(1)) \
+	  --signoff $(HANDOFF_SIGNOFF)/$(SIGNOFF_NAME_$(1)) --manifest $(HANDOFF)/$(1)/manifest.tsv --clocks $(HANDOFF_CLOCKS_$(1)) \
 	  --named $(call handoff_quoted,$(HANDOFF_OUTPUTS_$(1)) $(HANDOFF_INPUTS_$(1))) \
 	  --tolerance $(HANDOFF_SIGNOFF_TOLERANCE) --optimism $(HANDOFF_OPTIMISM))
 	)

@@ -2,7 +2,7 @@
 # synth_block.tcl : gatesyn script for rxs_slice and rxs_top
 # ============================================================================
 
-lassign $argv top out_dir rtl_files liberty_files
+lassign $argv top out_dir rtl_files liberty_files defines
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -26,7 +26,13 @@ if {$top eq "rxs_top"} {
   lappend boxes -blackbox rxs_slice
 }
 
-read_rtl -top $top {*}$boxes {*}$rtl_files
+# The product's defines, one option each
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+
+read_rtl -top $top {*}$boxes {*}$define_options {*}$rtl_files
 
 # Registers keep their names and are never merged or dropped for being
 # constant, because the RTL check pairs them by name

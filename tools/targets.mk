@@ -2,7 +2,7 @@
 # targets.mk : flat timing and targets outside sign-off
 # ============================================================================
 
-TARGETS_DIR ?= $(PROJECT_DIR)/build/targets
+TARGETS_DIR ?= $(PROJECT_DIR)/$(BUILD)/targets
 TIMING_DIR  := $(TARGETS_DIR)/timing
 
 .PHONY: flat-timing flat-timing-fault targets targets-layout targets-netlist targets-clocks targets-bench \
@@ -187,7 +187,7 @@ CELL_LEFS    := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP
 LAYOUT_DIR   := $(TARGETS_DIR)/layout
 LAYOUT_CHECK  = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(PROJECT_DIR)/scripts/layout_targets.tcl
 
-layout_slice = LAYOUT_LEVEL=slice LAYOUT_DEF=$(1) LAYOUT_CONFIG=$(SLICE_CONFIG) \
+layout_slice = LAYOUT_LEVEL=slice LAYOUT_DEF=$(1) LAYOUT_CONFIG="$(SLICE_CONFIG_LIST)" \
   LAYOUT_LEFS="$(CELL_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef" $(LAYOUT_CHECK)
 layout_top = LAYOUT_LEVEL=top LAYOUT_DEF=$(1) LAYOUT_ROUTED=$(2) \
   LAYOUT_LEFS="$(CELL_LEFS) $(RXS_SLICE_LEF) $(RXS_SENSOR_LEF)" $(LAYOUT_CHECK)
@@ -224,7 +224,7 @@ BENCH_TARGET_DIR := $(TARGETS_DIR)/bench
 
 targets-bench:
 	@mkdir -p $(BENCH_TARGET_DIR)
-	@$(PYTHON_EXE) scripts/bench_targets.py --signoff build/signoff $(BENCH_LOGS) | tee $(BENCH_TARGET_DIR)/bench.log
+	@$(PYTHON_EXE) scripts/bench_targets.py --signoff build/signoff --name $(TOP_NAME) $(BENCH_LOGS) | tee $(BENCH_TARGET_DIR)/bench.log
 	$(call tally,targets-bench,$(BENCH_TARGET_DIR)/bench.log)
 
 # ----------------------------------------------------------------------------
@@ -294,7 +294,7 @@ targets-bench-fault:
 	@mkdir -p $(FAULT_DIR)
 	@rm -rf $(FAULT_DIR)/bench
 	@$(PYTHON_EXE) scripts/target_faults.py latency \
-	  $$($(PYTHON_EXE) scripts/bench_targets.py --signoff build/signoff --show-run)/bench $(FAULT_DIR)/bench
+	  $$($(PYTHON_EXE) scripts/bench_targets.py --signoff build/signoff --name $(TOP_NAME) --show-run)/bench $(FAULT_DIR)/bench
 	@! $(PYTHON_EXE) scripts/bench_targets.py $(FAULT_DIR)/bench/*.log > $(FAULT_DIR)/bench.log
 	$(call expect_fail,latency of 12 cycles,bench\.latency_cycles,$(FAULT_DIR)/bench.log)
 
