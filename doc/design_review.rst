@@ -287,3 +287,81 @@ on the routed layouts.
      - The alarm's 250 ps is a maximum delay checked flat at SS and FF.
        Its wire rule was chosen from a trial of eight rules.
      - top-route-5, make flat-timing (alarm)
+
+5. Review of the 512-queue derivative's plan
+============================================
+
+The plan of the 512-queue derivative rxs512 (64 queues a slice, one define
+on release 1.0's RTL) was reviewed against the requirements, and the
+findings below come from that review. Where the covering run has not
+happened yet, the last column names the planned run or check, whose outcome
+is added when it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A renamed slice cannot pass the levels check. The plan named the
+       derivative's slice cell rxs512_slice, but rxs_top instantiates
+       rxs_slice eight times, all sources import rxs_pkg, and the flow
+       finds the slice by its literal name. The levels check matches the
+       macro name with the block run's top module.
+     - high
+     - The module and cell names stay rxs_slice and rxs_top in both
+       products. The sign-off names and the design files are rxs512_slice
+       and rxs512_top, and the build folder (build/rxs512) and the
+       hand-off folders are named by the product.
+     - planned: SIGNOFF PASS of rxs512_top, with the levels check of its
+       sign-off passing on the rxs512_slice run
+   * - H2
+     - The own checks would test the 48-queue design under the
+       derivative's name. The x-check, the counter carry test and the
+       simulation took release 1.0's design files or rxs_pkg.sv directly,
+       with no define. The placed slice's x-check bound a 48-bit pause
+       wire to the 64-bit port and drove only queues index % 48.
+     - high
+     - Every tool and own check takes its files and defines from the
+       product's design file. Every bench and check prints the elaborated
+       queue count and fails unless it is the product's.
+     - planned: the queue-count line of each own check on rxs512, and make
+       queue-count-fault, which runs each check with the other product's
+       count and must see each fail
+   * - H3
+     - The thinnest top path grows with the die. refill_rsp_valid to the
+       response gate's enable has +0.7 ps at SS in release 1.0. Its band
+       stood at 0.78 of the die height, so a die about 20 um taller
+       lengthens the wire from the port to the band by 4 to 7 um, which is
+       4 to 8 ps.
+     - high
+     - A band that serves an edge interface keeps a fixed distance from
+       that edge, the place that release 1.0's die gave it: the refill
+       response band 226.08 um below the top edge, the descriptor band
+       411.05 um and the far pause band 339.11 um above the bottom edge.
+       The longer die falls on the hops to the slices.
+     - planned: the top's setup at SS on rxs512, with that path in the run
+       record
+   * - H4
+     - A re-derived record budget leaves the slice's side negative.
+       Release 1.0's record group kept 5.3 ps on the slice's side and
+       44.1 ps on the top's side, and the far pair's hop grows by about
+       15 um (14 to 17 ps).
+     - high
+     - A group whose slice side kept under 15 ps keeps its budget, and
+       the top absorbs the longer hop from its margin.
+     - planned: the flat check of every pin group on every slice instance
+       of rxs512
+   * - H5
+     - The pause turn into the bottom-left strip grows by a third. All 512
+       pause bits turn west into the bottom-left strip, where release
+       1.0's first global routes had overflow.
+     - medium
+     - The first global route measures the pause turn and the sensor cut.
+       No overflow is the bar, and a wider bottom strip is the fallback.
+     - planned: the congestion figures of both cuts in the record of the
+       derivative's first global route

@@ -12,6 +12,18 @@ vertical spine, and the supply sensor macro supply_sensor (u_sensor) in the
 middle of the spine. The DPU places two engines. Each engine is a complete
 rxs_top with its own ports, its own sensor and its own sensor supply bumps.
 
+The block is built as two products from the same RTL: release 1.0, which
+serves 384 queues (48 a slice), and the 512-queue derivative rxs512 (64 a
+slice). A chip holds one of the two, so both of its engines are the same
+product. At the ports the products differ only in the width of
+pause_queue, 384 bits in release 1.0 and 512 in rxs512 (48 and 64 at each
+slice), which gives rxs512's top 128 more signal pins and its slice 16
+more. The module and cell names are rxs_top and rxs_slice in both
+products, so the hand-off folders and their manifests name the product,
+and the CONFIG register reads the queue count (interface manual, sections
+1 and 7.1). The outline, pin places and figures in this document are
+release 1.0's, and rxs512's come from its own runs.
+
 The levels are listed below with their current layout and sign-off.
 
 ============= ============== ==================== =========== ============== ====================

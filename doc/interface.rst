@@ -8,13 +8,37 @@ Khatanga-RXS interface and register manual
 Khatanga-RXS takes one receive descriptor per clock from the classifier,
 gives the packet one to three host buffers from the pools of its queue, and
 sends one 256-bit fragment record per descriptor to the DMA write engine.
-There are 384 queues, served by eight slices of QUEUES_PER_SLICE = 48
-queues each. Slice ``s`` serves every queue whose number has ``s`` in its
-three low bits, and knows the queue by its local index ``qid[8:3]``. Queue
-numbers 384 to 511 fit the 9-bit queue field but have no queue, and their
-descriptors give status error. Each queue has a small, a medium and a large pool,
-and each slice caches up to eight host addresses per queue and pool. Host
-addresses arrive in groups of four from the DMA read engine on request.
+The block is built in two products from the same RTL, which differ only in
+QUEUES_PER_SLICE: release 1.0 (384 queues) with 48 queues a slice, and the
+512-queue derivative (rxs512) with 64. In both, eight slices serve the
+queues. Slice ``s`` serves every queue whose number has ``s`` in its three
+low bits, and knows the queue by its local index ``qid[8:3]``. In release
+1.0, queue numbers 384 to 511 fit the 9-bit queue field but have no queue,
+and their descriptors give status error. In rxs512 every queue number has a
+queue. Each queue has a small, a medium and a large pool, and each slice
+caches up to eight host addresses per queue and pool. Host addresses arrive
+in groups of four from the DMA read engine on request.
+
+The values that depend on the queue count are listed below. Every other
+value in this manual holds for both products.
+
+=============================== ================== ================== =======
+Value                           Release 1.0        rxs512             Section
+=============================== ================== ================== =======
+QUEUES_PER_SLICE                48                 64                 7.1
+queues                          384                512                3.1
+queue numbers with a queue      0 to 383           0 to 511           3.1
+local index ``qid[8:3]``        0 to 47            0 to 63            8
+status error for the number     queue numbers 384  none (cannot       5.1
+                                to 511             occur)
+pause_queue of the block        384 bits           512 bits           3.3
+pause_queue of a slice          48 bits            64 bits            8
+SRAM words in use               48 of 64 in each   64 of 64 in each   5.2
+                                of a slice's six   of a slice's six
+CONFIG                          0x0000_0830        0x0000_0840        7.1
+QUEUE(q) registers              0x1000 to 0x15FC   0x1000 to 0x17FC   7.1
+QUEUE range of reg_index        0 to 47            0 to 63            8
+=============================== ================== ================== =======
 
 All transfers use valid/ready handshakes. A transfer takes place on a rising
 clock edge at which both valid and ready are high. Every output named in
@@ -60,7 +84,7 @@ Port            Width Dir    Meaning
 =============== ===== ====== ===============================================
 desc_valid      1     in     a descriptor is presented
 desc_ready      1     out    the block accepts a descriptor in this cycle
-desc_qid        9     in     queue number, 0 to 383
+desc_qid        9     in     queue number, 0 to 383, or 0 to 511 in rxs512
 desc_len        14    in     packet length in bytes
 desc_tag        16    in     opaque tag, returned in the record
 =============== ===== ====== ===============================================
@@ -88,13 +112,13 @@ stops a packet inside the block, it only stops new descriptors.
 3.3 Pause
 ---------
 
-pause_queue[q] (384 bits, out) is high while queue ``q`` must not be
-presented (section 5.6). It is a level, one bit per queue. The classifier
-must stop presenting descriptors of a queue in the cycle after it registers
-the queue's pause bit high. With that reaction, at most six descriptors of a
-queue reach its slice after the slice decides to pause it (the pause loop:
-slice input register, top input register, pause register, the classifier's
-register and the port cycle).
+pause_queue[q] (out; 384 bits in release 1.0, 512 bits in rxs512) is high
+while queue ``q`` must not be presented (section 5.6). It is a level, one
+bit per queue. The classifier must stop presenting descriptors of a queue in
+the cycle after it registers the queue's pause bit high. With that reaction,
+at most six descriptors of a queue reach its slice after the slice decides
+to pause it (the pause loop: slice input register, top input register,
+pause register, the classifier's register and the port cycle).
 
 3.4 Refill request and response
 -------------------------------
@@ -231,7 +255,9 @@ to it. Addresses leave each pool in the order in which they arrived.
 A packet that cannot be served gets no buffers, and its queue's policy
 decides: drop (status dropped) or park (section 5.6). A packet with len 0,
 len above 3L, or a local queue index at or above QUEUES_PER_SLICE gets
-status error. A packet of a disabled queue gets status dropped.
+status error. The last case is a queue number of 384 to 511 in release
+1.0. It cannot occur in rxs512, where the local index takes all 64 values.
+A packet of a disabled queue gets status dropped.
 
 Sizes must be non-zero with S < M < L. With other values every descriptor
 still gives one record, but its buffers are not specified.
@@ -242,7 +268,11 @@ still gives one record, but its buffers are not specified.
 Each queue and pool has a ring of eight address slots with a head (the next
 address to hand out) and a count (0 to 8). Addresses are appended in groups
 of four to a half of the ring, so the free half is always whole when the
-count is four or less.
+count is four or less. A slice keeps the rings of each pool in two SRAMs
+of 64 words, one for each half of the ring, and each queue's half ring is
+one word of four addresses at the queue's local index. The six SRAMs of a
+slice (three pools, two halves) therefore use 48 of their 64 words in
+release 1.0 and all 64 in rxs512.
 
 A queue and pool requests a refill when it is enabled, has no refill
 outstanding, has a count of four or less, and either its count is below the
@@ -387,7 +417,9 @@ each queue and pool is scaled to four slots filled two at a time, so a pool
 above half its ring can always serve the largest packet, as at full size.
 The watermarks are 1 (small) and 2 (large), and the pause loop is one
 descriptor. A packet needs either one buffer (small, else large) or three
-large buffers. The 8-bit epoch is a count of at most two core resets.
+large buffers. The 8-bit epoch is a count of at most two core resets. The
+number of queues of a slice does not enter the models, so their results
+hold for both products.
 
 The models check the properties below.
 
@@ -536,7 +568,13 @@ Address        Name               Access Contents
 ============== ================== ====== ========================================
 
 QUEUE(q) exists for queues whose local index q[8:3] is below
-QUEUES_PER_SLICE.
+QUEUES_PER_SLICE. In release 1.0 these are queues 0 to 383 at 0x1000 to
+0x15FC, and the addresses 0x1600 to 0x17FC are unlisted. In rxs512 every
+queue from 0 to 511 has its register, at 0x1000 to 0x17FC.
+
+CONFIG reads 0x0000_0830 in release 1.0 (48 queues a slice, eight slices)
+and 0x0000_0840 in rxs512 (64 queues a slice). ID reads 0x5258_0100 in
+both products, so software tells them apart by CONFIG.
 
 7.2 Slice counters
 ------------------
@@ -567,11 +605,13 @@ its write response is sent.
 8. Slice interface
 ==================
 
-The slice is hardened once and placed eight times. Its number comes from
-the pins slice_id, tied at the top. Every slice output is registered inside
-the slice, and every slice input is registered by the slice before use,
-except clk, rst_n, the scan ports and the settings cfg_*, which are static
-while descriptors flow.
+The slice is hardened once and placed eight times. Its module is rxs_slice
+in both products, and its ports are the same in both, except that
+pause_queue has one bit for each local queue and reg_index addresses one
+QUEUE for each local queue. Its number comes from the pins slice_id, tied at
+the top. Every slice output is registered inside the slice, and every slice
+input is registered by the slice before use, except clk, rst_n, the scan
+ports and the settings cfg_*, which are static while descriptors flow.
 
 ==================== ===== ==== ===============================================
 Port                 Width Dir  Meaning
@@ -585,7 +625,8 @@ desc_qid, len, tag   9..16 in   descriptor fields
 rec_valid, rec_data  257   out  record; rec_data is zero when rec_valid is low
 credit_return        1     out  a packet parked, its credit returns
 replay_request       1     out  the slice has an entry ready to replay
-pause_queue          48    out  pause bits of the local queues
+pause_queue          48/64 out  pause bits of the local queues (release 1.0/
+                                rxs512)
 refill_req_valid     1     out  refill request of this slice
 refill_req_grant     1     in   the top takes the request
 refill_req_queue     6     out  local queue index
@@ -597,7 +638,8 @@ refill_rsp_addr      256   in   addresses
 refill_rsp_full      1     out  three or fewer free write buffer entries
 reg_valid, reg_write 2     in   register access
 reg_slice            3     in   addressed slice
-reg_index            7     in   0 to 47 QUEUE(local index), 64 to 71 counters
+reg_index            7     in   QUEUE(local index) at 0 to 47, or 0 to 63 in
+                                rxs512; counters at 64 to 71
 reg_wdata            2     in   enable and policy
 reg_ack, reg_rdata   33    out  read data; zero when reg_ack is low
 ==================== ===== ==== ===============================================

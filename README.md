@@ -72,9 +72,10 @@ and IR drop with SRAMs) are estimates, as the sign-off reports note.
 
 ## Release 1.0
 
-Release 1.0 is commit 80a1f10 (tag v1.0), and it is signed off:
-release-3 ran make signoff and then make handoff from a clean clone of it
-with an empty build folder, and every level and project check passed.
+Release 1.0 is commit 80a1f10, and its record is runs/release-3.rst. It
+is signed off: release-3 ran make signoff and then make handoff from a
+clean clone of it with an empty build folder, and every level and project
+check passed.
 signoff/pending holds no open item. `make handoff` writes the views into
 `build/handoff/` (doc/integration.rst, section 10).
 
