@@ -31,6 +31,10 @@ module rxs_tb;
   localparam int          MEDIUM_RESET     = 2048;
   localparam int          LARGE_RESET      = 4096;
 
+  // The queue count of the product, from its design file's bench defines.
+  // Without the define the bench does not compile.
+  localparam int          PRODUCT_QUEUES   = `RXS_PRODUCT_QUEUES;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -1313,7 +1317,8 @@ module rxs_tb;
   endtask
 
   // ------------------------------------------------------------------ request turns
-  // Slice s works on group s mod 6 of its local queues, in groups of eight.
+  // Slice s works on group s mod (QUEUES_PER_SLICE / 8) of its local queues,
+  // in groups of eight (six groups at 48 queues a slice, eight at 64).
   // The two lowest queues of the group take every eighth packet between them
   // while the DMA read engine takes one request in ten. Their six pools then
   // keep asking for refills beyond the four requests that a slice may have
@@ -1896,13 +1901,13 @@ module rxs_tb;
   endtask
 
   // ------------------------------------------------------------------ pause of parked packets
-  // Slices 0 to 5 each park one packet of each of eight park-policy queues,
-  // one queue to an entry. The record port is then stalled until the record
-  // queue is full, so that no entry can replay, and the large refills are let
-  // through. With every pool full again no queue is low, and its pause bit
-  // must come from its parked packet alone. The rounds move each queue
-  // through every entry, and the six slices together take every local index
-  // once.
+  // The first PAUSE_SLICES slices (six at 48 queues a slice, all eight at 64)
+  // each park one packet of each of eight park-policy queues, one queue to an
+  // entry. The record port is then stalled until the record queue is full, so
+  // that no entry can replay, and the large refills are let through. With
+  // every pool full again no queue is low, and its pause bit must come from
+  // its parked packet alone. The rounds move each queue through every entry,
+  // and these slices together take every local index once.
   localparam int PAUSE_SLICES = QUEUES_PER_SLICE / RETRY_ENTRIES;
 
   function automatic int parked_pause_queue(int s, int k);
@@ -2166,8 +2171,9 @@ module rxs_tb;
       if (resp !== RESP_SLVERR) fail($sformatf("write of unmapped %h answered %0d", unmapped[i], resp));
     end
 
-    // queue numbers past the last queue have no register
-    for (int q = QUEUES; q < 512; q += 127 - SLICES) begin
+    // queue numbers past the last queue have no register (with 2^QID_WIDTH
+    // queues there are none, and unmapped 1800 above is the word past them)
+    for (int q = QUEUES; q < 2 ** QID_WIDTH; q += 127 - SLICES) begin
       axi_read(queue_address(q), data, resp);
       if (resp !== RESP_SLVERR || data !== '0)
         fail($sformatf("read of queue %0d, which does not exist, answered %0d with %h", q, resp, data));
@@ -2223,16 +2229,17 @@ module rxs_tb;
     read_register(ADDR_EPOCH, epoch_before);
     hold_all = 1'b1;
     wait_cycles(200);
-    held_count = refills.size();
-    if (held_count == 0) fail("no refill in flight before the core reset");
+    if (refills.size() == 0) fail("no refill in flight before the core reset");
 
-    // a counter read in the bridge when the reset starts
+    // a counter read in the bridge when the reset starts. The held refills
+    // are counted as the reset falls, since requests go on until then.
     fork
       axi_read(counter_address(2, 0), data, resp);
       begin
         wait (axi_address_edge > cycle);
         @(posedge axi_clk);
         #(0.1ns) rst_n = 1'b0;
+        held_count = refills.size() + int'(response_presenting);
         model.abandon_pending();
         model.reset_core(model.epoch + 8'd1);
       end
@@ -2525,6 +2532,14 @@ module rxs_tb;
 
   initial begin
     int seed;
+
+    // The RTL must serve the product's queues, or no run may pass
+    $display("queues: %0d elaborated, %0d expected", QUEUES, PRODUCT_QUEUES);
+    if (QUEUES != PRODUCT_QUEUES) begin
+      $display("BENCH FAIL %0d queues elaborated, the product has %0d", QUEUES, PRODUCT_QUEUES);
+      $fatal(1, "queue count");
+    end
+
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));

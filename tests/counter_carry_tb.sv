@@ -8,6 +8,10 @@ module counter_carry_tb;
 
   import rxs_pkg::*;
 
+  // The queue count of the product, from its design file's bench defines.
+  // Without the define the check does not compile.
+  localparam int PRODUCT_QUEUES = `RXS_PRODUCT_QUEUES;
+
   localparam realtime PERIOD = 1.176;
 
   // The upper half needs 2^16 events for its first carry and 2^23 for bit 7,
@@ -98,6 +102,9 @@ module counter_carry_tb;
   // Counter i takes 3 + i events, so every counter crosses from the lower
   // half into the upper one
   initial begin
+    $display("queues: %0d elaborated, %0d expected", QUEUES, PRODUCT_QUEUES);
+    if (QUEUES != PRODUCT_QUEUES)
+      $fatal(1, "%0d queues elaborated, the product has %0d", QUEUES, PRODUCT_QUEUES);
     foreach (STARTS[s]) begin
       @(negedge clk);
       rst_n = 1'b0;

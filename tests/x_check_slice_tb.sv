@@ -8,6 +8,10 @@ module x_check_slice_tb;
 
   import rxs_pkg::*;
 
+  // The queue count of the product, from its design file's bench defines.
+  // Without the define the check does not compile.
+  localparam int PRODUCT_QUEUES = `RXS_PRODUCT_QUEUES;
+
   localparam realtime CLK_PERIOD = 1.176;
 
   logic clk = 1'b0;
@@ -94,16 +98,24 @@ module x_check_slice_tb;
   end
 
   // ---------------------------------------------------------------- stimulus
+  // The package and the slice, RTL or netlist, must both hold the product's
+  // queues: the pause port is as wide as the package's queues of a slice.
   initial begin
+    $display("queues: %0d elaborated, %0d expected", QUEUES, PRODUCT_QUEUES);
+    $display("pause_queue of the slice: %0d bits, %0d queues a slice", $bits(dut.pause_queue), QUEUES_PER_SLICE);
+    if (QUEUES != PRODUCT_QUEUES || $bits(dut.pause_queue) != QUEUES_PER_SLICE)
+      $fatal(1, "%0d queues elaborated and %0d pause bits a slice, the product has %0d queues", QUEUES,
+             $bits(dut.pause_queue), PRODUCT_QUEUES);
     rst_n = 1'b0;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     checking = 1'b1;
 
+    // one descriptor for each queue of the slice
     repeat (10) @(posedge clk);
-    for (int index = 0; index < 24; index++) begin
+    for (int index = 0; index < QUEUES_PER_SLICE; index++) begin
       desc_valid <= 1'b1;
-      desc_qid   <= {QID_WIDTH'(index % QUEUES_PER_SLICE) << 3} | QID_WIDTH'(slice_id);
+      desc_qid   <= QID_WIDTH'(index * SLICES + int'(slice_id));
       desc_len   <= LEN_WIDTH'(64 + index * 97);
       desc_tag   <= TAG_WIDTH'(index);
       @(posedge clk);

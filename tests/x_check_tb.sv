@@ -8,6 +8,10 @@ module x_check_tb;
 
   import rxs_pkg::*;
 
+  // The queue count of the product, from its design file's bench defines.
+  // Without the define the check does not compile.
+  localparam int PRODUCT_QUEUES = `RXS_PRODUCT_QUEUES;
+
   // ---------------------------------------------------------------- clocks
   localparam realtime CLK_PERIOD = 1.176;
   localparam realtime FAB_PERIOD = 1.0;
@@ -188,6 +192,9 @@ module x_check_tb;
 
   // The resets fall at time 0 so that the synchronizers see an edge
   initial begin
+    $display("queues: %0d elaborated, %0d expected", QUEUES, PRODUCT_QUEUES);
+    if (QUEUES != PRODUCT_QUEUES)
+      $fatal(1, "%0d queues elaborated, the product has %0d", QUEUES, PRODUCT_QUEUES);
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
     fab_rst_n = 1'b0;
