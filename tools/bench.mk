@@ -2,14 +2,28 @@
 # bench.mk : testbench runs of rxs_top in Poppy
 # ============================================================================
 
-BENCH_DIR    ?= build/bench
-BENCH_FILES  ?= tb/rxs_tb.f
+BENCH_DIR    ?= $(BUILD)/bench
 BENCH_TESTS  ?= workload pools three_buffer refill park backpressure registers \
                 core_reset axi_reset fabric_reset sensor_reset fabric_sensor
 BENCH_PERIOD ?= 1.176
 BENCH_SEED   ?= 1
 
-POPPY_BENCH  := poppy sim -f $(BENCH_FILES) --top rxs_tb --timescale 1ns/1ps --threads 4 --seed $(BENCH_SEED)
+# ----------------------------------------------------------------------------
+# Files and defines of the product
+# ----------------------------------------------------------------------------
+
+# The RTL, the bench and their defines (TOP_DEFINES, from checks.mk) come
+# from the product's design files, with the queue count that every bench and
+# check must find. The macros and the clock gate cell take the models that
+# the sign-off configuration gives.
+BENCH_MODELS  := tb/sensor_stimulus_pkg.sv views/supply_sensor.sv views/fakeram7_64x256.sv \
+                 tb/cells/ICGx1_ASAP7_75t_R.sv
+BENCH_FILES   := $(call design_item,$(TOP_DESIGN),files) $(BENCH_MODELS) \
+                 $(call design_item,$(TOP_DESIGN),bench-files)
+
+POPPY_BENCH_AT = poppy sim $(call poppy_defines,$(1)) $(BENCH_FILES) --top rxs_tb --timescale 1ns/1ps \
+  --threads 4 --seed $(BENCH_SEED)
+POPPY_BENCH   := $(call POPPY_BENCH_AT,$(TOP_DEFINES))
 
 .PHONY: sim sim-4state bench-reset-fault counter-carry counter-carry-fault
 
@@ -21,10 +35,16 @@ sim:
 	@failed=0; for test in $(BENCH_TESTS); do \
 	  $(POPPY_BENCH) --x-initial 0 +test=$$test +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$test.log 2>&1; status=$$?; \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -n 1); \
-	  printf '%-14s %s\n' $$test "$$last"; \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	  $(call bench_result,$(BENCH_DIR)/$$test.log); \
 	done; exit $$failed
+
+# A run passes on exit 0 with BENCH PASS last and the product's queue count
+define bench_result
+last=$$(grep -v '^- ' $(1) | tail -n 1); \
+	  queues=$$(grep -m 1 '^queues:' $(1)); \
+	  printf '%-14s %-12s %s\n' $$test "$$last" "$$queues"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ "$$queues" != "$(QUEUE_LINE)" ]; then failed=1; fi
+endef
 
 # ----------------------------------------------------------------------------
 # Four states from an unknown start
@@ -34,9 +54,7 @@ sim-4state:
 	@failed=0; for test in $(BENCH_TESTS); do \
 	  $(POPPY_BENCH) +test=$$test +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/4state/$$test.log 2>&1; status=$$?; \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/4state/$$test.log | tail -n 1); \
-	  printf '%-14s %s\n' $$test "$$last"; \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	  $(call bench_result,$(BENCH_DIR)/4state/$$test.log); \
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -69,16 +87,19 @@ bench-reset-fault:
 # Counter carries
 # ----------------------------------------------------------------------------
 
+# The slice's defines, with the queue count of its bench
 COUNTER_DIR   := $(BENCH_DIR)/counter_carry
 COUNTER_FILES := rtl/rxs_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/rxs_clock_gate.sv
-COUNTER_SIM    = poppy sim --threads 4 --top counter_carry_tb
+COUNTER_SIM_AT = poppy sim $(call poppy_defines,$(1)) --threads 4 --top counter_carry_tb
+COUNTER_SIM   := $(call COUNTER_SIM_AT,$(SLICE_DEFINES))
 
 counter-carry:
 	@mkdir -p $(COUNTER_DIR)
 	@$(COUNTER_SIM) $(COUNTER_FILES) rtl/rxs_slice_registers.sv tests/counter_carry_tb.sv \
 	  > $(COUNTER_DIR)/counter_carry.log 2>&1; status=$$?; \
-	grep -E "^ERROR|^counter carry" $(COUNTER_DIR)/counter_carry.log | head -20; \
+	grep -E "^ERROR|^counter carry|^queues:" $(COUNTER_DIR)/counter_carry.log | head -20; \
 	grep -q "^counter carry: .* 0 errors$$" $(COUNTER_DIR)/counter_carry.log || status=1; \
+	grep -qx "$(QUEUE_LINE)" $(COUNTER_DIR)/counter_carry.log || status=1; \
 	exit $$status
 
 # Bit 7 of the upper half stuck at 0 after its update must be read back wrong

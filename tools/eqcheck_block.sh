@@ -20,6 +20,12 @@ gatesyn ref --top "$top" $(for lib in $EQ_LIBERTY; do printf -- '--lib %s ' "$li
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_RTL > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
+# The reference must hold the product's queues, when their count is given
+if [ -n "${EQ_QUEUES:-}" ]; then
+  "${PYTHON_EXE:-python3}" "$(dirname "$0")/../scripts/queue_count.py" --top "$top" --expect "$EQ_QUEUES" \
+    "$work/in/ref.v" || exit 1
+fi
+
 cp "$netlist" "$work/in/synth.v"
 cp -r "$stages" "$work/in/stages"
 
