@@ -185,3 +185,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "the scan flops and the chain are put in by the layout flow after the floorplan"
+
+# ---------------------------------------------------------------- faults
+# Bit 7 of a counter's upper half stuck at 0 after its update, which the
+# counter carry test must read back wrong
+[[fault]]
+name    = "counter_stuck_bit"
+build   = "python3 scripts/stuck_bit.py rtl/rxs_slice_registers.sv rtl/rxs_slice_registers.sv count_high 7 0"
+command = "make PRODUCT=rxs512 counter-carry"
+says    = "COUNTER(7, 0) reads"
+release = true

@@ -136,6 +136,16 @@ scheme = "static"
 from   = ["scan_in"]
 reason = "chain inputs shift only in the shift mode; in the function mode scan_en holds every scan flop on its data input"
 
+# ---------------------------------------------------------------- faults
+# The core reset held low for four cycles, half of what its synchronizer
+# needs, which the synchronizer's assertion must report
+[[fault]]
+name    = "short_core_reset"
+build   = '''sed -i 's/string        short_reset = "";/string        short_reset = "rst_n";/' tb/rxs_tb.sv'''
+command = "make PRODUCT=rxs512 sim BENCH_TESTS=core_reset"
+says    = "u_core_reset.reset_width"
+release = true
+
 # ---------------------------------------------------------------- power
 # Feed points at the bumps, written by power_sources.tcl (make power-sources-top)
 [power]
