@@ -38,12 +38,15 @@ sim:
 	  $(call bench_result,$(BENCH_DIR)/$$test.log); \
 	done; exit $$failed
 
-# A run passes on exit 0 with BENCH PASS last and the product's queue count
+# A run passes on exit 0 with BENCH PASS last and the product's queue count.
+# A failed run shows its first errors, an assertion's scope among them.
 define bench_result
 last=$$(grep -v '^- ' $(1) | tail -n 1); \
 	  queues=$$(grep -m 1 '^queues:' $(1)); \
 	  printf '%-14s %-12s %s\n' $$test "$$last" "$$queues"; \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ "$$queues" != "$(QUEUE_LINE)" ]; then failed=1; fi
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ "$$queues" != "$(QUEUE_LINE)" ]; then \
+	    failed=1; grep -m 4 -E "^ERROR|Scope:|BENCH FAIL" $(1) | sed 's/^/  /'; \
+	  fi
 endef
 
 # ----------------------------------------------------------------------------
