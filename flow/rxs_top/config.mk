@@ -128,6 +128,9 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Long late nets get free neighbour tracks from setup repair (1) or not (0)
+export RXS_WIDE_LATE_NETS    ?= 1
+
 # ---------------------------------------------------------------- clock tree
 # The clk trunk is placed by hand before the tree is built, and the tree
 # builder makes only the register trees below it. Timing repair runs after
