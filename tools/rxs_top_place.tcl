@@ -24,5 +24,6 @@ set_opt_config -area_per_period 20
 
 # Sign-off times the spine's long wires with their switching neighbours,
 # 50 to 70 ps slower than the flow read them (top-route-4). Setup repair on
-# the global route keeps the next tracks free beside long late nets.
-set_opt_config -wide_late_nets 1
+# the global route keeps the next tracks free beside long late nets, unless
+# the layout's settings turn it off.
+set_opt_config -wide_late_nets $::env(RXS_WIDE_LATE_NETS)
