@@ -27,9 +27,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8 -offset 2.0
+# The vertical straps (M5, M7) keep their place from the spine's left edge,
+# which moves with the slice width, so the slice pins on both spine edges
+# and the sensor meet the same straps in both products. The offsets are
+# release 1.0's, whose spine starts 117.936 um into the core. Counted from
+# the core edge instead, the 64-queue die put an M7 strap 0.2 um from the
+# right column's pins, and an M6 strap ran up to it through their densest
+# group: the router left 150 violations there and on the alarm wire
+# (rxs512-top-route-2).
+set spine_shift [expr { round(($spine_llx - $core_llx - 117.936) * $dbu) / double($dbu) }]
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 10.8 -offset [expr { 2.0 + $spine_shift }]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset [expr { 4.0 + $spine_shift }]
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
 
 # The VSS strap of M5 next to the spine's left rows falls in the row halo
