@@ -90,8 +90,6 @@ ci-derivative:
 	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP_NAME)
 	signoff run signoff/$(SLICE_NAME).toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(SLICE_NAME)
 
-QUEUE_COUNT = $(PYTHON_EXE) scripts/queue_count.py --expect $(PRODUCT_QUEUES)
-
 queue-count-synth:
 	$(QUEUE_COUNT) --top rxs_slice $(SYNTH_DIR)/rxs_slice/synth.v
 	$(QUEUE_COUNT) --top rxs_top $(SYNTH_DIR)/rxs_top/synth.v
