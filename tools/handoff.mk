@@ -354,6 +354,8 @@ handoff-check-sensor:
 
 # Passed and failed checks of every log, and an exit of 1 unless all passed
 handoff-check:
+	@$(QUEUE_COUNT) --top rxs_top $(HANDOFF_TOP)/rxs_top.v
+	@$(QUEUE_COUNT) --top rxs_slice $(HANDOFF_SLICE)/rxs_slice.v
 	$(MAKE) --no-print-directory handoff-check-slice
 	$(MAKE) --no-print-directory handoff-check-top
 	$(MAKE) --no-print-directory handoff-check-sensor

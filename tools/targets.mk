@@ -161,6 +161,8 @@ TOP_SOURCE = $(if $(filter 1,$(TARGET_TOP_ROUTED)),the routed top in $(TARGET_TO
 
 flat-timing: $(SESSIONS_FLAT) $(SESSIONS_SLICE)
 	@echo "flat-timing: $(TOP_SOURCE)"
+	@$(QUEUE_COUNT) --top rxs_top $(TARGET_TOP_NETLIST)
+	@$(QUEUE_COUNT) --top rxs_slice $(TARGET_SLICE_NETLIST)
 	@$(PYTHON_EXE) scripts/timing_targets.py --group timing --title flat-timing $^
 
 # ----------------------------------------------------------------------------
@@ -176,6 +178,8 @@ endef
 
 # A group goes on after another fails, and the whole fails at the end
 targets:
+	@$(QUEUE_COUNT) --top rxs_top $(TARGET_TOP_NETLIST)
+	@$(QUEUE_COUNT) --top rxs_slice $(TARGET_SLICE_NETLIST)
 	@status=0; \
 	for group in targets-layout targets-netlist targets-clocks targets-bench; do \
 	  $(MAKE) --no-print-directory $$group || status=1; \
