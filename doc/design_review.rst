@@ -293,9 +293,8 @@ on the routed layouts.
 
 The plan of the 512-queue derivative rxs512 (64 queues a slice, one define
 on release 1.0's RTL) was reviewed against the requirements, and the
-findings below come from that review. Where the covering run has not
-happened yet, the last column names the planned run or check, whose outcome
-is added when it has run.
+findings below come from that review. The last column gives the run or
+check that covers each finding and its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +328,11 @@ is added when it has run.
      - Every tool and own check takes its files and defines from the
        product's design file. Every bench and check prints the elaborated
        queue count and fails unless it is the product's.
-     - planned: the queue-count line of each own check on rxs512, and make
-       queue-count-fault, which runs each check with the other product's
-       count and must see each fail
+     - Each own check on rxs512 printed ``queues: 512`` and passed
+       (rxs512-top-route-3: bench, x-checks, counter carry, equivalence,
+       scan shift, flat timing), and make queue-count-fault saw the bench,
+       the x-checks, the counter carry test and the netlist count each
+       fail on the other product's count
    * - H3
      - The thinnest top path grows with the die. refill_rsp_valid to the
        response gate's enable has +0.7 ps at SS in release 1.0. Its band
@@ -354,8 +355,9 @@ is added when it has run.
      - high
      - A group whose slice side kept under 15 ps keeps its budget, and
        the top absorbs the longer hop from its margin.
-     - planned: the flat check of every pin group on every slice instance
-       of rxs512
+     - Flat timing of rxs512-top-route-3: every group on every instance
+       inside its budget, the record group 10.2 ps on the slice's side and
+       79.2 ps on the top's (plan, section 9.4)
    * - H5
      - The pause turn into the bottom-left strip grows by a third. All 512
        pause bits turn west into the bottom-left strip, where release
@@ -363,5 +365,6 @@ is added when it has run.
      - medium
      - The first global route measures the pause turn and the sensor cut.
        No overflow is the bar, and a wider bottom strip is the fallback.
-     - planned: the congestion figures of both cuts in the record of the
-       derivative's first global route
+     - rxs512-top-route-1 to 3: the pause turn overflowed no gcell in any
+       global route, and the sensor cut 3, 1 and 4 gcells, which the
+       detailed route of rxs512-top-route-3 cleared

@@ -343,3 +343,140 @@ bumps above the sensor and their own straps, with a hole in the VDD and VSS
 straps there. The 3% static IR-drop limit is shared as 1.0% in the slice
 and 2.0% in the top. In the power and IR checks each SRAM counts 4 mW above
 its Liberty power and the sensor 1.5 mW on VDDA.
+
+The M5 and M7 straps are placed from the spine's left edge with the phase
+that release 1.0's die gave them, so the slice pins on both spine edges and
+the sensor meet the same straps in both products (section 9.3).
+
+9. The 512-queue derivative
+===========================
+
+9.1 Product
+-----------
+
+The derivative rxs512 sets QUEUES_PER_SLICE to 64, the value that the
+specification plans, so the block serves all 512 receive queues. It is
+built from the same RTL, with one define (RXS_QUEUES_PER_SLICE = 64) in its
+design files, and from the same scripts. Every word of the six SRAMs of a
+slice is in use (64 queues, three pools, two halves of four addresses), the
+local index qid[8:3] takes all 64 values, so no descriptor is out of range,
+and pause_queue is 512 bits. Module and cell names stay rxs_slice and
+rxs_top, and the sign-off names are rxs512_slice and rxs512_top. Release
+1.0 stays as it is, and a chip holds one of the two products.
+
+9.2 Slice outline
+-----------------
+
+The first synthesis of the derivative gave 29,943 cells a slice (5,781
+registers) and 16,168 cells of the top's own (7,097 registers), against
+26,843 and 15,577 at 48 queues. The outline follows from it by release
+1.0's rule: the cells at the size of their scan twins, 4,625 um2, grown by
+15% for the tree and repair, and the six SRAMs, 9,337 um2, at 53%
+utilization give 27,652 um2. As a 2:1 rectangle standing upright this is
+117.6 x 235.2 um, which rounded up to the 0.432 um width step and the
+0.54 um height step gives the core below. The pins stay on the long edge
+that faces the spine.
+
+=================== ==================== ====================
+Item                release 1.0          rxs512
+=================== ==================== ====================
+Slice core (um)     116.208 x 232.740    117.936 x 235.980
+Slice die (um)      117.936 x 234.900    119.664 x 238.140
+Planned utilization 52.3%                52.7%
+Top die (um)        337.986 x 1,027.620  341.442 x 1,040.580
+Top die area (um2)  347,321              355,305
+=================== ==================== ====================
+
+9.3 Top floorplan
+-----------------
+
+The top's die follows from the slice's abstract with section 7's spine
+(90 um), channels (6 um between slices and to the side edges), strips (54
+um at the bottom, 16 um at the top) and the sensor at mid-spine with its
+5 um halo. The places of the derivative's first layouts are listed below.
+
+======================= ========================================
+Item                    Place (um)
+======================= ========================================
+Left column (R0)        x 6.048, slices 0, 2, 4, 6
+Right column (MY)       x 215.712, slices 1, 3, 5, 7
+Slice rows              y 53.952, 298.176, 542.208, 786.432
+Spine                   x 125.712 to 215.712
+Sensor                  x 160.704, y 529.296 to 549.296
+Refill response band    y 812.4 to 816.5
+Register bus band       y 516.2 to 520.3
+Descriptor band         y 409.1 to 413.1
+Far pause band          y 337.2 to 341.0
+Fabric stages           y 273.0 to 278.4 and 772.5 to 777.9
+======================= ========================================
+
+The bands that serve an edge interface keep their distance from that edge:
+the refill response band 226.08 um below the top edge, the descriptor band
+411.05 um and the far pause band 339.11 um above the bottom edge, the places
+that 0.78, 0.40 and 0.33 of release 1.0's die height gave them. The taller
+die then lengthens only their hops to the slices. The register bus band
+stays under the sensor's halo, and the fabric stages keep their share of
+the die height (section 5.5).
+
+The vertical straps follow the spine (section 8). Counted from the core
+edge, the 1.728 um wider slice had moved the right column's pins to within
+0.2 um of an M7 strap and an M6 strap end, where the router left 150
+violations (rxs512-top-route-2).
+
+At the sensor the spine carries the same buses as in release 1.0, with the
+pause bits of pairs 2 and 3 now 256. The first global route that routed
+clean (rxs512-top-route-3) is compared below with release 1.0's final one
+(top-route-15, as rebuilt in release-3). All 512 pause bits turn into the
+bottom-left strip without overflow.
+
+=============================== ============== ==============
+Cut                             release 1.0    rxs512
+=============================== ============== ==============
+Sensor cut, nets on M3          1,012 (61%)    1,023 (61%)
+Sensor cut, nets on M5          738 (59%)      723 (58%)
+Sensor cut, nets on M7          698 (50%)      691 (49%)
+Overflowed gcells, sensor cut   1              4
+Overflowed gcells, pause turn   0              0
+Overflowed gcells, whole top    15             8
+=============================== ============== ==============
+
+9.4 Slice port budgets
+----------------------
+
+The budgets were derived again by section 5.6's method on the derivative's
+first routed layouts (rxs512-slice-route-1 and rxs512-top-route-3), timed
+flat at SS with OpenROAD's extraction (make PRODUCT=rxs512 flat-timing).
+The top's share of each group is the worst of the eight instances. The
+record group, whose slice side kept 5.3 ps in release 1.0, keeps its
+budget, and the top absorbs the far pair's longer hop. Every other group's
+budget is its top share plus 30 ps, rounded up to 5 ps.
+
+=================== ========== ============ ============ ============ ==========
+Group               Release    Top share    Slice side   Derived      Worst
+                    1.0 budget rxs512 (ps)  rxs512 (ps)  budget (ps)  instance
+=================== ========== ============ ============ ============ ==========
+descriptor          755        659.9        320.0        690          slice 6
+refill_response     780        742.6        299.9        775          slice 1
+refill_grant        685        577.6        250.9        610          slice 1
+register_bus        705        584.9        307.6        615          slice 6
+settings            790        693.9        270.9        725          slice 6
+reset               540        496.4        225.6        530          slice 0
+record              885        805.8        245.8        885 (kept)   slice 6
+credit              705        643.1        244.6        675          slice 7
+replay              730        575.7        262.5        610          slice 7
+pause               685        627.2        338.5        660          slice 7
+refill_request      725        617.2        289.3        650          slice 0
+refill_full         600        547.6        248.6        580          slice 1
+register_answer     760        644.2        275.8        675          slice 0
+=================== ========== ============ ============ ============ ==========
+
+The slice side is the worst instance's time from the slice's mean clock
+arrival to its pin for an output, and from its pin to the capturing
+register for an input, against the 1,141 ps less the budget. The first
+pass was laid out and signed off on release 1.0's budgets, which every
+group meets on every instance: the record group keeps 10.2 ps on the
+slice's side and 79.2 ps on the top's, against release 1.0's 5.3 ps and
+44.1 ps, because the derivative's slice delivers its record earlier. The
+derived budgets are all at or below release 1.0's, so they give the slice
+more room and ask nothing more of the top's first layout. They are taken
+into the derivative's constraints with its next slice layout.

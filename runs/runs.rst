@@ -80,3 +80,23 @@ release-3 80a1f10 slice PASS, top PASS          all passed         2 h 11 min
 
 Release-2 and release-3 rebuilt the layouts of slice-route-4 and
 top-route-15 byte for byte.
+
+4. Derivative runs
+==================
+
+The layout runs of the 512-queue derivative (rxs512) are listed below, with
+the same columns as section 1. Slice figures are the flow's report, the
+top's are flat timing of both levels on OpenROAD's extraction, and overflow
+counts the overflowed gcells of the top's global route.
+
+===================== ================= ====== ====== ====== ======== ====== =======
+Run                   Stage reached     WNS    TNS    Hold   Overflow DRC    Area
+===================== ================= ====== ====== ====== ======== ====== =======
+rxs512-slice-route-1  routed, GDS       +12.5  0      +3.0   --       0      27,831
+rxs512-top-route-1    detailed route    --     --     --     8        61,026 342,355
+rxs512-top-route-2    routed, GDS       -20.6  -481.1 +7.0   5        150    342,355
+rxs512-top-route-3    routed, GDS       +30.2  0      +13.1  8        0      342,355
+===================== ================= ====== ====== ====== ======== ====== =======
+
+rxs512-top-route-1 stopped in the detailed route, and rxs512-top-route-2
+gives the flow's own timing of its layout, which flat timing did not read.

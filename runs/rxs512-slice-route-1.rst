@@ -1,6 +1,6 @@
-=====================================================
+============================================================
 Run rxs512-slice-route-1: first layout of the 64-queue slice
-=====================================================
+============================================================
 
 1. Run
 ======

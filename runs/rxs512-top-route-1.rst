@@ -1,5 +1,6 @@
+=========================================================
 Run rxs512-top-route-1: first layout of the 512-queue top
-==========================================================
+=========================================================
 
 1. Run
 ======

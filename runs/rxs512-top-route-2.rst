@@ -1,5 +1,6 @@
+==============================================================================
 Run rxs512-top-route-2: the 512-queue top without free tracks beside late nets
-===============================================================================
+==============================================================================
 
 1. Run
 ======
