@@ -1,4 +1,18 @@
 name,figure,value
+rxs512_slice,bench_latency,6
+rxs512_slice,bench_mpps,850.3
+rxs512_slice,cell_area_um2,5458.17
+rxs512_slice,core_area_um2,27830.5
+rxs512_slice,die_area_um2,28496.8
+rxs512_slice,excepted_endpoints,2
+rxs512_slice,exceptions,6
+rxs512_slice,hold_slack_ns,0.001727
+rxs512_slice,period_ns,1.176
+rxs512_slice,power_mw,43.9898
+rxs512_slice,setup_slack_ns,0.021179
+rxs512_slice,synth_cells,29937
+rxs512_slice,timed_endpoints,27188
+rxs512_slice,wire_length_um,602632
 rxs_slice,bench_latency,6
 rxs_slice,bench_mpps,850.3
 rxs_slice,cell_area_um2,4920.92
