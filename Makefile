@@ -95,8 +95,8 @@ queue-count-synth:
 	$(QUEUE_COUNT) --top rxs_top $(SYNTH_DIR)/rxs_top/synth.v
 
 # ---------------------------------------------------------------- sign-off of every level
-SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry flat-timing targets \
-                  handoff-check
+SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry refill-state \
+                  flat-timing targets handoff-check
 
 # Release 1.0 is signed off with the release bars. The derivative's first
 # pass has open items, so its runs go without them.
