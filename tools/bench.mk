@@ -26,6 +26,7 @@ POPPY_BENCH_AT = poppy sim $(call poppy_defines,$(1)) $(BENCH_FILES) --top rxs_t
 POPPY_BENCH   := $(call POPPY_BENCH_AT,$(TOP_DEFINES))
 
 .PHONY: sim sim-4state bench-reset-fault counter-carry counter-carry-fault
+.PHONY: refill-state refill-state-fault
 
 # ----------------------------------------------------------------------------
 # Registers start at zero, as in the sign-off runs
@@ -116,3 +117,50 @@ counter-carry-fault:
 	if [ $$status -eq 0 ] || ! grep -q "^counter carry: .* [1-9][0-9]* errors$$" $(COUNTER_DIR)/fault/counter_carry.log; then \
 	  echo "fault missed: counters read as expected"; exit 1; fi
 	@echo "fault found: counter carry failed as it should"
+
+# ----------------------------------------------------------------------------
+# Refill requests and responses of every queue
+# ----------------------------------------------------------------------------
+
+# The queue state with the refill unit that turns its candidates into
+# requests, on the slice's defines
+REFILL_DIR   := $(BENCH_DIR)/refill_state
+REFILL_FILES := rtl/rxs_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/rxs_clock_gate.sv rtl/rxs_slice_refill.sv
+REFILL_SIM   := poppy sim $(call poppy_defines,$(SLICE_DEFINES)) --threads 4 --top refill_state_tb
+
+refill-state:
+	@mkdir -p $(REFILL_DIR)
+	@$(REFILL_SIM) $(REFILL_FILES) rtl/rxs_slice_queue_state.sv tests/refill_state_tb.sv \
+	  > $(REFILL_DIR)/refill_state.log 2>&1; status=$$?; \
+	grep -E "^ERROR|^refill state|^queues:" $(REFILL_DIR)/refill_state.log | head -20; \
+	grep -q "^refill state: .* 0 errors$$" $(REFILL_DIR)/refill_state.log || status=1; \
+	grep -qx "$(QUEUE_LINE)" $(REFILL_DIR)/refill_state.log || status=1; \
+	exit $$status
+
+# Each fault is planted in its own copy of the queue state, and the run
+# must fail on it. The outstanding small pool is read as set in the low
+# flag of one queue only. That queue is 59 on the derivative and the last
+# queue, 47, on release 1.0, which has no queue 59.
+REFILL_FAULT_QUEUE := $(if $(filter rxs,$(PRODUCT)),47,59)
+
+# Name, the assignment, its term and the replacement
+define refill_fault
+log=$(REFILL_DIR)/fault/$(1)/refill_state.log; \
+	mkdir -p $(REFILL_DIR)/fault/$(1); \
+	$(PYTHON_EXE) scripts/stuck_term.py rtl/rxs_slice_queue_state.sv \
+	  $(REFILL_DIR)/fault/$(1)/rxs_slice_queue_state.sv "$(2)" "$(3)" "$(4)" || exit 1; \
+	$(REFILL_SIM) $(REFILL_FILES) $(REFILL_DIR)/fault/$(1)/rxs_slice_queue_state.sv tests/refill_state_tb.sv \
+	  > $$log 2>&1; status=$$?; \
+	grep -E "^ERROR|^refill state" $$log | head -3; \
+	if [ $$status -ne 0 ] && grep -q "^refill state: .* [1-9][0-9]* errors$$" $$log; then \
+	  echo "fault found: $(1) failed refill state as it should"; \
+	else \
+	  echo "fault missed: $(1) left refill state passing (exit $$status)"; failed=1; \
+	fi
+endef
+
+refill-state-fault:
+	@failed=0; \
+	$(call refill_fault,outstanding_low,low_of_queue = low_of_queue ||,outstanding[q][p],(outstanding[q][p] | (q == $(REFILL_FAULT_QUEUE) && p == 0))); \
+	$(call refill_fault,response_outstanding,response_outstanding = response_outstanding |,response_outstanding | outstanding[q][p],1'b1); \
+	exit $$failed

@@ -335,4 +335,4 @@ queue-count-fault: cell-models
 # ----------------------------------------------------------------------------
 
 check-faults: equivalence-slice-placed-fault scan-shift-slice-fault scan-shift-top-fault x-check-fault \
-              bench-reset-fault counter-carry-fault queue-count-fault
+              bench-reset-fault counter-carry-fault queue-count-fault refill-state-fault
