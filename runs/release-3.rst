@@ -15,7 +15,17 @@ the machine with the end of release-2's DRC.
 
 The final netlists and DEF of both levels equal those of slice-route-4 and
 top-route-15 byte for byte (SHA-256), so every layout figure of those runs
-stands for this one.
+stands for this one. Their SHA-256, read from this run's build folder, are
+listed below. release-4 rebuilt the same four files.
+
+================================ ==================================================================
+File (final folders)             SHA-256
+================================ ==================================================================
+rxs_slice.def                    ea8bad8863b1865bedab4b372a870df2027359fa1ce2e9180a654a30b2b98252
+rxs_slice.v                      7284b599baaf0c9a457257123e0e739bafd5ecd2ed397ac7cb9404a706bcb44f
+rxs_top.def                      3394565b3ce962658820f092cbda4ca3218b49d2b3fb7074f5ab8451f77fe9db
+rxs_top.v                        01375bc7b2a49de93aa40637c01fde75272dc78fc2ca6c34a9e1432a3e260c70
+================================ ==================================================================
 
 2. Hand-off check
 =================
