@@ -72,6 +72,17 @@ Hand-off check             153 of 153                 153 of 153
 Pictures in doc/images     rewritten by the build     left as committed
 ========================== ========================== ==========================
 
+The clone was then moved on to commit 53be5ae, whose later changes place
+the top's vertical straps from the spine (the same places for release 1.0),
+add the queue-count lines to the target and hand-off checks and add the
+refill state test. make laid out the top again from its power grid, and the
+four files above came out byte for byte the same. The refill state test,
+flat timing (610 passed) and the target checks (93 passed) passed there
+too, each with ``queues: 384``. The sign-off runs and the hand-off check
+were not run again at that commit: release 1.0's sign-off configurations,
+design files, RTL, benches, constraints and views are unchanged since
+7aa89e5, and the layouts are the same files.
+
 3. Not checked
 ==============
 
