@@ -13,6 +13,22 @@ rxs512_slice,setup_slack_ns,0.021179
 rxs512_slice,synth_cells,29937
 rxs512_slice,timed_endpoints,27188
 rxs512_slice,wire_length_um,602632
+rxs512_top,bench_latency,6
+rxs512_top,bench_mpps,850.3
+rxs512_top,cell_area_um2,7184.24
+rxs512_top,core_area_um2,342355
+rxs512_top,die_area_um2,355298
+rxs512_top,excepted_endpoints,6853
+rxs512_top,exceptions,16
+rxs512_top,hold_slack_ns,0.011888
+rxs512_top,max_delays_ns,232.89
+rxs512_top,multicycles,3
+rxs512_top,period_ns,1.176
+rxs512_top,power_mw,389.384
+rxs512_top,setup_slack_ns,0.022732
+rxs512_top,synth_cells,16159
+rxs512_top,timed_endpoints,36063
+rxs512_top,wire_length_um,2.78751e+06
 rxs_slice,bench_latency,6
 rxs_slice,bench_mpps,850.3
 rxs_slice,cell_area_um2,4920.92
