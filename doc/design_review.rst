@@ -316,8 +316,8 @@ check that covers each finding and its outcome.
        products. The sign-off names and the design files are rxs512_slice
        and rxs512_top, and the build folder (build/rxs512) and the
        hand-off folders are named by the product.
-     - planned: SIGNOFF PASS of rxs512_top, with the levels check of its
-       sign-off passing on the rxs512_slice run
+     - rxs512-signoff-1: SIGNOFF PASS of rxs512_slice and rxs512_top, the
+       top's levels check passing on the rxs512_slice run
    * - H2
      - The own checks would test the 48-queue design under the
        derivative's name. The x-check, the counter carry test and the
@@ -345,8 +345,8 @@ check that covers each finding and its outcome.
        response band 226.08 um below the top edge, the descriptor band
        411.05 um and the far pause band 339.11 um above the bottom edge.
        The longer die falls on the hops to the slices.
-     - planned: the top's setup at SS on rxs512, with that path in the run
-       record
+     - rxs512-signoff-1: the response gate has +29.1 ps at SS (release
+       1.0: +0.7 ps), its data 2.4 ps later and its clock 30.7 ps later
    * - H4
      - A re-derived record budget leaves the slice's side negative.
        Release 1.0's record group kept 5.3 ps on the slice's side and

@@ -35,7 +35,15 @@ Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  rel
                                                                              PASS on 29 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
+Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    rxs512-signoff-1,
+                                                              route-3        PASS on 29 checks
+Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  rxs512-signoff-1,
+                                                              route-1        PASS on 27 checks
 ============= ============== ==================== =========== ============== ====================
+
+Release-4 rebuilt release 1.0's layouts byte for byte from a clean clone
+of commit 7aa89e5 and signed both levels off again with the release bars.
+The derivative rxs512 is through its first pass and is not released.
 
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends

@@ -104,3 +104,6 @@ rxs512-top-route-3    routed, GDS       +30.2  0      +13.1  8        0      342
 
 rxs512-top-route-1 stopped in the detailed route, and rxs512-top-route-2
 gives the flow's own timing of its layout, which flat timing did not read.
+The sign-off runs of rxs512-slice-route-1 and rxs512-top-route-3, and the
+project's checks on them, are in the record rxs512-signoff-1: both levels
+gave SIGNOFF PASS (top setup +22.7 ps at SS, hold +11.9 ps at FF).

@@ -8,7 +8,9 @@ addresses are cached on chip, eight per queue and pool, and fetched four at
 a time from the DMA read engine. Eight hardened slices of 48 queues (384
 queues in all) stand around a vertical spine with the power team's supply
 sensor in its middle. The block holds 48 SRAMs and is built in ASAP7 for
-850 MHz at the slow corner.
+850 MHz at the slow corner. The same repository builds a derivative,
+rxs512, whose slices serve 64 queues each (512 queues), from the same RTL
+with one define.
 
 <img src="doc/images/rxs_top_routed.png" alt="Routed top: eight slices round the spine, the sensor at mid-spine, the bottom and top strips" width="160">
 
@@ -20,18 +22,24 @@ Runs and their records are in `runs/`.
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean clone of commit
-80a1f10 (run release-3) gave SIGNOFF PASS for rxs_slice and rxs_top, and
-every project check passed on the same layouts: the placed slice's
-equivalence with the RTL, the scan shift of the slice and of the top's 12
-chains, the unknown-value check, the counter carry test, flat timing across
-both levels (610 targets, both modes, SS and FF, every slice pin group on
-every instance, the alarm and the fabric), the target checks (93) and the
-hand-off check (153). signoff/pending is empty. The run rebuilt the
-layouts of slice-route-4 and top-route-15 byte for byte.
+Release 1.0 is signed off. One `make signoff` from a clean clone of commit
+7aa89e5 (run release-4) gave SIGNOFF PASS for rxs_slice and rxs_top with
+the release bars (`signoff run --release`, which also plants the two
+release faults), and every project check passed on the same layouts: the
+placed slice's equivalence with the RTL, the scan shift of the slice and of
+the top's 12 chains, the unknown-value check, the counter carry test, flat
+timing across both levels (610 targets, both modes, SS and FF, every slice
+pin group on every instance, the alarm and the fabric), the target checks
+(93) and the hand-off check (153). The run rebuilt the final DEF and
+netlists of release 1.0 (release-3, commit 80a1f10) byte for byte, so every
+figure below is the same in both runs. signoff/pending holds no item of
+release 1.0.
 
-The targets of the specification are listed below against the figures of
-release-3 on commit 80a1f10.
+The 512-queue derivative is through its first full pass and is not signed
+off (section The 512-queue derivative below).
+
+The targets of the specification are listed below against release 1.0's
+figures of release-3 on commit 80a1f10, which release-4 reproduced.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,17 +80,11 @@ and IR drop with SRAMs) are estimates, as the sign-off reports note.
 
 ## Release 1.0
 
-Release 1.0 is commit 80a1f10, and its record is runs/release-3.rst. It
-is signed off: release-3 ran make signoff and then make handoff from a
-clean clone of it with an empty build folder, and every level and project
-check passed.
-signoff/pending holds no open item. `make handoff` writes the views into
-`build/handoff/` (doc/integration.rst, section 10).
-
-Later commits add records, documents and one make rule (commits fa289bd
-and 087702a). The rule keeps the slice's rewritten views at their old
-date when their content is unchanged, so that make handoff after make
-signoff does not lay out the top again, and it changes no result.
+Release 1.0 is commit 80a1f10, and its record is runs/release-3.rst, with
+the SHA-256 of its final DEF and netlists. release-4 (runs/release-4.rst)
+rebuilt the same files from a clean clone of a later commit, which builds
+both products, and signed them off with the release bars. `make handoff`
+writes the views into `build/handoff/` (doc/integration.rst, section 10).
 
 The points below are known and not open items:
 - The thinnest margins are +0.7 ps of setup at SS in the top
@@ -91,8 +93,49 @@ The points below are known and not open items:
 - Mutant 107 of the slice's counters survives the sign-off mutant run,
   within its bar, and is killed by the counter carry test.
 - Only static IR drop was analysed.
-- A build rewrites the four pictures in `doc/images` with other bytes, so
-  the checkout shows them as changed after it.
+
+## The 512-queue derivative
+
+rxs512 sets 64 queues a slice, so the engine serves all 512 queues of the
+specification. It is built from the same RTL and scripts with
+`RXS_QUEUES_PER_SLICE=64` in `designs/rxs512_slice.json` and
+`designs/rxs512_top.json`, under the sign-off names rxs512_slice and
+rxs512_top, in `build/rxs512/`. Its outline, floorplan and port budgets are
+in the plan, section 9, and its runs in `runs/runs.rst`, section 4.
+
+<img src="doc/images/rxs512_top_routed.png" alt="Routed top of the derivative" width="120">
+
+The first full pass gave the figures below (runs rxs512-slice-route-1,
+rxs512-top-route-3 and rxs512-signoff-1: the layouts of commit 8a8cb4a,
+judged and checked at commits 8a8cb4a to 7dd9eeb, whose later changes
+touch no input of the layouts).
+
+| Figure | Specification | Measured | Run |
+|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rxs512-signoff-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the levels check on the slice's run | rxs512-signoff-1 |
+| clk, function mode, SS | 850 MHz, setup uncertainty 35 ps | slice +21.2 ps, top +22.7 ps (fabric middle hop); response gate +29.1 ps | rxs512-signoff-1 |
+| Hold, FF | uncertainty 8 ps | slice +1.7 ps, top +11.9 ps | rxs512-signoff-1 |
+| Flat timing, both levels | setup and hold met | setup +30.2 ps at SS, hold +13.1 ps at FF, 610 targets | rxs512-top-route-3, flat timing |
+| Slice port budgets | per pin group (plan, section 9.4) | every group on every instance inside release 1.0's budgets; record group 10.2 ps on the slice's side, 79.2 ps on the top's | rxs512-top-route-3, flat timing |
+| Droop alarm | 250 ps | 219.5 ps at SS, 180.4 ps at FF | rxs512-top-route-3, flat timing |
+| Fabric bus ports | 450 ps | fabric_in +64.1 ps, fabric_out +49.1 ps at SS | rxs512-top-route-3, flat timing |
+| Clock skew, clk | 58.8 ps | slice 17.4, top 41.2, flat 39.5 ps at SS | rxs512-signoff-1, target checks |
+| Throughput, latency | 850 Mpps, at most 11 cycles | 850.3 Mpps, 6 cycles | rxs512-signoff-1, bench |
+| SLVT share | at most 32% | slice 0%, top 30.0%, flat 4.5% | rxs512-signoff-1, target checks |
+| Static IR drop, slice | 1.0% | VDD 0.29%, VSS 0.42% | rxs512-signoff-1 |
+| Static IR drop, top | 2.0% per rail | VDD 1.43%, VSS 1.74%, VDDA 0.61%, VSSA 0.69% | rxs512-signoff-1 |
+| Power | | slice 44.0 mW, top with its slices 389.4 mW | rxs512-signoff-1 |
+| Size | about 27,000 cells a slice, 14,000 of the top | 29,937 and 16,159 after synthesis | rxs512-signoff-1 |
+| Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell | 53.4%, 6.08 and 6.07 um, 0 cells | rxs512-signoff-1, target checks |
+| Die area | | slice 28,497 um2, top 355,305 um2 | rxs512-signoff-1 |
+
+The derivative is not signed off. Its sign-off ran without the release
+bars and not from a clean clone, and the slice port budgets derived again
+from its layouts (the plan, section 9.4) are not yet in its constraints.
+Its thinnest margin is the slice's hold of +1.7 ps at FF (desc_qid[2] to
+the input register). Nothing of the first pass failed, so signoff/pending
+holds no item of the derivative either.
 
 ## Tools
 
@@ -111,12 +154,19 @@ The test command, which CI runs from an empty build folder:
 
     make ci
 
-It synthesizes both levels, runs the bench with coverage and mutants, the
-slice flow through global placement with its floorplan and scan checks, the
-equivalence of the placed slice netlist with the RTL, and the early sign-off
-check of both levels. `make model` runs the protocol models, `make synth`
-and `make place` build both levels, `make signoff` rebuilds every level from
-a clean checkout to GDS, writes the hand-off views and runs the sign-off
-command and the project's own checks, and `make handoff` builds the
-hand-off views of the slice, the top and the sensor in `build/handoff/`,
-each with a manifest of its files, their sources and the commit.
+For release 1.0 it synthesizes both levels, runs the bench with coverage
+and mutants, the slice flow through global placement with its floorplan and
+scan checks, the equivalence of the placed slice netlist with the RTL, and
+the early sign-off check of both levels. For the derivative it runs the
+synthesis of both levels with their queue-count check and the bench. `make
+model` runs the protocol models, `make synth` and `make place` build both
+levels, `make signoff` rebuilds every level of release 1.0 from a clean
+checkout to GDS, writes the hand-off views and runs the sign-off command
+with the release bars and the project's own checks, and `make handoff`
+builds the hand-off views of the slice, the top and the sensor in
+`build/handoff/`, each with a manifest of its files, their sources, the
+product and the commit. `make signoff-rxs512` and `make handoff-rxs512` do
+the same for the derivative, and `PRODUCT=rxs512` on the command line runs
+any single stage or check on it. The flow draws its layout pictures into
+`build/images/` (`build/rxs512/images/`), and `make images` copies them
+into `doc/images/`.
