@@ -82,7 +82,12 @@ Every check passed, and each printed the derivative's queue count::
   refill state: 64 queues, 3 pools, 768 requests, 512 stale responses, 0 errors
   flat-timing: 610 passed, 0 failed
   targets-layout: 12 passed, targets-netlist: 5 passed, targets-clocks: 72 passed, targets-bench: 4 passed
+  handoff-check: 153 passed, 0 failed
   fault found: every queue-count check failed on 384 queues as it should
+
+The hand-off views of the derivative were written into build/rxs512/handoff
+(make PRODUCT=rxs512 handoff-views), each manifest naming the product, and
+the hand-off check compared them with these sign-off runs.
 
 4. Not checked
 ==============

@@ -129,6 +129,7 @@ touch no input of the layouts).
 | Size | about 27,000 cells a slice, 14,000 of the top | 29,937 and 16,159 after synthesis | rxs512-signoff-1 |
 | Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell | 53.4%, 6.08 and 6.07 um, 0 cells | rxs512-signoff-1, target checks |
 | Die area | | slice 28,497 um2, top 355,305 um2 | rxs512-signoff-1 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks | rxs512-signoff-1 |
 
 The derivative is not signed off. Its sign-off ran without the release
 bars and not from a clean clone, and the slice port budgets derived again
