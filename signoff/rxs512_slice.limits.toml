@@ -33,3 +33,8 @@ ir_drop_pct = 1.0
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 
+
+# Outline after the first synthesis at 64 queues: a 2:1 rectangle at 53% utilization, about 119.7 x 238.1 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 28600

@@ -99,3 +99,8 @@ min    = 850.0
 figure = "bench_max_latency"
 max    = 11
 
+
+# Outline after the first synthesis at 64 queues: two columns of four slices, the spine and the edge strips, about 341 x 1,041 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 356000
