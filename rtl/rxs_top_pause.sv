@@ -1,5 +1,5 @@
 // ============================================================================
-// rxs_top_pause.sv : pause register of the 512 queues
+// rxs_top_pause.sv : pause register of all QUEUES queues
 // ============================================================================
 
 module rxs_top_pause
