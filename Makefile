@@ -31,6 +31,22 @@ ifeq ($(PRODUCT_QUEUES),)
 $(error $(TOP_DESIGN) gives no queue count)
 endif
 
+# Each level's constraints, in the order that its design file lists them.
+# Stages that read one SDC get a list of several joined in the build.
+level_sdc_files = $(shell $(PYTHON_EXE) scripts/design_info.py $(1) sdc)
+level_sdc       = $(if $(word 2,$(1)),$(BUILD)/constraints/$(2).sdc,$(1))
+SLICE_SDC_FILES := $(call level_sdc_files,$(SLICE_DESIGN))
+TOP_SDC_FILES   := $(call level_sdc_files,$(TOP_DESIGN))
+SLICE_SDC_LOCAL := $(call level_sdc,$(SLICE_SDC_FILES),rxs_slice)
+TOP_SDC_LOCAL   := $(call level_sdc,$(TOP_SDC_FILES),rxs_top)
+ifeq ($(SLICE_SDC_FILES)$(TOP_SDC_FILES),)
+$(error $(SLICE_DESIGN) or $(TOP_DESIGN) names no constraints)
+endif
+$(if $(word 2,$(SLICE_SDC_FILES)),$(shell $(PYTHON_EXE) scripts/design_info.py $(SLICE_DESIGN) sdc-join --out $(SLICE_SDC_LOCAL)))
+$(if $(word 2,$(TOP_SDC_FILES)),$(shell $(PYTHON_EXE) scripts/design_info.py $(TOP_DESIGN) sdc-join --out $(TOP_SDC_LOCAL)))
+SLICE_SDC := $(CURDIR)/$(SLICE_SDC_LOCAL)
+TOP_SDC   := $(CURDIR)/$(TOP_SDC_LOCAL)
+
 include tools/synth.mk
 include tools/flow_top.mk
 include views/views.mk

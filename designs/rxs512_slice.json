@@ -81,7 +81,8 @@
   "flow": {
     "config": "flow/rxs512_slice/config.mk",
     "sdc": [
-      "constraints/rxs_slice.sdc"
+      "constraints/rxs_slice.sdc",
+      "constraints/rxs512_slice_budgets.sdc"
     ]
   },
   "goal": {

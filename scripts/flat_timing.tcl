@@ -32,10 +32,31 @@ set inputs [concat $::env(TIMING_LIBERTY) $::env(TIMING_NETLISTS) $::env(TIMING_
 if { $level eq "flat" } {
   lappend inputs $::env(TIMING_BLOCK_SPEF)
 }
+if { $mode eq "func" && $level in {flat slice} } {
+  lappend inputs $::env(TIMING_BUDGETS)
+}
 foreach file $inputs {
   if { ![file exists $file] } {
     puts "flat_timing: missing input $file"
     target inputs - present
+    exit 1
+  }
+}
+
+# ---------------------------------------------------------------- budget table
+# The pin groups are held to the budgets of the product being timed. The
+# table names the product whose constraints it was written from.
+if { $mode eq "func" && $level in {flat slice} } {
+  set table_product ""
+  set channel [open $::env(TIMING_BUDGETS)]
+  while { [gets $channel line] >= 0 } {
+    regexp {^# product (\S+)$} $line -> table_product
+  }
+  close $channel
+  puts "budget table: $table_product, from $::env(TIMING_BUDGETS)"
+  if { $table_product ne $::env(TIMING_PRODUCT) } {
+    puts "flat_timing: the budget table is ${table_product}'s, not $::env(TIMING_PRODUCT)'s"
+    target budget_table - $::env(TIMING_PRODUCT)
     exit 1
   }
 }

@@ -2,13 +2,14 @@
 # port_budgets.tcl : slice port budgets by pin group, from the SDC
 # ============================================================================
 
-# tclsh port_budgets.tcl SDC CSV
+# tclsh port_budgets.tcl SDC CSV PRODUCT
 #
 # The SDC is sourced in function mode with its timing commands stubbed, and
-# the table of pin groups that it applies is written out as CSV.
-lassign $argv sdc csv
-if { $sdc eq "" || $csv eq "" } {
-  puts stderr "usage: tclsh port_budgets.tcl SDC CSV"
+# the table of pin groups that it applies is written out as CSV, headed by
+# the product whose constraints it came from.
+lassign $argv sdc csv product
+if { $sdc eq "" || $csv eq "" || $product eq "" } {
+  puts stderr "usage: tclsh port_budgets.tcl SDC CSV PRODUCT"
   exit 2
 }
 
@@ -40,6 +41,7 @@ if { ![info exists port_groups] || [llength $port_groups] % 4 != 0 || [llength $
 set out [open $csv w]
 puts $out "# slice port budgets by pin group, in ps from the slice's mean clock arrival"
 puts $out "# written by scripts/port_budgets.tcl from [file tail $sdc]"
+puts $out "# product $product"
 puts $out "group,direction,budget_ps,period_ps,ports"
 foreach {group direction budget ports} $port_groups {
   if { $direction ni {input output} || ![string is double -strict $budget] } {

@@ -13,102 +13,102 @@ gds   = "build/rxs512/flow/rxs_slice/final/rxs_slice.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/rxs_slice.sdc"]
+sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rxs_slice.sdc"]
+sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
 
 # ---------------------------------------------------------------- ports
 # The slice's port budgets are the project's, one for each pin group (the
-# plan, section 5.6): the top's side of each spine hop from the slice's mean
+# plan, section 9.4): the top's side of each spine hop from the slice's mean
 # clock arrival, in both modes. Inputs may change 20 ps before that arrival.
 # The first entry holds every port to the least budget, and one entry for
 # each pin group tightens it to the group's own.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.600]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.580]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # descriptor
 [[timing.port]]
 name      = "desc_valid"
-input_ns  = [0.0, 0.755]
+input_ns  = [0.0, 0.690]
 
 [[timing.port]]
 name      = "desc_replay"
-input_ns  = [0.0, 0.755]
+input_ns  = [0.0, 0.690]
 
 [[timing.port]]
 name      = "desc_qid*"
-input_ns  = [0.0, 0.755]
+input_ns  = [0.0, 0.690]
 
 [[timing.port]]
 name      = "desc_len*"
-input_ns  = [0.0, 0.755]
+input_ns  = [0.0, 0.690]
 
 [[timing.port]]
 name      = "desc_tag*"
-input_ns  = [0.0, 0.755]
+input_ns  = [0.0, 0.690]
 
 # refill response
 [[timing.port]]
 name      = "refill_rsp_valid"
-input_ns  = [0.0, 0.780]
+input_ns  = [0.0, 0.775]
 
 [[timing.port]]
 name      = "refill_rsp_qid*"
-input_ns  = [0.0, 0.780]
+input_ns  = [0.0, 0.775]
 
 [[timing.port]]
 name      = "refill_rsp_pool*"
-input_ns  = [0.0, 0.780]
+input_ns  = [0.0, 0.775]
 
 [[timing.port]]
 name      = "refill_rsp_addr*"
-input_ns  = [0.0, 0.780]
+input_ns  = [0.0, 0.775]
 
 # refill grant
 [[timing.port]]
 name      = "refill_req_grant"
-input_ns  = [0.0, 0.685]
+input_ns  = [0.0, 0.610]
 
 # register bus
 [[timing.port]]
 name      = "reg_valid"
-input_ns  = [0.0, 0.705]
+input_ns  = [0.0, 0.615]
 
 [[timing.port]]
 name      = "reg_write"
-input_ns  = [0.0, 0.705]
+input_ns  = [0.0, 0.615]
 
 [[timing.port]]
 name      = "reg_slice*"
-input_ns  = [0.0, 0.705]
+input_ns  = [0.0, 0.615]
 
 [[timing.port]]
 name      = "reg_index*"
-input_ns  = [0.0, 0.705]
+input_ns  = [0.0, 0.615]
 
 [[timing.port]]
 name      = "reg_wdata*"
-input_ns  = [0.0, 0.705]
+input_ns  = [0.0, 0.615]
 
 # settings
 [[timing.port]]
 name      = "slice_id*"
-input_ns  = [0.0, 0.790]
+input_ns  = [0.0, 0.725]
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.790]
+input_ns  = [0.0, 0.725]
 
 # reset
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.540]
+input_ns  = [0.0, 0.530]
 
 # record
 [[timing.port]]
@@ -122,44 +122,44 @@ output_ns = [0.0, 0.885]
 # credit
 [[timing.port]]
 name      = "credit_return"
-output_ns = [0.0, 0.705]
+output_ns = [0.0, 0.675]
 
 # replay
 [[timing.port]]
 name      = "replay_request"
-output_ns = [0.0, 0.730]
+output_ns = [0.0, 0.610]
 
 # pause
 [[timing.port]]
 name      = "pause_queue*"
-output_ns = [0.0, 0.685]
+output_ns = [0.0, 0.660]
 
 # refill request
 [[timing.port]]
 name      = "refill_req_valid"
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "refill_req_queue*"
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "refill_req_pool*"
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.650]
 
 # refill full
 [[timing.port]]
 name      = "refill_rsp_full"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.580]
 
 # register answer
 [[timing.port]]
 name      = "reg_ack"
-output_ns = [0.0, 0.760]
+output_ns = [0.0, 0.675]
 
 [[timing.port]]
 name      = "reg_rdata*"
-output_ns = [0.0, 0.760]
+output_ns = [0.0, 0.675]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
