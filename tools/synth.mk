@@ -25,6 +25,8 @@ SYNTH_RTL_rxs_top   := $(sort $(call design_item,$(TOP_DESIGN),files))
 SYNTH_DEFINES_rxs_slice := $(call design_item,$(SLICE_DESIGN),defines)
 SYNTH_DEFINES_rxs_top   := $(call design_item,$(TOP_DESIGN),defines)
 SYNTH_RTL     := $(SYNTH_RTL_rxs_slice)
+SYNTH_SDC_rxs_slice := $(SLICE_SDC_LOCAL)
+SYNTH_SDC_rxs_top   := $(TOP_SDC_LOCAL)
 
 .PHONY: synth-slice synth-top equivalence-slice synth-stamp-force
 
@@ -41,7 +43,7 @@ $(SYNTH_DIR)/%/inputs.sha256: synth-stamp-force
 	@mkdir -p $(@D)
 	@{ gatesyn --version; echo "$(SYNTH_VT)"; \
 	   echo "$(SYNTH_DEFINES_$*)"; \
-	   sha256sum $(SYNTH_RTL_$*) $(SYNTH_SCRIPT) tools/synth.mk constraints/$*.sdc /opt/signoff/sdc.tcl \
+	   sha256sum $(SYNTH_RTL_$*) $(SYNTH_SCRIPT) tools/synth.mk $(SYNTH_SDC_$*) /opt/signoff/sdc.tcl \
 	             $(if $(filter rxs_top,$*),$(SENSOR_LIB)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -53,16 +55,18 @@ $(SYNTH_DIR)/rxs_slice/synth.v: $(SYNTH_DIR)/rxs_slice/inputs.sha256
 	@rm -f $@
 	@echo "synthesis of rxs_slice ($(PRODUCT)), log in $(@D)/synth.log"
 	@gatesyn $(SYNTH_SCRIPT) rxs_slice $(@D) "$(SYNTH_RTL_rxs_slice)" "$(SYNTH_LIBERTY)" "$(SYNTH_DEFINES_rxs_slice)" \
+	  $(SYNTH_SDC_rxs_slice) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cp constraints/rxs_slice.sdc $(@D)/synth.sdc
+	@cp $(SYNTH_SDC_rxs_slice) $(@D)/synth.sdc
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
 
 $(SYNTH_DIR)/rxs_top/synth.v: $(SYNTH_DIR)/rxs_top/inputs.sha256
 	@rm -f $@
 	@echo "synthesis of rxs_top ($(PRODUCT)), log in $(@D)/synth.log"
 	@gatesyn $(SYNTH_SCRIPT) rxs_top $(@D) "$(SYNTH_RTL_rxs_top)" "$(SYNTH_LIBERTY) $(SENSOR_LIB)" "$(SYNTH_DEFINES_rxs_top)" \
+	  $(SYNTH_SDC_rxs_top) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cp constraints/rxs_top.sdc $(@D)/synth.sdc
+	@cp $(SYNTH_SDC_rxs_top) $(@D)/synth.sdc
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log
 
 # ----------------------------------------------------------------------------

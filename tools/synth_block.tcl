@@ -2,7 +2,7 @@
 # synth_block.tcl : gatesyn script for rxs_slice and rxs_top
 # ============================================================================
 
-lassign $argv top out_dir rtl_files liberty_files defines
+lassign $argv top out_dir rtl_files liberty_files defines sdc_file
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -40,7 +40,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -104,17 +104,17 @@ SLICE_BUDGETS := $(TARGETS_DIR)/slice_port_budgets.csv
 .PHONY: port-budgets
 port-budgets: $(SLICE_BUDGETS)
 
-$(SLICE_BUDGETS): $(PROJECT_DIR)/constraints/rxs_slice.sdc $(PROJECT_DIR)/scripts/port_budgets.tcl
+$(SLICE_BUDGETS): $(SLICE_SDC) $(PROJECT_DIR)/scripts/port_budgets.tcl
 	@mkdir -p $(@D)
-	@tclsh $(PROJECT_DIR)/scripts/port_budgets.tcl $< $@.part && mv $@.part $@
+	@tclsh $(PROJECT_DIR)/scripts/port_budgets.tcl $< $@.part $(PRODUCT) && mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Timing sessions: one for each level, corner and mode
 # ----------------------------------------------------------------------------
 
 TIMING_SCRIPT    := $(PROJECT_DIR)/scripts/flat_timing.tcl
-TIMING_SDC_top   := $(PROJECT_DIR)/constraints/rxs_top.sdc
-TIMING_SDC_slice := $(PROJECT_DIR)/constraints/rxs_slice.sdc
+TIMING_SDC_top   := $(TOP_SDC)
+TIMING_SDC_slice := $(SLICE_SDC)
 TIMING_MACROS    := rxs_slice fakeram7_64x256 supply_sensor
 
 session_corner = $(word 1,$(subst _, ,$(1)))
@@ -129,7 +129,7 @@ define timing_session
 	cd $(TIMING_DIR) && TIMING_LEVEL=$(1) TIMING_CORNER=$(call session_corner,$(2)) SIGNOFF_MODE=$(call session_mode,$(2)) \
 	  TIMING_LIBERTY="$(3)" TIMING_NETLISTS="$(4)" TIMING_DESIGN=$(5) TIMING_SPEF=$(6) \
 	  TIMING_BLOCK_SPEF=$(TARGET_SLICE_SPEF) TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(7) \
-	  TIMING_BUDGETS=$(SLICE_BUDGETS) \
+	  TIMING_BUDGETS=$(SLICE_BUDGETS) TIMING_PRODUCT=$(PRODUCT) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > $@.part 2>&1; \
 	echo "session seconds $$(( $$(date +%s) - start ))" >> $@.part; \
 	mv $@.part $@
@@ -163,6 +163,7 @@ flat-timing: $(SESSIONS_FLAT) $(SESSIONS_SLICE)
 	@echo "flat-timing: $(TOP_SOURCE)"
 	@$(QUEUE_COUNT) --top rxs_top $(TARGET_TOP_NETLIST)
 	@$(QUEUE_COUNT) --top rxs_slice $(TARGET_SLICE_NETLIST)
+	@grep -h "^budget table:" $(filter %_func.log,$^) | sort -u
 	@$(PYTHON_EXE) scripts/timing_targets.py --group timing --title flat-timing $^
 
 # ----------------------------------------------------------------------------
@@ -246,11 +247,12 @@ endef
 fault_session = TIMING_LEVEL=flat TIMING_CORNER=ss SIGNOFF_MODE=func TIMING_LIBERTY="$(TIMING_LIBERTY_ss)" \
   TIMING_NETLISTS="$(TARGET_TOP_NETLIST) $(TARGET_SLICE_NETLIST)" TIMING_DESIGN=rxs_top \
   TIMING_SPEF=$(1) TIMING_BLOCK_SPEF=$(2) TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" \
-  TIMING_SDC=$(TIMING_SDC_top) TIMING_BUDGETS=$(SLICE_BUDGETS) \
+  TIMING_SDC=$(TIMING_SDC_top) TIMING_BUDGETS=$(or $(3),$(SLICE_BUDGETS)) TIMING_PRODUCT=$(PRODUCT) \
   $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > flat_ss_func.log 2>&1 || true
 
 # Every capacitance of the top ten times over slows the alarm path past
-# 250 ps, and a slice without parasitics cannot be timed
+# 250 ps, a slice without parasitics cannot be timed, and the other
+# product's budget table is refused
 flat-timing-fault: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FAULT_DIR)
 	@$(PYTHON_EXE) scripts/target_faults.py capacitance $(TARGET_TOP_SPEF) $(FAULT_DIR)/rxs_top_heavy.spef --factor 10
@@ -263,6 +265,14 @@ flat-timing-fault: $(FLAT_TIMING_INPUTS)
 	@! $(PYTHON_EXE) scripts/timing_targets.py --group timing --title flat-timing-fault $(FAULT_DIR)/missing/flat_ss_func.log \
 	  > $(FAULT_DIR)/missing/targets.txt
 	$(call expect_fail,slice parasitics missing,flat\.ss\.func\.inputs,$(FAULT_DIR)/missing/targets.txt)
+	@mkdir -p $(FAULT_DIR)/budgets
+	@$(PYTHON_EXE) scripts/design_info.py designs/$(OTHER_PRODUCT)_slice.json sdc-join --out $(FAULT_DIR)/budgets/other.sdc
+	@tclsh scripts/port_budgets.tcl $(FAULT_DIR)/budgets/other.sdc $(FAULT_DIR)/budgets/other.csv $(OTHER_PRODUCT)
+	@cd $(FAULT_DIR)/budgets && \
+	  $(call fault_session,$(TARGET_TOP_SPEF),$(TARGET_SLICE_SPEF),$(FAULT_DIR)/budgets/other.csv)
+	@! $(PYTHON_EXE) scripts/timing_targets.py --group timing --title flat-timing-fault $(FAULT_DIR)/budgets/flat_ss_func.log \
+	  > $(FAULT_DIR)/budgets/targets.txt
+	$(call expect_fail,budget table of $(OTHER_PRODUCT),flat\.ss\.func\.budget_table,$(FAULT_DIR)/budgets/targets.txt)
 
 # A logic cell moved into the sensor halo. Before the top is routed its
 # placed DEF stands in, judged as if it were routed.
@@ -287,7 +297,7 @@ targets-clocks-fault: $(wildcard $(TARGET_SLICE_NETLIST)) $(TARGET_SLICE_SPEF)
 	@$(PYTHON_EXE) scripts/target_faults.py clock-leaf $(TARGET_SLICE_NETLIST) $(FAULT_DIR)/clocks/rxs_slice_leaf.v
 	@cd $(FAULT_DIR)/clocks && TIMING_LEVEL=slice TIMING_CORNER=ss SIGNOFF_MODE=func TIMING_LIBERTY="$(TIMING_LIBERTY_ss)" \
 	  TIMING_NETLISTS=$(FAULT_DIR)/clocks/rxs_slice_leaf.v TIMING_DESIGN=rxs_slice TIMING_SPEF=$(TARGET_SLICE_SPEF) \
-	  TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(TIMING_SDC_slice) TIMING_BUDGETS=$(SLICE_BUDGETS) \
+	  TIMING_BLOCK=rxs_slice TIMING_MACROS="$(TIMING_MACROS)" TIMING_SDC=$(TIMING_SDC_slice) TIMING_BUDGETS=$(SLICE_BUDGETS) TIMING_PRODUCT=$(PRODUCT) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(TIMING_SCRIPT) > slice_ss_func.log 2>&1 || true
 	@! $(PYTHON_EXE) scripts/timing_targets.py --group clocks --title targets-clocks-fault \
 	  $(FAULT_DIR)/clocks/slice_ss_func.log > $(FAULT_DIR)/clocks/targets.txt
