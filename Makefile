@@ -59,7 +59,7 @@ include tools/handoff.mk
 
 # ---------------------------------------------------------------- entry points
 .PHONY: help synth place ci ci-function ci-early ci-derivative queue-count-synth signoff signoff-rxs512 handoff \
-  handoff-rxs512
+  handoff-rxs512 config-drift config-drift-fault
 
 help:
 	@echo "make ci             checks of every landing (bench, mutants, slice placement, equivalence, early sign-off)"
@@ -87,6 +87,7 @@ ci:
 	$(MAKE) check-floorplan-slice-gp
 	$(MAKE) equivalence-slice-placed
 	$(MAKE) ci-early
+	$(MAKE) config-drift
 	$(MAKE) PRODUCT=rxs512 ci-derivative
 
 ci-function:
@@ -105,6 +106,31 @@ ci-derivative:
 	$(MAKE) queue-count-synth
 	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP_NAME)
 	signoff run signoff/$(SLICE_NAME).toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(SLICE_NAME)
+
+# The two products' sign-off configurations may differ only in the
+# product's own lines, whose budgets must equal each product's constraints
+DRIFT_DIR := build/checks/config_drift
+config_drift = $(PYTHON_EXE) scripts/config_drift.py
+drift_budgets = --release-budgets build/targets/slice_port_budgets.csv \
+  --derivative-budgets build/rxs512/targets/slice_port_budgets.csv
+
+config-drift:
+	@$(MAKE) --no-print-directory PRODUCT=rxs port-budgets
+	@$(MAKE) --no-print-directory PRODUCT=rxs512 port-budgets
+	$(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative signoff/rxs512_slice.toml
+	$(config_drift) --release signoff/rxs_top.toml --derivative signoff/rxs512_top.toml
+
+# A shared line changed in one product's copy, and a derivative budget
+# that its constraints do not hold
+config-drift-fault: config-drift
+	@mkdir -p $(DRIFT_DIR)
+	@sed 's/driver    = "BUFx2_ASAP7_75t_R"/driver    = "BUFx4_ASAP7_75t_R"/' signoff/rxs512_slice.toml > $(DRIFT_DIR)/driver.toml
+	@! $(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative $(DRIFT_DIR)/driver.toml > $(DRIFT_DIR)/driver.log
+	@grep -q "^drift: +driver" $(DRIFT_DIR)/driver.log && echo "fault found: port driver changed in one product"
+	@sed 's/input_ns  = \[0.0, 0.690\]/input_ns  = [0.0, 0.755]/' signoff/rxs512_slice.toml > $(DRIFT_DIR)/budget.toml
+	@! $(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative $(DRIFT_DIR)/budget.toml > $(DRIFT_DIR)/budget.log
+	@grep -q "desc_valid input budget 0.755 ns, the table gives 690 ps" $(DRIFT_DIR)/budget.log \
+	  && echo "fault found: derivative budget not in its constraints"
 
 queue-count-synth:
 	$(QUEUE_COUNT) --top rxs_slice $(SYNTH_DIR)/rxs_slice/synth.v

@@ -21,7 +21,7 @@ sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
 
 # ---------------------------------------------------------------- ports
 # The slice's port budgets are the project's, one for each pin group (the
-# plan, section 9.4): the top's side of each spine hop from the slice's mean
+# plan, section 5.6): the top's side of each spine hop from the slice's mean
 # clock arrival, in both modes. Inputs may change 20 ps before that arrival.
 # The first entry holds every port to the least budget, and one entry for
 # each pin group tightens it to the group's own.
