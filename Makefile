@@ -140,10 +140,9 @@ queue-count-synth:
 SIGNOFF_CHECKS := equivalence-slice-placed scan-shift-slice scan-shift-top x-check counter-carry refill-state \
                   flat-timing targets handoff-check
 
-# Release 1.0 is signed off with the release bars. The derivative's first
-# pass has open items, so its runs go without them.
+# Both products are signed off with the release bars
 SIGNOFF_FLAGS_rxs    := --release
-SIGNOFF_FLAGS_rxs512 :=
+SIGNOFF_FLAGS_rxs512 := --release
 
 signoff:
 	$(MAKE) synth
