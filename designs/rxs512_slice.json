@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/rxs512_slice/config.mk",
     "sdc": [
-      "constraints/rxs_slice.sdc",
-      "constraints/rxs512_slice_budgets.sdc"
+      "constraints/rxs_slice.sdc"
     ]
   },
   "goal": {

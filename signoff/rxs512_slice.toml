@@ -13,11 +13,11 @@ gds   = "build/rxs512/flow/rxs_slice/final/rxs_slice.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
+sdc  = ["constraints/rxs_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
+sdc  = ["constraints/rxs_slice.sdc"]
 
 # ---------------------------------------------------------------- ports
 # The slice's port budgets are the project's, one for each pin group (the
@@ -27,88 +27,88 @@ sdc  = ["constraints/rxs_slice.sdc", "constraints/rxs512_slice_budgets.sdc"]
 # each pin group tightens it to the group's own.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.530]
-output_ns = [0.0, 0.580]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # descriptor
 [[timing.port]]
 name      = "desc_valid"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.755]
 
 [[timing.port]]
 name      = "desc_replay"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.755]
 
 [[timing.port]]
 name      = "desc_qid*"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.755]
 
 [[timing.port]]
 name      = "desc_len*"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.755]
 
 [[timing.port]]
 name      = "desc_tag*"
-input_ns  = [0.0, 0.690]
+input_ns  = [0.0, 0.755]
 
 # refill response
 [[timing.port]]
 name      = "refill_rsp_valid"
-input_ns  = [0.0, 0.775]
+input_ns  = [0.0, 0.780]
 
 [[timing.port]]
 name      = "refill_rsp_qid*"
-input_ns  = [0.0, 0.775]
+input_ns  = [0.0, 0.780]
 
 [[timing.port]]
 name      = "refill_rsp_pool*"
-input_ns  = [0.0, 0.775]
+input_ns  = [0.0, 0.780]
 
 [[timing.port]]
 name      = "refill_rsp_addr*"
-input_ns  = [0.0, 0.775]
+input_ns  = [0.0, 0.780]
 
 # refill grant
 [[timing.port]]
 name      = "refill_req_grant"
-input_ns  = [0.0, 0.610]
+input_ns  = [0.0, 0.685]
 
 # register bus
 [[timing.port]]
 name      = "reg_valid"
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.705]
 
 [[timing.port]]
 name      = "reg_write"
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.705]
 
 [[timing.port]]
 name      = "reg_slice*"
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.705]
 
 [[timing.port]]
 name      = "reg_index*"
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.705]
 
 [[timing.port]]
 name      = "reg_wdata*"
-input_ns  = [0.0, 0.615]
+input_ns  = [0.0, 0.705]
 
 # settings
 [[timing.port]]
 name      = "slice_id*"
-input_ns  = [0.0, 0.725]
+input_ns  = [0.0, 0.790]
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.725]
+input_ns  = [0.0, 0.790]
 
 # reset
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.530]
+input_ns  = [0.0, 0.540]
 
 # record
 [[timing.port]]
@@ -122,44 +122,44 @@ output_ns = [0.0, 0.885]
 # credit
 [[timing.port]]
 name      = "credit_return"
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.705]
 
 # replay
 [[timing.port]]
 name      = "replay_request"
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.730]
 
 # pause
 [[timing.port]]
 name      = "pause_queue*"
-output_ns = [0.0, 0.660]
+output_ns = [0.0, 0.685]
 
 # refill request
 [[timing.port]]
 name      = "refill_req_valid"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name      = "refill_req_queue*"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name      = "refill_req_pool*"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.725]
 
 # refill full
 [[timing.port]]
 name      = "refill_rsp_full"
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.600]
 
 # register answer
 [[timing.port]]
 name      = "reg_ack"
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.760]
 
 [[timing.port]]
 name      = "reg_rdata*"
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.760]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
