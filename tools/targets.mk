@@ -104,9 +104,15 @@ SLICE_BUDGETS := $(TARGETS_DIR)/slice_port_budgets.csv
 .PHONY: port-budgets
 port-budgets: $(SLICE_BUDGETS)
 
-$(SLICE_BUDGETS): $(SLICE_SDC) $(PROJECT_DIR)/scripts/port_budgets.tcl
+# Written on every call and replaced only when its text changes, since the
+# product's SDC can change by name as well as by content
+$(SLICE_BUDGETS): $(SLICE_SDC) $(PROJECT_DIR)/scripts/port_budgets.tcl budgets-force
 	@mkdir -p $(@D)
-	@tclsh $(PROJECT_DIR)/scripts/port_budgets.tcl $< $@.part $(PRODUCT) && mv $@.part $@
+	@tclsh $(PROJECT_DIR)/scripts/port_budgets.tcl $< $@.part $(PRODUCT)
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+.PHONY: budgets-force
+budgets-force:
 
 # ----------------------------------------------------------------------------
 # Timing sessions: one for each level, corner and mode
