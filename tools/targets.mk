@@ -319,3 +319,16 @@ targets-bench-fault:
 	$(call expect_fail,latency of 12 cycles,bench\.latency_cycles,$(FAULT_DIR)/bench.log)
 
 targets-faults: flat-timing-fault targets-layout-fault targets-netlist-fault targets-clocks-fault targets-bench-fault
+
+# ----------------------------------------------------------------------------
+# clk arrivals of the top's flops by tree root, at SS on the routed top
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-roots
+clock-roots: $(TARGET_TOP_FILES)
+	@mkdir -p $(TIMING_DIR)
+	@cd $(TIMING_DIR) && ROOTS_LIBERTY="$(TIMING_LIBERTY_ss) $(SLICE_VIEW_ss)" ROOTS_NETLIST=$(TARGET_TOP_NETLIST) \
+	  ROOTS_SPEF=$(TARGET_TOP_SPEF) ROOTS_SDC=$(TIMING_SDC_top) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(PROJECT_DIR)/scripts/clock_roots.tcl > clock_roots.log 2>&1
+	@sed -n '/^clk: /,$$p' $(TIMING_DIR)/clock_roots.log
+	@grep -q "^clk: " $(TIMING_DIR)/clock_roots.log
