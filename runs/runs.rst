@@ -100,10 +100,22 @@ rxs512-slice-route-1  routed, GDS       +12.5  0      +3.0   --       0      27,
 rxs512-top-route-1    detailed route    --     --     --     8        61,026 342,355
 rxs512-top-route-2    routed, GDS       -20.6  -481.1 +7.0   5        150    342,355
 rxs512-top-route-3    routed, GDS       +30.2  0      +13.1  8        0      342,355
+rxs512-slice-route-2  routed, GDS       +30.7  0      +7.7   --       0      27,831
+rxs512-top-route-4    routed, GDS       -36.0  -117.0 +16.5  6        0      342,355
+rxs512-top-route-5    detailed route    -107.1 --     --     5        72,437 342,355
+rxs512-slice-route-3  routed, GDS       +19.9  0      +14.8  --       0      27,831
+rxs512-top-route-6    detailed route    -84.5  -84.5  --     4        73,690 342,355
+rxs512-slice-route-4  routed, GDS       +18.8  0      +17.4  --       0      27,831
+rxs512-top-route-7    detailed route    -79.7  -2,349 --     4        77,057 342,355
 ===================== ================= ====== ====== ====== ======== ====== =======
 
 rxs512-top-route-1 stopped in the detailed route, and rxs512-top-route-2
 gives the flow's own timing of its layout, which flat timing did not read.
+rxs512-slice-route-2 to -4 and rxs512-top-route-4 to -7 were laid out on
+the derivative's re-derived port budgets (records rxs512-top-route-4, -5
+and -6): their slice figures are the flow's function mode, and the tops
+that stopped in the detailed route give their global route's setup. None
+of these tops closed, and release 1.1 rebuilt the first pass's layouts.
 The sign-off runs of rxs512-slice-route-1 and rxs512-top-route-3, and the
 project's checks on them, are in the record rxs512-signoff-1: both levels
 gave SIGNOFF PASS (top setup +22.7 ps at SS, hold +11.9 ps at FF).
