@@ -127,9 +127,11 @@ config-drift-fault: config-drift
 	@sed 's/driver    = "BUFx2_ASAP7_75t_R"/driver    = "BUFx4_ASAP7_75t_R"/' signoff/rxs512_slice.toml > $(DRIFT_DIR)/driver.toml
 	@! $(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative $(DRIFT_DIR)/driver.toml > $(DRIFT_DIR)/driver.log
 	@grep -q "^drift: +driver" $(DRIFT_DIR)/driver.log && echo "fault found: port driver changed in one product"
-	@sed 's/input_ns  = \[0.0, 0.690\]/input_ns  = [0.0, 0.755]/' signoff/rxs512_slice.toml > $(DRIFT_DIR)/budget.toml
-	@! $(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative $(DRIFT_DIR)/budget.toml > $(DRIFT_DIR)/budget.log
-	@grep -q "desc_valid input budget 0.755 ns, the table gives 690 ps" $(DRIFT_DIR)/budget.log \
+	@sed '/name      = "desc_valid"/{n;s/input_ns  = \[0.0, [0-9.]*\]/input_ns  = [0.0, 0.999]/}' \
+	  signoff/rxs512_slice.toml > $(DRIFT_DIR)/budget.toml
+	@! $(config_drift) $(drift_budgets) --release signoff/rxs_slice.toml --derivative $(DRIFT_DIR)/budget.toml \
+	  > $(DRIFT_DIR)/budget.log
+	@grep -q "desc_valid input budget 0.999 ns, the table gives" $(DRIFT_DIR)/budget.log \
 	  && echo "fault found: derivative budget not in its constraints"
 
 queue-count-synth:
