@@ -368,3 +368,79 @@ check that covers each finding and its outcome.
      - rxs512-top-route-1 to 3: the pause turn overflowed no gcell in any
        global route, and the sensor cut 3, 1 and 4 gcells, which the
        detailed route of rxs512-top-route-3 cleared
+
+6. Review of the derivative's first full pass
+=============================================
+
+The derivative's first full pass (README, the plan's section 9, the
+record rxs512-signoff-1, its design files, sign-off configurations and
+layout pictures) was reviewed without a flow run. The findings and their
+outcomes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's section 9.4 derives the derivative's slice budgets, but
+       the slice was laid out and signed off on release 1.0's, so the
+       hand-off budgets and the signed-off slice would disagree once the
+       derived ones were handed off.
+     - high
+     - The product's design file lists its constraints, and a budget SDC
+       read after release 1.0's was tried. The derived budgets, a raised
+       reset budget and an even split of each group's spare time were
+       each laid out. No top on them closed, and trials with swapped
+       slice views tied the top's result to the slice's layout. Release
+       1.1 keeps release 1.0's budgets for the derivative, so the hand-off
+       budgets and the signed-off slice agree. The budget table names its
+       product, and flat timing refuses another product's table. The
+       derivative's own budgets stay open (signoff/pending).
+     - rxs512-top-route-4 to -7; make PRODUCT=rxs512 flat-timing-fault
+       (budget table of rxs refused); release-5
+   * - S2
+     - The derivative's sign-off ran stage by stage in its layouts' build,
+       without the release bars and without a clean clone.
+     - high
+     - Release 1.1 from a clean clone with make signoff-rxs512, which now
+       runs the sign-off command with --release, and the SHA-256 of the
+       final files recorded.
+     - release-5
+   * - S3
+     - A comment in the top's pause unit names 512 queues, which is wrong
+       for release 1.0.
+     - low
+     - The banner names the queue parameter. Release 1.0's rebuilt final
+       DEF and netlists equal release-3's.
+     - release-5
+   * - S4
+     - The two products' sign-off configurations repeat most of their
+       lines, so a change to one can miss the other.
+     - medium
+     - make config-drift, in CI, fails on any difference but the
+       product's own lines, and holds the slice budgets of each
+       configuration to its product's constraints. It was seen failing on
+       a planted driver change and a planted budget (make
+       config-drift-fault), and once on a stale budget table.
+     - make config-drift and config-drift-fault
+   * - S5
+     - The derivative slice's hold is +1.7 ps at FF (desc_qid[2] to
+       in_valid), and the top's clk skew rose from 28.0 to 41.2 ps,
+       without a stated cause.
+     - medium
+     - The slice's hold is set by the clock. An input may change 20 ps
+       before the slice's mean arrival, in_valid's register is clocked
+       35 ps after it, and the 71 ps path has no hold buffer. The budgets
+       change only maximum delays. On a slice laid out on the derived
+       budgets the path had +19.0 ps, from its new tree and repair. The
+       top's skew is set by the bottom strip's free-running branch, 35 ps
+       before the mean, which the tree script's padding left 38.6 ps short
+       of its level. Padding ahead of the free buffers was tried and not
+       kept, because other branches moved as far.
+     - release-5; rxs512-top-route-8 (41.2 ps against 32.8 and 37.2 ps
+       in the trials)

@@ -13,16 +13,32 @@ middle of the spine. The DPU places two engines. Each engine is a complete
 rxs_top with its own ports, its own sensor and its own sensor supply bumps.
 
 The block is built as two products from the same RTL: release 1.0, which
-serves 384 queues (48 a slice), and the 512-queue derivative rxs512 (64 a
-slice). A chip holds one of the two, so both of its engines are the same
-product. At the ports the products differ only in the width of
-pause_queue, 384 bits in release 1.0 and 512 in rxs512 (48 and 64 at each
-slice), which gives rxs512's top 128 more signal pins and its slice 16
-more. The module and cell names are rxs_top and rxs_slice in both
-products, so the hand-off folders and their manifests name the product,
-and the CONFIG register reads the queue count (interface manual, sections
-1 and 7.1). The outline, pin places and figures in this document are
-release 1.0's, and rxs512's come from its own runs.
+serves 384 queues (48 a slice), and release 1.1, the 512-queue derivative
+rxs512 (64 a slice). A chip holds one of the two, so both of its engines
+are the same product. The module and cell names are rxs_top and rxs_slice
+in both products, so the hand-off folders and their manifests name the
+product. The products differ at the ports as listed below. The outline,
+pin places and figures in this document are release 1.0's unless a row or
+paragraph names rxs512.
+
+=================== ============================= =============================
+Item                Release 1.0 (rxs)             Release 1.1 (rxs512)
+=================== ============================= =============================
+Hand-off folder     build/handoff/                build/rxs512/handoff/
+pause_queue, top    384 bits                      512 bits
+pause_queue, slice  48 bits                       64 bits
+Signal pins         top 2,282, slice 731          top 2,410, slice 747
+CONFIG register     0x0000_0830 (48 queues a      0x0000_0840 (64 queues a
+                    slice, eight slices)          slice, eight slices)
+Slice port budgets  section 6.2                   the same as release 1.0's
+Top outline (um)    337.986 x 1,027.620           341.442 x 1,040.580
+Slice outline (um)  117.936 x 234.900             119.664 x 238.140
+=================== ============================= =============================
+
+The derivative's slice budgets were derived again from its own layouts
+(the plan, section 9.4), but no top laid out on them closed, so release
+1.1 hands off release 1.0's budgets in its slice_port_budgets.csv. Every
+other port, clock and reset rule of this document holds for both products.
 
 The levels are listed below with their current layout and sign-off.
 
@@ -35,15 +51,17 @@ Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  rel
                                                                              PASS on 29 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
-Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    rxs512-signoff-1,
-                                                              route-3        PASS on 29 checks
-Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  rxs512-signoff-1,
-                                                              route-1        PASS on 27 checks
+Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-5,
+                                                              route-3        PASS on 31 checks
+Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-5,
+                                                              route-1        PASS on 30 checks
 ============= ============== ==================== =========== ============== ====================
 
 Release-4 rebuilt release 1.0's layouts byte for byte from a clean clone
 of commit 7aa89e5 and signed both levels off again with the release bars.
-The derivative rxs512 is through its first pass and is not released.
+Release 1.1, the derivative rxs512, is commit 3d9f5cd: release-5 ran make
+signoff-rxs512 from a clean clone of it, with the release bars, and both
+levels gave SIGNOFF PASS.
 
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends

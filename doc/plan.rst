@@ -384,7 +384,7 @@ Slice core (um)     116.208 x 232.740    117.936 x 235.980
 Slice die (um)      117.936 x 234.900    119.664 x 238.140
 Planned utilization 52.3%                52.7%
 Top die (um)        337.986 x 1,027.620  341.442 x 1,040.580
-Top die area (um2)  347,321              355,305
+Top die area (um2)  347,321              355,298
 =================== ==================== ====================
 
 9.3 Top floorplan
@@ -451,32 +451,48 @@ record group, whose slice side kept 5.3 ps in release 1.0, keeps its
 budget, and the top absorbs the far pair's longer hop. Every other group's
 budget is its top share plus 30 ps, rounded up to 5 ps.
 
-=================== ========== ============ ============ ============ ==========
-Group               Release    Top share    Slice side   Derived      Worst
-                    1.0 budget rxs512 (ps)  rxs512 (ps)  budget (ps)  instance
-=================== ========== ============ ============ ============ ==========
-descriptor          755        659.9        320.0        690          slice 6
-refill_response     780        742.6        299.9        775          slice 1
-refill_grant        685        577.6        250.9        610          slice 1
-register_bus        705        584.9        307.6        615          slice 6
-settings            790        693.9        270.9        725          slice 6
-reset               540        496.4        225.6        530          slice 0
-record              885        805.8        245.8        885 (kept)   slice 6
-credit              705        643.1        244.6        675          slice 7
-replay              730        575.7        262.5        610          slice 7
-pause               685        627.2        338.5        660          slice 7
-refill_request      725        617.2        289.3        650          slice 0
-refill_full         600        547.6        248.6        580          slice 1
-register_answer     760        644.2        275.8        675          slice 0
-=================== ========== ============ ============ ============ ==========
-
 The slice side is the worst instance's time from the slice's mean clock
 arrival to its pin for an output, and from its pin to the capturing
-register for an input, against the 1,141 ps less the budget. The first
-pass was laid out and signed off on release 1.0's budgets, which every
-group meets on every instance: the record group keeps 10.2 ps on the
-slice's side and 79.2 ps on the top's, against release 1.0's 5.3 ps and
-44.1 ps, because the derivative's slice delivers its record earlier. The
-derived budgets are all at or below release 1.0's, so they give the slice
-more room and ask nothing more of the top's first layout. They are taken
-into the derivative's constraints with its next slice layout.
+register for an input, against the 1,141 ps less the budget. On the first
+pass, laid out and signed off on release 1.0's budgets, every group met
+them on every instance: the record group kept 10.2 ps on the slice's side
+and 79.2 ps on the top's.
+
+The derived budgets were laid out in rxs512-top-route-4, and the shares on
+that layout are listed beside them. Its reset share rose from 496.4 ps to
+651.3 ps, on a poorly buffered branch to the third pair, and the far miss
+held back the top's whole repair. A reset budget of 685 ps (that share
+plus 30 ps), and then an even split of every group's spare time between
+the two sides, were laid out as well (rxs512-top-route-6). No top on these
+budgets routed. Trials with swapped slice views showed that the top
+closes with the first pass's slice whatever the budgets, and fails with
+any slice laid out again on new budgets. Those slices built clock trees
+about 32 ps deeper, and the top's repair left its long spine paths as
+chains of small inverters. Release 1.1 therefore keeps release 1.0's
+budgets for the derivative. The table gives the values in ps.
+
+=================== ======== ====== ====== ======== ====== ====== ======
+Group               Release  First pass    Derived  route-4       Even
+                    1.0      top    slice  budget   top    slice  split
+=================== ======== ====== ====== ======== ====== ====== ======
+descriptor          755      659.9  320.0  690      633.9  360.5  740
+refill_response     780      742.6  299.9  775      779.6  244.2  790
+refill_grant        685      577.6  250.9  610      495.2  236.9  735
+register_bus        705      584.9  307.6  615      606.9  271.9  710
+settings            790      693.9  270.9  725      648.9  252.4  780
+reset               540      496.4  225.6  530      651.3  214.9  705
+record              885      805.8  245.8  885      888.7  249.9  885
+credit              705      643.1  244.6  675      569.9  247.3  770
+replay              730      575.7  262.5  610      483.3  296.3  725
+pause               685      627.2  338.5  660      593.9  362.4  715
+refill_request      725      617.2  289.3  650      639.0  348.2  735
+refill_full         600      547.6  248.6  580      473.6  246.2  720
+register_answer     760      644.2  275.8  675      670.8  326.9  755
+=================== ======== ====== ====== ======== ====== ====== ======
+
+The route-4 columns are the worst instance's shares on rxs512-top-route-4
+and rxs512-slice-route-2, which missed the derived budget in the reset,
+refill response and record groups. The even split is half of the first
+pass's spare time added to its top share, rounded to 5 ps, with the record
+group kept. Release 1.1's layouts are the first pass's, so its shares are
+those of the first pass columns.

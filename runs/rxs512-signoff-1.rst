@@ -44,7 +44,7 @@ Top power with slices (mW)      386.1              389.4
 Slice cells after synthesis     26,837             29,937
 Top cells after synthesis       15,568             16,159
 Slice die (um2)                 27,703             28,497
-Top die (um2)                   347,321            355,305
+Top die (um2)                   347,321            355,298
 Throughput (Mpps)               850.3              850.3
 Latency (cycles)                6                  6
 =============================== ================== ==================

@@ -9,7 +9,7 @@ The top of the derivative was laid out around eight 64-queue slices
 (rxs512-slice-route-1) by release 1.0's scripts and settings, on eight
 threads, at commit d865492. The die follows from the slice's abstract: two
 columns of 119.664 x 238.140 um slices, the 90 um spine, 6 um channels and
-the 54 um and 16 um strips give 341.442 x 1,040.580 um (355,305 um2), against
+the 54 um and 16 um strips give 341.442 x 1,040.580 um (355,298 um2), against
 release 1.0's 337.986 x 1,027.620 um.
 
 2. Floorplan
