@@ -77,13 +77,17 @@ release-1 561a725 slice FAIL (1), top FAIL (4)  not run            stopped
 release-2 832783c slice PASS, top PASS          not run            stopped
 release-3 80a1f10 slice PASS, top PASS          all passed         2 h 11 min
 release-4 7aa89e5 slice PASS, top PASS, release all passed         see record
+release-5 3d9f5cd rxs512_slice PASS, rxs512_top all passed         2 h 11 min
+                  PASS, release
 ========= ======= ============================= ================== ==========
 
 Release-2, release-3 and release-4 rebuilt the layouts of slice-route-4
 and top-route-15 byte for byte. Release-4 ran the sign-off with the release
 bars, and its top's sign-off ran a second time in the same build after an
 out-of-memory stop (89 min for make signoff, 82 min for the top's sign-off
-again).
+again). Release-5 is make signoff-rxs512, release 1.1, which rebuilt the
+layouts of rxs512-slice-route-1 and rxs512-top-route-3, and in the same
+clone release 1.0's layouts byte for byte.
 
 4. Derivative runs
 ==================

@@ -8,9 +8,9 @@ addresses are cached on chip, eight per queue and pool, and fetched four at
 a time from the DMA read engine. Eight hardened slices of 48 queues (384
 queues in all) stand around a vertical spine with the power team's supply
 sensor in its middle. The block holds 48 SRAMs and is built in ASAP7 for
-850 MHz at the slow corner. The same repository builds a derivative,
-rxs512, whose slices serve 64 queues each (512 queues), from the same RTL
-with one define.
+850 MHz at the slow corner. The same repository builds release 1.1, the
+derivative rxs512, whose slices serve 64 queues each (512 queues), from the
+same RTL with one define.
 
 <img src="doc/images/rxs_top_routed.png" alt="Routed top: eight slices round the spine, the sensor at mid-spine, the bottom and top strips" width="160">
 
@@ -22,21 +22,32 @@ Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off. One `make signoff` from a clean clone of commit
-7aa89e5 (run release-4) gave SIGNOFF PASS for rxs_slice and rxs_top with
-the release bars (`signoff run --release`, which also plants the two
-release faults), and every project check passed on the same layouts: the
-placed slice's equivalence with the RTL, the scan shift of the slice and of
-the top's 12 chains, the unknown-value check, the counter carry test, flat
-timing across both levels (610 targets, both modes, SS and FF, every slice
-pin group on every instance, the alarm and the fabric), the target checks
-(93) and the hand-off check (153). The run rebuilt the final DEF and
-netlists of release 1.0 (release-3, commit 80a1f10) byte for byte, so every
-figure below is the same in both runs. signoff/pending holds no item of
-release 1.0.
+Both products are signed off, each from one run of its sign-off target in
+a clean clone, with the release bars (`signoff run --release`, which also
+plants each level's release faults).
 
-The 512-queue derivative is through its first full pass and is not signed
-off (section The 512-queue derivative below).
+- Release 1.0 (rxs, 384 queues) is commit 80a1f10 (run release-3). Its
+  final DEF and netlists were rebuilt byte for byte from clean clones of
+  later commits in release-4 and release-5.
+- Release 1.1 (rxs512, 512 queues) is commit 3d9f5cd (run release-5). `make
+  signoff-rxs512` gave SIGNOFF PASS for rxs512_slice and rxs512_top, and
+  every project check passed with the line `queues: 512`: the placed
+  slice's equivalence with the RTL, the scan shift of the slice and of the
+  top's 12 chains, the unknown-value check, the counter carry and refill
+  state tests, flat timing across both levels, the target checks and the
+  hand-off check. make handoff-check-fault, on a second build of the
+  same commit, saw each of its 17 planted faults caught.
+
+Open items:
+- The derivative's own slice port budgets (plan, section 9.4) did not
+  close: no top laid out on them routed with its timing met. Release 1.1
+  keeps release 1.0's budgets, and signoff/pending lists the item.
+- The derivative top's clk skew is 41.2 ps at SS, within the plan's
+  58.8 ps, set by the bottom strip's free-running branch (record
+  rxs512-top-route-8). A balance on the routed top is not built.
+- Only static IR drop is analysed.
+
+## Release 1.0 (rxs, 384 queues)
 
 The targets of the specification are listed below against release 1.0's
 figures of release-3 on commit 80a1f10, which release-4 reproduced.
@@ -78,8 +89,6 @@ figures of release-3 on commit 80a1f10, which release-4 reproduced.
 Figures that rest on the SRAMs' typical-only Liberty (the SRAM lead, power
 and IR drop with SRAMs) are estimates, as the sign-off reports note.
 
-## Release 1.0
-
 Release 1.0 is commit 80a1f10, and its record is runs/release-3.rst, with
 the SHA-256 of its final DEF and netlists. release-4 (runs/release-4.rst)
 rebuilt the same files from a clean clone of a later commit, which builds
@@ -94,49 +103,52 @@ The points below are known and not open items:
   within its bar, and is killed by the counter carry test.
 - Only static IR drop was analysed.
 
-## The 512-queue derivative
+## Release 1.1 (rxs512, 512 queues)
 
 rxs512 sets 64 queues a slice, so the engine serves all 512 queues of the
 specification. It is built from the same RTL and scripts with
 `RXS_QUEUES_PER_SLICE=64` in `designs/rxs512_slice.json` and
 `designs/rxs512_top.json`, under the sign-off names rxs512_slice and
 rxs512_top, in `build/rxs512/`. Its outline, floorplan and port budgets are
-in the plan, section 9, and its runs in `runs/runs.rst`, section 4.
+in the plan, section 9, its runs in `runs/runs.rst`, section 4, and what
+differs at its ports in the integration notes, section 1.
 
 <img src="doc/images/rxs512_top_routed.png" alt="Routed top of the derivative" width="120">
 
-The first full pass gave the figures below (runs rxs512-slice-route-1,
-rxs512-top-route-3 and rxs512-signoff-1: the layouts of commit 8a8cb4a,
-judged and checked at commits 8a8cb4a to 7dd9eeb, whose later changes
-touch no input of the layouts).
+The targets are listed below against release 1.1's figures of release-5
+on commit 3d9f5cd. Its layouts are those of rxs512-slice-route-1 and
+rxs512-top-route-3, which release-5 rebuilt.
 
-| Figure | Specification | Measured | Run |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rxs512-signoff-1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the levels check on the slice's run | rxs512-signoff-1 |
-| clk, function mode, SS | 850 MHz, setup uncertainty 35 ps | slice +21.2 ps, top +22.7 ps (fabric middle hop); response gate +29.1 ps | rxs512-signoff-1 |
-| Hold, FF | uncertainty 8 ps | slice +1.7 ps, top +11.9 ps | rxs512-signoff-1 |
-| Flat timing, both levels | setup and hold met | setup +30.2 ps at SS, hold +13.1 ps at FF, 610 targets | rxs512-top-route-3, flat timing |
-| Slice port budgets | per pin group (plan, section 9.4) | every group on every instance inside release 1.0's budgets; record group 10.2 ps on the slice's side, 79.2 ps on the top's | rxs512-top-route-3, flat timing |
-| Droop alarm | 250 ps | 219.5 ps at SS, 180.4 ps at FF | rxs512-top-route-3, flat timing |
-| Fabric bus ports | 450 ps | fabric_in +64.1 ps, fabric_out +49.1 ps at SS | rxs512-top-route-3, flat timing |
-| Clock skew, clk | 58.8 ps | slice 17.4, top 41.2, flat 39.5 ps at SS | rxs512-signoff-1, target checks |
-| Throughput, latency | 850 Mpps, at most 11 cycles | 850.3 Mpps, 6 cycles | rxs512-signoff-1, bench |
-| SLVT share | at most 32% | slice 0%, top 30.0%, flat 4.5% | rxs512-signoff-1, target checks |
-| Static IR drop, slice | 1.0% | VDD 0.29%, VSS 0.42% | rxs512-signoff-1 |
-| Static IR drop, top | 2.0% per rail | VDD 1.43%, VSS 1.74%, VDDA 0.61%, VSSA 0.69% | rxs512-signoff-1 |
-| Power | | slice 44.0 mW, top with its slices 389.4 mW | rxs512-signoff-1 |
-| Size | about 27,000 cells a slice, 14,000 of the top | 29,937 and 16,159 after synthesis | rxs512-signoff-1 |
-| Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell | 53.4%, 6.08 and 6.07 um, 0 cells | rxs512-signoff-1, target checks |
-| Die area | | slice 28,497 um2, top 355,305 um2 | rxs512-signoff-1 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks | rxs512-signoff-1 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | release-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 31 checks, the levels check on the slice's run | release-5 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks; each of 17 planted faults caught | release-5; the faults on a second build of 3d9f5cd |
+| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | slice +21.2 ps, top +22.7 ps (fabric middle hop); response gate +29.1 ps | release-5, sign-off of each level |
+| Hold, FF | uncertainty 8 ps | slice +1.7 ps, top +11.9 ps | release-5, sign-off of each level |
+| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +23.2 ps | release-5, flat timing |
+| Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | release-5, top sign-off and scan shift |
+| Slice port budgets | per pin group, release 1.0's (plan, sections 5.6 and 9.4) | every group on every instance inside its budget; record group 10.2 ps on the slice's side, 79.2 ps on the top's | release-5, flat timing |
+| Flat timing, both levels with extracted parasitics | setup and hold met | setup +30.2 ps at SS, hold +13.1 ps at FF, 610 targets | release-5, flat timing |
+| Droop alarm to the bottom edge | 250 ps | 219.5 ps at SS, 180.4 ps at FF | release-5, flat timing |
+| Fabric bus ports | 450 ps | fabric_in +64.1 ps, fabric_out +49.1 ps at SS | release-5, flat timing |
+| Clock skew, clk | 5% of the period (58.8 ps) | slice 17.4, top 41.2, flat 39.5 ps at SS; 12.3, 30.4, 46.1 ps at FF | release-5, target checks |
+| Latency, throughput | at most 11 cycles; 850 Mpps | 6 cycles, every slice; 850.3 Mpps | release-5, bench |
+| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.5% | release-5, target checks |
+| Static IR drop, slice | 1.0% of 3% | VDD 0.29%, VSS 0.42% | release-5, slice sign-off |
+| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 1.43%, VSS 1.74%, VDDA 0.61%, VSSA 0.69% | release-5, top sign-off |
+| Power, 4 mW per SRAM included | | slice 44.0 mW, top with its slices 389.4 mW | release-5, sign-off of each level |
+| Size | about 27,000 cells a slice, 14,000 of the top | 29,937 and 16,159 after synthesis | release-5 |
+| Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell | 53.4%, 6.08 and 6.07 um, 0 cells | release-5, target checks |
+| Die area, slice | at most 28,600 um2 | 28,497 um2 | release-5, slice sign-off |
+| Die area, top | at most 356,000 um2 | 355,298 um2 | release-5, top sign-off |
 
-The derivative is not signed off. Its sign-off ran without the release
-bars and not from a clean clone, and the slice port budgets derived again
-from its layouts (the plan, section 9.4) are not yet in its constraints.
-Its thinnest margin is the slice's hold of +1.7 ps at FF (desc_qid[2] to
-the input register). Nothing of the first pass failed, so signoff/pending
-holds no item of the derivative either.
+Release 1.1 is commit 3d9f5cd, and its record is runs/release-5.rst, with
+the SHA-256 of its final DEF and netlists. `make handoff-rxs512` writes its
+views into `build/rxs512/handoff/`. Its thinnest margins are the slice's
+hold of +1.7 ps at FF (desc_qid[2] to the input register, whose clock runs
+35 ps after the slice's mean arrival) and the record group's 10.2 ps on
+the slice's side.
 
 ## Tools
 
@@ -158,8 +170,11 @@ The test command, which CI runs from an empty build folder:
 For release 1.0 it synthesizes both levels, runs the bench with coverage
 and mutants, the slice flow through global placement with its floorplan and
 scan checks, the equivalence of the placed slice netlist with the RTL, and
-the early sign-off check of both levels. For the derivative it runs the
-synthesis of both levels with their queue-count check and the bench. `make
+the early sign-off check of both levels. It then holds the two products'
+sign-off configurations to each other (`make config-drift`: they may differ
+only in the product's own lines, and each slice's budgets must equal its
+constraints), and for the derivative it runs the synthesis of both levels
+with their queue-count check and the bench. `make
 model` runs the protocol models, `make synth` and `make place` build both
 levels, `make signoff` rebuilds every level of release 1.0 from a clean
 checkout to GDS, writes the hand-off views and runs the sign-off command
@@ -167,7 +182,7 @@ with the release bars and the project's own checks, and `make handoff`
 builds the hand-off views of the slice, the top and the sensor in
 `build/handoff/`, each with a manifest of its files, their sources, the
 product and the commit. `make signoff-rxs512` and `make handoff-rxs512` do
-the same for the derivative, and `PRODUCT=rxs512` on the command line runs
+the same for release 1.1, and `PRODUCT=rxs512` on the command line runs
 any single stage or check on it. The flow draws its layout pictures into
 `build/images/` (`build/rxs512/images/`), and `make images` copies them
 into `doc/images/`.
