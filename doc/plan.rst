@@ -464,11 +464,11 @@ that layout are listed beside them. Its reset share rose from 496.4 ps to
 held back the top's whole repair. A reset budget of 685 ps (that share
 plus 30 ps), and then an even split of every group's spare time between
 the two sides, were laid out as well (rxs512-top-route-6). No top on these
-budgets routed. Trials with swapped slice views showed that the top
-closes with the first pass's slice whatever the budgets, and fails with
-any slice laid out again on new budgets. Those slices built clock trees
-about 32 ps deeper, and the top's repair left its long spine paths as
-chains of small inverters. Release 1.1 therefore keeps release 1.0's
+budgets routed. In trials with swapped slice views, the top closed with
+the first pass's slice on the even split, and missed at the global route
+with the slice laid out on the even split even on release 1.0's budgets.
+The slices laid out again built clock trees about 32 ps deeper, and the
+top's repair left its long spine paths as chains of small inverters. Release 1.1 therefore keeps release 1.0's
 budgets for the derivative. The table gives the values in ps.
 
 =================== ======== ====== ====== ======== ====== ====== ======

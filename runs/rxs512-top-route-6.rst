@@ -69,15 +69,17 @@ rxs512-slice-route-4            release 1.0's budgets          global route -113
 (even split)                                                   59 endpoints
 =============================== ============================== ==========================
 
-The top closes or not with the slice's layout, whatever the budgets. The
-three slices laid out on new budgets each built a clock tree about 32 ps
-deeper than rxs512-slice-route-1's (latency 398 to 410 ps against 367 to
-380 ps, slew at a register 65.9 ps against 54.8 ps), from synthesized
-netlists of 29,753 to 29,934 cells against 29,943. The top's repair then
-left long spine paths (the reset to a far pair, the register answers to
-the bridge) as chains of small inverters about 20 um apart, about twice as
-slow as on rxs512-top-route-3, and the larger repair filled the sensor
-cut.
+In these trials the slice's layout decided the top's result, not the
+budget table. The slices laid out on new budgets whose trees were read
+(rxs512-slice-route-2 and -4) arrive 33 to 36 ps later than
+rxs512-slice-route-1's (mean flop arrival at SS 375.1 and 371.9 ps against
+339.1 ps; on -4 a latency of 398 to 410 ps against 367 to 380 ps and a
+slew at a register of 65.9 ps against 54.8 ps). Their synthesized netlists
+have 29,934 and 29,753 cells against 29,943. On those slices the top's
+repair left long spine paths (the reset to a far pair, the register
+answers to the bridge) as chains of small inverters about 20 um apart,
+near twice as slow as on rxs512-top-route-3, and the sensor cut held 745
+to 747 nets on M7 against 691.
 
 4. Outcome
 ==========
