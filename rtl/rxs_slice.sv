@@ -77,7 +77,7 @@ module rxs_slice
   logic                        tail_small;
   logic                        tail_medium;
   logic [2:0]                  slice_number;
-  logic [LEN_WIDTH-1:0]        large_size;
+  logic [LEN_WIDTH-1:0]        in_first;
   logic [5:0]                  watermark;
 
   logic [2:0]                  head_small;
@@ -145,6 +145,7 @@ module rxs_slice
   logic [1:0]                  result_buffers;
   logic [LOCAL_QID_WIDTH-1:0]  result_queue;
   logic [LEN_WIDTH-1:0]        result_len;
+  logic [LEN_WIDTH-1:0]        result_first;
   logic [TAG_WIDTH-1:0]        result_tag;
   logic [2:0][ADDR_WIDTH-1:0]  result_address;
   logic [2:0][1:0]             result_pool;
@@ -199,8 +200,8 @@ module rxs_slice
     .fits_two_large  (fits_two_large),
     .tail_small      (tail_small),
     .tail_medium     (tail_medium),
+    .in_first        (in_first),
     .slice_number    (slice_number),
-    .large_size      (large_size),
     .watermark       (watermark)
   );
 
@@ -379,6 +380,7 @@ module rxs_slice
     .head_large     (head_large),
     .in_queue       (in_queue),
     .in_len         (in_len),
+    .in_first       (in_first),
     .in_tag         (in_tag),
     .read_words     (read_words),
     .result_valid   (result_valid),
@@ -386,6 +388,7 @@ module rxs_slice
     .result_buffers (result_buffers),
     .result_queue   (result_queue),
     .result_len     (result_len),
+    .result_first   (result_first),
     .result_tag     (result_tag),
     .result_address (result_address),
     .result_pool    (result_pool)
@@ -395,12 +398,12 @@ module rxs_slice
     .clk            (clk),
     .rst_n          (reset_n),
     .slice_number   (slice_number),
-    .large_size     (large_size),
     .result_valid   (result_valid),
     .result_status  (result_status),
     .result_buffers (result_buffers),
     .result_queue   (result_queue),
     .result_len     (result_len),
+    .result_first   (result_first),
     .result_tag     (result_tag),
     .result_address (result_address),
     .result_pool    (result_pool),

@@ -48,16 +48,22 @@ module rxs_slice_input
   output logic                        tail_small,
   output logic                        tail_medium,
 
+  // ---------------------------------------------------------------- leading fragment
+  output logic [LEN_WIDTH-1:0]        in_first,
+
   // ---------------------------------------------------------------- registered settings
   output logic [2:0]                  slice_number,
-  output logic [LEN_WIDTH-1:0]        large_size,
   output logic [5:0]                  watermark
 );
 
   localparam int SUM_WIDTH = LEN_WIDTH + 2;
 
+  logic [LEN_WIDTH-1:0]        small_setting;
+  logic [LEN_WIDTH-1:0]        medium_setting;
+  logic [LEN_WIDTH-1:0]        large_setting;
   logic [LEN_WIDTH-1:0]        small_size;
   logic [LEN_WIDTH-1:0]        medium_size;
+  logic [LEN_WIDTH-1:0]        large_size;
   logic [SUM_WIDTH-1:0]        double_large;
   logic [SUM_WIDTH-1:0]        triple_large;
   logic [SUM_WIDTH-1:0]        large_plus_small;
@@ -73,23 +79,28 @@ module rxs_slice_input
   logic [SUM_WIDTH-1:0]        length;
 
   // ---------------------------------------------------------------- settings
-  // The settings are static while descriptors flow. They are registered once
-  // at the pins, and the sums once more, so that no port path holds an adder.
+  // A size can be written while descriptors flow. The sizes are registered at
+  // the pins, then registered again beside the sums formed from the same
+  // copy, so every compare of one packet sees one value of each size and no
+  // port path holds an adder.
   always_ff @(posedge clk) begin
-    slice_number <= slice_id;
-    small_size   <= cfg_small_size;
-    medium_size  <= cfg_medium_size;
-    large_size   <= cfg_large_size;
-    watermark    <= cfg_watermark;
+    slice_number   <= slice_id;
+    small_setting  <= cfg_small_size;
+    medium_setting <= cfg_medium_size;
+    large_setting  <= cfg_large_size;
+    watermark      <= cfg_watermark;
   end
 
   always_ff @(posedge clk) begin
-    double_large             <= {1'b0, large_size, 1'b0};
-    triple_large             <= {1'b0, large_size, 1'b0} + {2'b00, large_size};
-    large_plus_small         <= {2'b00, large_size} + {2'b00, small_size};
-    large_plus_medium        <= {2'b00, large_size} + {2'b00, medium_size};
-    double_large_plus_small  <= {1'b0, large_size, 1'b0} + {2'b00, small_size};
-    double_large_plus_medium <= {1'b0, large_size, 1'b0} + {2'b00, medium_size};
+    small_size               <= small_setting;
+    medium_size              <= medium_setting;
+    large_size               <= large_setting;
+    double_large             <= {1'b0, large_setting, 1'b0};
+    triple_large             <= {1'b0, large_setting, 1'b0} + {2'b00, large_setting};
+    large_plus_small         <= {2'b00, large_setting} + {2'b00, small_setting};
+    large_plus_medium        <= {2'b00, large_setting} + {2'b00, medium_setting};
+    double_large_plus_small  <= {1'b0, large_setting, 1'b0} + {2'b00, small_setting};
+    double_large_plus_medium <= {1'b0, large_setting, 1'b0} + {2'b00, medium_setting};
   end
 
   // ---------------------------------------------------------------- queue decode
@@ -135,6 +146,10 @@ module rxs_slice_input
   assign fits_two_large = length <= double_large;
   assign tail_small     = fits_two_large ? (length <= large_plus_small) : (length <= double_large_plus_small);
   assign tail_medium    = fits_two_large ? (length <= large_plus_medium) : (length <= double_large_plus_medium);
+
+  // The record's leading fragment travels with the packet, so it comes from
+  // the same LARGE_SIZE as the buffer choice.
+  assign in_first = fits_large ? in_len : large_size;
 
   generate
     if (QUEUES_PER_SLICE < (1 << LOCAL_QID_WIDTH)) begin : g_queue_range

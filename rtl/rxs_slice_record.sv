@@ -8,7 +8,6 @@ module rxs_slice_record
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic [2:0]                   slice_number,
-  input  logic [LEN_WIDTH-1:0]         large_size,
 
   // ---------------------------------------------------------------- stage 3 register
   input  logic                         result_valid,
@@ -16,6 +15,7 @@ module rxs_slice_record
   input  logic [1:0]                   result_buffers,
   input  logic [LOCAL_QID_WIDTH-1:0]   result_queue,
   input  logic [LEN_WIDTH-1:0]         result_len,
+  input  logic [LEN_WIDTH-1:0]         result_first,
   input  logic [TAG_WIDTH-1:0]         result_tag,
   input  logic [2:0][ADDR_WIDTH-1:0]   result_address,
   input  logic [2:0][1:0]              result_pool,
@@ -33,15 +33,7 @@ module rxs_slice_record
   assign served = result_status == STATUS_OK;
   assign count  = served ? result_buffers : 2'd0;
 
-  always_comb begin
-    if (!served) begin
-      first = '0;
-    end else if (result_buffers == 2'd1) begin
-      first = result_len;
-    end else begin
-      first = large_size;
-    end
-  end
+  assign first  = served ? result_first : '0;
 
   // ---------------------------------------------------------------- bit map
   always_comb begin

@@ -20,6 +20,7 @@ module rxs_slice_select
   input  logic [2:0]                       head_large,
   input  logic [LOCAL_QID_WIDTH-1:0]       in_queue,
   input  logic [LEN_WIDTH-1:0]             in_len,
+  input  logic [LEN_WIDTH-1:0]             in_first,
   input  logic [TAG_WIDTH-1:0]             in_tag,
 
   // ---------------------------------------------------------------- SRAM words
@@ -31,6 +32,7 @@ module rxs_slice_select
   output logic [1:0]                       result_buffers,
   output logic [LOCAL_QID_WIDTH-1:0]       result_queue,
   output logic [LEN_WIDTH-1:0]             result_len,
+  output logic [LEN_WIDTH-1:0]             result_first,
   output logic [TAG_WIDTH-1:0]             result_tag,
   output logic [2:0][ADDR_WIDTH-1:0]       result_address,
   output logic [2:0][1:0]                  result_pool
@@ -45,6 +47,7 @@ module rxs_slice_select
   logic [2:0]                       stage_head_large;
   logic [LOCAL_QID_WIDTH-1:0]       stage_queue;
   logic [LEN_WIDTH-1:0]             stage_len;
+  logic [LEN_WIDTH-1:0]             stage_first;
   logic [TAG_WIDTH-1:0]             stage_tag;
 
   logic [2*RECORD_WIDTH-1:0]        ring_small;
@@ -74,6 +77,7 @@ module rxs_slice_select
     stage_head_large  <= head_large;
     stage_queue       <= in_queue;
     stage_len         <= in_len;
+    stage_first       <= in_first;
     stage_tag         <= in_tag;
   end
 
@@ -118,6 +122,7 @@ module rxs_slice_select
     result_buffers <= stage_buffers;
     result_queue   <= stage_queue;
     result_len     <= stage_len;
+    result_first   <= stage_first;
     result_tag     <= stage_tag;
     result_address <= buffer_address;
     result_pool    <= stage_pool;
