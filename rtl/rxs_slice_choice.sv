@@ -71,6 +71,8 @@ module rxs_slice_choice
   logic       granted;
   logic       parks;
   logic       large_crosses;
+  logic       want_small;
+  logic       want_medium;
 
   // ---------------------------------------------------------------- pool levels
   assign has_small       = count_small != 4'd0;
@@ -125,10 +127,15 @@ module rxs_slice_choice
     end
   end
 
-  // A packet that finds too few addresses marks every pool it could have used,
-  // so a pool above its watermark still asks for a refill.
-  assign short_found[POOL_SMALL]  = checked && !served && (single ? fits_small : tail_small);
-  assign short_found[POOL_MEDIUM] = checked && !served && (single ? fits_medium : tail_medium);
+  // A packet that is not served marks each pool that it found without enough
+  // addresses, so such a pool asks for a refill even above its watermark.
+  // The large pool is always among them. A tail looks at the medium pool only
+  // where it cannot take a small buffer.
+  assign want_small  = single ? fits_small : tail_small;
+  assign want_medium = single ? fits_medium : tail_medium;
+
+  assign short_found[POOL_SMALL]  = checked && !served && want_small && !has_small;
+  assign short_found[POOL_MEDIUM] = checked && !served && want_medium && !has_medium && !(want_small && has_small);
   assign short_found[POOL_LARGE]  = checked && !served;
 
   // ---------------------------------------------------------------- buffers taken
