@@ -121,14 +121,6 @@ set_input_delay  {*}$control -min 0    $axi_in
 set_output_delay {*}$control -max 1180 $axi_out
 set_output_delay {*}$control -min 0    $axi_out
 
-# The core's copy of the epoch is loaded only during a core reset, and the
-# control side changes its epoch only early in one, so the copy is loaded
-# again from a settled value two clk cycles later. The assertion
-# epoch_settled in rxs_top_refill checks this in every run of the bench.
-# The copy stands with the refill ports, 800 um from the control side.
-set_multicycle_path -setup 2 -end -from [get_cells u_axi.epoch*] -to [get_cells u_refill.epoch*]
-set_multicycle_path -hold 1 -end -from [get_cells u_axi.epoch*] -to [get_cells u_refill.epoch*]
-
 # ----------------------------------------------------------------------------
 # fab_clk: fabric pass-through
 # ----------------------------------------------------------------------------

@@ -124,7 +124,7 @@ module rxs_top
   logic [5:0]                              cfg_watermark;
 
   logic                                    core_in_reset;
-  logic [EPOCH_WIDTH-1:0]                  axi_epoch;
+  logic [EPOCH_WIDTH-1:0]                  epoch;
   logic                                    bridge_request;
   logic                                    bridge_write;
   logic                                    bridge_queue;
@@ -217,7 +217,8 @@ module rxs_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .axi_epoch        (axi_epoch),
+    .control_rst_n    (axi_reset_n),
+    .epoch            (epoch),
     .slice_req_valid  (slice_req_valid),
     .slice_req_queue  (slice_req_queue),
     .slice_req_pool   (slice_req_pool),
@@ -263,7 +264,7 @@ module rxs_top
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),
     .core_in_reset     (core_in_reset),
-    .epoch             (axi_epoch),
+    .epoch             (epoch),
     .sensor_code       (code),
     .sensor_valid      (code_valid),
     .alarm_seen        (alarm_seen),

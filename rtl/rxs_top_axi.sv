@@ -1,5 +1,5 @@
 // ============================================================================
-// rxs_top_axi.sv : AXI4-Lite slave and refill epoch
+// rxs_top_axi.sv : AXI4-Lite slave and local registers
 // ============================================================================
 
 module rxs_top_axi
@@ -37,7 +37,7 @@ module rxs_top_axi
 
   // ---------------------------------------------------------------- core domain
   input  logic                   core_in_reset,
-  output logic [EPOCH_WIDTH-1:0] epoch,
+  input  logic [EPOCH_WIDTH-1:0] epoch,
 
   // ---------------------------------------------------------------- sensor
   input  logic [CODE_WIDTH-1:0]  sensor_code,
@@ -103,18 +103,14 @@ module rxs_top_axi
   logic        read_error;
   logic        write_error;
 
-  // ---------------------------------------------------------------- core reset and epoch
+  // ---------------------------------------------------------------- core reset
   // One register samples core_in_reset, because axi_clk is clk divided by
   // two with aligned edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_seen <= 1'b0;
-      epoch           <= '0;
     end else begin
       core_reset_seen <= core_in_reset;
-      if (core_in_reset && !core_reset_seen) begin
-        epoch <= epoch + 1'b1;
-      end
     end
   end
 

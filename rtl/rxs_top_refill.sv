@@ -8,7 +8,8 @@ module rxs_top_refill
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    scan_en,
-  input  logic [EPOCH_WIDTH-1:0]                  axi_epoch,
+  input  logic                                    control_rst_n,
+  output logic [EPOCH_WIDTH-1:0]                  epoch,
 
   // ---------------------------------------------------------------- slice requests
   input  logic [SLICES-1:0]                       slice_req_valid,
@@ -45,7 +46,8 @@ module rxs_top_refill
   localparam int POINTER_WIDTH   = $clog2(REQUEST_CREDITS);
   localparam int FILL_WIDTH      = $clog2(REQUEST_CREDITS + 1);
 
-  logic [EPOCH_WIDTH-1:0]     epoch;
+  logic                       core_reset_state;
+  logic                       core_reset_seen;
   logic [SLICES-1:0]          queued;
   logic [SLICES-1:0][REQUEST_WIDTH-1:0] head;
   logic                       chosen_valid;
@@ -63,21 +65,33 @@ module rxs_top_refill
   logic                       response_current;
   logic                       response_clk;
 
-  // ---------------------------------------------------------------- core epoch
+  // ---------------------------------------------------------------- epoch
+  // The epoch has no reset of its own. It is cleared while the core and the
+  // control domain are both in reset, and a core reset alone advances it
+  // once. The start of a core reset is asserted asynchronously, so it is
+  // synchronized before it advances the count, and the count changes only
+  // while rst_n is low.
+  rxs_sync u_reset_state_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (!rst_n),
+    .sync_out (core_reset_state)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      epoch <= axi_epoch;
+    core_reset_seen <= core_reset_state;
+    if (!rst_n && !control_rst_n) begin
+      epoch <= '0;
+    end else if (!rst_n && core_reset_state && !core_reset_seen) begin
+      epoch <= epoch + 1'b1;
     end
   end
 
   assign refill_req_tag = epoch;
 
-  // The copy is timed over two clk cycles. The control side changes its
-  // epoch only early in a core reset, which lasts at least ten cycles, so
-  // the last load before the reset ends takes a value that has stood for
-  // two cycles.
-  epoch_settled : assert property (@(posedge clk)
-    $rose(rst_n) |-> $past($stable(axi_epoch)));
+  // Requests and EPOCH see one value while the core runs
+  epoch_held : assert property (@(posedge clk)
+    rst_n && $past(rst_n) |-> $stable(epoch));
 
   // ---------------------------------------------------------------- request queues
   // One entry per request credit
