@@ -5,6 +5,7 @@
     "rtl/rxs_clock_gate.sv",
     "rtl/rxs_sync.sv",
     "rtl/rxs_reset_sync.sv",
+    "rtl/rxs_pulse_catch.sv",
     "rtl/rxs_sram_64x256.sv",
     "rtl/rxs_slice_input.sv",
     "rtl/rxs_slice_queue_state.sv",

@@ -28,6 +28,7 @@ module rxs_top_sensor
   logic                  toggle_seen;
   logic                  sensor_running;
   logic                  new_capture;
+  logic                  alarm_caught;
 
   // ---------------------------------------------------------------- capture
   // Take the code at the next rising edge, because the macro launches it
@@ -66,6 +67,14 @@ module rxs_top_sensor
     .sync_out (alarm_live)
   );
 
+  // ALARM.seen needs every pulse, which can be shorter than axi_clk
+  rxs_pulse_catch u_alarm_catch (
+    .clk         (axi_clk),
+    .rst_n       (axi_rst_n),
+    .async_pulse (sensor_alarm),
+    .caught      (alarm_caught)
+  );
+
   // ---------------------------------------------------------------- SENSOR register
   // capture is read without a synchronizer, because it holds for a whole
   // sns_clk period after its toggle. capture_valid travels with it, because
@@ -90,7 +99,7 @@ module rxs_top_sensor
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       alarm_seen <= 1'b0;
-    end else if (alarm_live) begin
+    end else if (alarm_caught) begin
       alarm_seen <= 1'b1;
     end else if (alarm_clear) begin
       alarm_seen <= 1'b0;

@@ -129,7 +129,13 @@ reason = "sensor code held on sns_clk and loaded into axi_clk when the synchroni
 scheme = "synchroniser"
 from   = ["u_sensor.alarm"]
 to     = ["u_sensor_status.u_alarm_sync.first_stage"]
-reason = "droop alarm into its two-stage synchronizer for ALARM.seen"
+reason = "droop alarm into its two-stage synchronizer for ALARM.live"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_sensor.alarm"]
+to     = ["u_sensor_status.u_alarm_catch.held"]
+reason = "droop alarm into the asynchronous set of a catch flop for ALARM.seen, so a pulse shorter than axi_clk is kept; the flop reaches axi_clk through a two-stage synchronizer of its own"
 
 [[crossing]]
 scheme = "static"
