@@ -78,7 +78,7 @@ set_load 5 [all_outputs]
 # edge. The slice keeps the rest of the period less the setup uncertainty.
 # The plan derives each budget from the top's share on the worst slice
 # instance and the slice's own share, with a margin on each side (section
-# 5.5).
+# 5.6).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

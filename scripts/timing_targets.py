@@ -11,8 +11,8 @@ import sys
 CLOSING = "flat_timing: session complete"
 CLOCK_FIGURES = re.compile(r"\.(skew|insertion|sram_lead)\.")
 
-# The slice is repaired with 10 ps of hold margin, which covers what its
-# hold inside loses when it is timed flat
+# The slice is repaired with 20 ps of hold margin. Timed flat, its hold
+# inside may lose at most 10 ps of it.
 HOLD_CHANGE_LIMIT = -10.0
 
 
