@@ -41,8 +41,10 @@ QUEUE range of reg_index        0 to 47            0 to 63            8
 =============================== ================== ================== =======
 
 All transfers use valid/ready handshakes. A transfer takes place on a rising
-clock edge at which both valid and ready are high. Every output named in
-this document is driven from a register.
+clock edge at which both valid and ready are high. Outside a reset, every
+valid stays high with its data stable until its transfer, except that the
+classifier withdraws a descriptor of a paused queue (section 3.3). Every
+output named in this document is driven from a register.
 
 2. Clocks and resets
 ====================
@@ -89,10 +91,10 @@ desc_len        14    in     packet length in bytes
 desc_tag        16    in     opaque tag, returned in the record
 =============== ===== ====== ===============================================
 
-desc_ready is low while the core domain is in reset, while the record queue
-lacks a free credit for every packet in flight (section 5.5), and for one
-cycle whenever a slice is given a replay slot (section 5.7). It never
-depends on desc_valid in the same cycle.
+desc_ready is a register. It is low while the core domain is in reset,
+while the record queue has no credit left for one more packet (section
+5.5), and for one cycle whenever a slice is given a replay slot (section
+5.6). It never depends on desc_valid in the same cycle.
 
 3.2 Records
 -----------
@@ -114,11 +116,12 @@ stops a packet inside the block, it only stops new descriptors.
 
 pause_queue[q] (out; 384 bits in release 1.0, 512 bits in rxs512) is high
 while queue ``q`` must not be presented (section 5.6). It is a level, one
-bit per queue. The classifier must stop presenting descriptors of a queue in
-the cycle after it registers the queue's pause bit high. With that reaction,
-at most six descriptors of a queue reach its slice after the slice decides
-to pause it (the pause loop: slice input register, top input register,
-pause register, the classifier's register and the port cycle).
+bit per queue. A descriptor of queue ``q`` can still be accepted at the two
+rising edges of clk after the edge at which pause_queue[q] rises, and at
+none later. A classifier that registers the pause bits and drives
+desc_valid from a register meets this. The slice allows for six
+descriptors of a queue after it decides to pause it (the pause loop), which
+covers this reaction.
 
 3.4 Refill request and response
 -------------------------------
@@ -257,7 +260,9 @@ decides: drop (status dropped) or park (section 5.6). A packet with len 0,
 len above 3L, or a local queue index at or above QUEUES_PER_SLICE gets
 status error. The last case is a queue number of 384 to 511 in release
 1.0. It cannot occur in rxs512, where the local index takes all 64 values.
-A packet of a disabled queue gets status dropped.
+A packet of a disabled queue gets status dropped. Status error takes
+precedence over dropped, also for a disabled queue. A replayed or flushed
+packet is checked again, so it can leave with status error.
 
 Sizes must be non-zero with S < M < L. With other values every descriptor
 still gives one record, but its buffers are not specified.
@@ -282,6 +287,8 @@ addresses than a three-buffer packet needs, but not fewer than its
 watermark, from stalling its queue. Requests of one slice leave in the
 order in which they are made. Across slices the order is free.
 
+A packet that is served, after a fallback or not, marks no pool short.
+
 A response is accepted into the slice when its tag equals the current epoch
 and its queue and pool has a refill outstanding. Its four addresses then
 become available to packets from the next cycle on, even while they still
@@ -305,16 +312,19 @@ Records of one queue leave in the order in which the descriptors were
 accepted, with three exceptions: a record with status retry full or error
 can leave before records of its queue's parked packets, and after a policy
 change from park to drop new packets can overtake the queue's parked
-packets. Records of
-different queues leave in acceptance order when nothing is parked. The
-order of a replayed record against other queues is free.
+packets. Records of packets that never parked leave in acceptance order,
+whatever else is parked. The order of a replayed record against other
+queues is free.
 
 5.5 Credits
 -----------
 
-The record queue holds 16 records. desc_ready is high only when the
-records already queued and the packets in flight leave room for one more.
-A packet that parks returns its credit, and a replay takes one.
+The record queue holds 16 records besides the one on rec_data. desc_ready
+is high only when the records already queued and the packets in flight
+leave room for one more, so with rec_ready low the block takes 17
+descriptors besides those that park. A packet that parks returns its
+credit, and a replay takes one. desc_ready is registered and can rise one
+cycle later than the credit count alone allows.
 
 5.6 Park, pause and replay
 --------------------------
@@ -337,7 +347,8 @@ the cycle of the buffer choice that parked it (or that failed at its
 replay), or the packet parked before it in the same queue is served. Only
 the oldest entry of each queue can replay. A replayed packet passes the
 buffer choice again. If it still cannot be served it returns to its place
-and waits until it is ready again.
+and waits until it is ready again. A replay that fails after its queue
+changed to drop policy leaves with status dropped.
 
 A slice with a ready entry asks the top for a replay slot. The top grants
 one slot per cycle at most, round robin over the slices, and ahead of the
@@ -353,13 +364,14 @@ the slice within 20 cycles of the one before.
 Every queue is enabled with drop policy after a core reset. Clearing a
 queue's enable flushes it: its cached addresses are discarded, its parked
 packets leave as records with status dropped, and a response that arrives
-for an outstanding refill is discarded and counted. Descriptors of a
-disabled queue give records with status dropped. While a disabled queue
-still has parked packets, its new descriptors park behind them (or get
-status retry full when no entry is free), and leave with status dropped in
-their turn, so the queue's records keep their order. QUEUE.idle is set once the
-queue is disabled and has no parked packet and no refill outstanding.
-Software must wait for QUEUE.idle before it reclaims the queue's host
+for an outstanding refill is discarded and counted. The parked packets
+become ready when the disable takes effect (section 5.8) and leave within
+the bound of section 5.6. Descriptors of a disabled queue give records with
+status dropped. While a disabled queue still has parked packets, its new
+descriptors park behind them (or get status retry full when no entry is
+free), and leave with status dropped in their turn, so the queue's records
+keep their order. QUEUE.idle is set once the queue is disabled and has no
+parked packet and no refill outstanding. Software must wait for QUEUE.idle before it reclaims the queue's host
 buffers or enables it again.
 
 5.8 Requests that meet
@@ -371,8 +383,10 @@ The outcome of requests that meet on one resource is given below.
 Requests in the same cycle           Outcome
 ==================================== ========================================
 packet and response, same queue and  the packet sees the count before the
-pool                                 response, the response's addresses
-                                     serve later packets
+pool                                 response. A response accepted at the
+                                     port at rising edge R serves the
+                                     descriptors accepted from edge R+1
+                                     on, and no earlier one
 packet read and refill write, same   the packet reads, the write waits in
 SRAM                                 the write buffer, which also answers
                                      reads of the word
@@ -386,9 +400,11 @@ two slices asking for a replay       round robin
 two slices with a refill request     round robin, one per cycle
 AXI read and write, same cycle       read first
 AXI write and a packet using the     the write takes effect for descriptors
-changed setting                      accepted from 4 cycles after the
-                                     write's response; earlier ones may see
-                                     either value
+changed setting                      accepted from 4 clk cycles after the
+                                     write's response, counted from the
+                                     rising edge after which s_axi_bvalid
+                                     is high; earlier ones may see either
+                                     value
 queue disable and a packet of that   the packet sees the old or the new
 queue in flight                      setting, and gives one record either way
 core reset and an AXI access in the  SLVERR
@@ -514,15 +530,19 @@ queues' host buffers. The epoch advances by one. While the core domain is in
 reset desc_ready, rec_valid, refill_req_valid and refill_rsp_ready are low
 and pause_queue is zero. s_axi_awready, s_axi_wready and s_axi_arready are
 held low for every address, so a new access waits until the reset ends. An
-access already in the register bridge is answered with SLVERR.
+access already in the register bridge is answered with SLVERR. The
+outputs take these values by the fifth rising edge of clk after rst_n
+falls. A transfer of a descriptor, record, refill request or response at a
+rising edge after rst_n falls is abandoned with the packets in flight.
 
 6.2 Control reset (axi_rst_n)
 -----------------------------
 
-The AXI4-Lite slave, the epoch, the sensor code register and ALARM return to
-their reset values, and an access in progress is abandoned. The master must
-be reset with it. The core domain keeps running. While axi_rst_n is in
-effect every AXI ready and valid output is low.
+The AXI4-Lite slave, the epoch, the sensor code register and ALARM return
+to their reset values, and an access in progress is abandoned. A write cut by a
+control reset may or may not take effect. The master must be reset with
+it. The core domain keeps running. While axi_rst_n is in effect every AXI
+ready and valid output is low.
 
 6.3 Fabric reset (fab_rst_n)
 ----------------------------
@@ -597,10 +617,15 @@ i  Name            Counts
 7.3 Register timing
 -------------------
 
-An access of a core register crosses the register bridge into the clk
-domain and back. Since axi_clk is clk divided by two with aligned edges, the
-bridge is synchronous and its latency is fixed. A write takes effect before
-its write response is sent.
+The core registers are SMALL_SIZE, MEDIUM_SIZE, LARGE_SIZE, WATERMARK,
+STALE_RESPONSES, QUEUE and COUNTER. An access of a core register crosses
+the register bridge into the clk domain and back. Since axi_clk is clk
+divided by two with aligned edges, the bridge is synchronous and its
+latency is fixed. A write takes effect before its write response is sent.
+
+ID, CONFIG, EPOCH, SENSOR and ALARM are answered in the axi_clk domain. A
+core reset clears STALE_RESPONSES with the other core registers, and never
+cuts an access to these five.
 
 8. Slice interface
 ==================
