@@ -536,14 +536,15 @@ when the record queue is empty and no replay is pending. The bench measured
 6 cycles and 850.3 Mpps on the workload (targets on top-route-15).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
-presented. The classifier must stop presenting the descriptors of a queue in
-the cycle after it registers that queue's pause bit high. The block relies
-on this reaction. With it, at most six descriptors of a queue reach its
-slice after the slice decides to pause the queue (the pause loop), and each
-slice pauses its low park-policy queues while six or fewer of its eight
-retry entries are free. Each further cycle of reaction lets one more
-descriptor of the queue through, and a park-policy packet that finds no
-free entry leaves with status retry full.
+presented. A descriptor of queue ``q`` can still be accepted at the two
+rising edges of clk after the edge at which pause_queue[q] rises, and at
+none later. A classifier that registers the pause bits and drives
+desc_valid from a register meets this, and the block relies on it. Each
+slice allows for six descriptors of a queue after it decides to pause it
+(the pause loop), and pauses its low park-policy queues while six or fewer
+of its eight retry entries are free. Each further cycle of reaction lets
+one more descriptor of the queue through, and a park-policy packet that
+finds no free entry leaves with status retry full.
 
 7.2 Records
 -----------
@@ -717,8 +718,10 @@ specified power, so both are estimates.
 of each into ``build/handoff/<level>/``, and ``make signoff`` writes the
 same views after the layouts. The views of the slice are listed below.
 Those marked as estimates rest on the SRAMs' Liberty, which is typical only
-and stands in at every corner with a cell derate of 0.90 early and 1.10
-late.
+and stands in at every corner. The constraints derate its delays by 0.90
+early and 1.10 late, but not its setup and hold checks. The checks at the
+SRAM pins and the paths through the SRAMs therefore use typical figures at
+every corner, and their slacks are estimates as well.
 
 ====================== ================================================ ======== ========
 File                   Contents                                         Written  Estimate
@@ -884,9 +887,12 @@ margin.
   10.1).
 * Only static IR drop was analysed. Dynamic drop and electromigration were
   not checked.
-* The SRAM timing and power are estimates (section 10.1). The sensor's power
-  is the specification's figure and its views are the project's, so neither
-  was measured on the macro.
+* The SRAM timing and power are estimates (section 10.1). The setup and
+  hold slacks at the SRAM pins and on the paths through the SRAMs are
+  estimates too, because they use the typical-only Liberty at every corner
+  and the constraints do not derate its checks. The sensor's power is the
+  specification's figure and its views are the project's, so neither was
+  measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
   288 in the slice and 701 of 3,502 in the top (release-3), with no
   violation in either. The kit has no LVS deck and no antenna rules. LVS traced

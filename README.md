@@ -87,7 +87,10 @@ figures of release-3 on commit 80a1f10, which release-4 reproduced.
 | Die area, top | at most 348,000 um2 | 347,321 um2 | release-3, top sign-off |
 
 Figures that rest on the SRAMs' typical-only Liberty (the SRAM lead, power
-and IR drop with SRAMs) are estimates, as the sign-off reports note.
+and IR drop with SRAMs) are estimates, as the sign-off reports note. The
+setup and hold slacks at the SRAM pins and on the paths through the SRAMs
+are estimates too, because that Liberty serves every corner and the
+constraints derate its delays but not its checks.
 
 Release 1.0 is commit 80a1f10, and its record is runs/release-3.rst, with
 the SHA-256 of its final DEF and netlists. release-4 (runs/release-4.rst)
