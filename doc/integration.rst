@@ -354,13 +354,10 @@ surrounding blocks must then do, are listed below.
        s_axi_wready and s_axi_arready low until the reset ends, and SLVERR
        for an access already in the register bridge.
    * - axi_rst_n
-     - The AXI4-Lite slave, the epoch, the sensor code register and ALARM
-       return to their reset values, and an access in progress is
-       abandoned. Every AXI ready and valid output is low. The core domain
-       keeps running.
-     - The AXI master must be reset with it. Every refill response of a
-       request made before it must have returned before the next core
-       reset.
+     - The AXI4-Lite slave, the sensor code register and ALARM return to
+       their reset values, and an access in progress is abandoned. Every
+       AXI ready and valid output is low. The core domain keeps running.
+     - The AXI master must be reset with it.
    * - fab_rst_n
      - Both fabric stages hold zero.
      - fabric_out is zero during the reset and for two fab_clk cycles after
@@ -370,6 +367,10 @@ surrounding blocks must then do, are listed below.
        first capture after the reset.
      - Nothing. A reset value is never read as a measurement, and
        droop_alarm keeps following the sensor.
+
+A refill response to a request made before an overlap of rst_n and
+axi_rst_n must not be presented after that overlap, because the overlap
+clears the refill epoch to 0 (section 7.3).
 
 The block's constraints set each reset port's input delay to 0 from the mean
 arrival of its clock and check no hold from it. The recovery slack of rst_n
@@ -564,11 +565,13 @@ refill_rsp_ready is one registered bit for the whole block. It falls when
 any slice's refill write buffer has three or fewer free entries, and a
 response already accepted is never lost.
 
-The tag is the refill epoch, an 8-bit count of core resets kept in the
-axi_clk domain and cleared only by axi_rst_n. It can be read in EPOCH
-(0x0020). A response whose tag differs from the current epoch is discarded
-and counted in STALE_RESPONSES (0x0024), so a response held over up to 255
-core resets is never taken for a newer request.
+The tag is the refill epoch, an 8-bit count held in the core domain. A
+core reset alone advances it by one and a control reset alone leaves it
+unchanged. It is cleared to 0 while rst_n and axi_rst_n are both asserted,
+so it is 0 after power-up. It can be read in EPOCH (0x0020). A response
+whose tag is not the current epoch is discarded and counted in
+STALE_RESPONSES (0x0024), so a response held over up to 255 core resets
+alone is never taken for a newer request.
 
 7.4 Fabric bus
 --------------
@@ -596,8 +599,12 @@ Flat timing on top-route-15 measured the path at 216.5 ps at SS and
 timing in top-signoff-5 agrees, with 33.5 ps of the bound left at SS. The
 path took 204.1 ps at SS on top-route-13. A larger load on droop_alarm
 adds to these figures. The chip's own delay from the port to its clock
-stretching is outside this bound. Inside the block the alarm also sets ALARM.seen through a two-stage
-synchronizer on axi_clk.
+stretching is outside this bound.
+
+Inside the block every alarm pulse that reaches droop_alarm sets
+ALARM.seen, however short, because a flop with an asynchronous set on
+axi_clk catches the alarm's rising edge before it is synchronized.
+ALARM.live is the alarm synchronized in two stages to axi_clk.
 
 The sign-off routing check of top-signoff-5 found no violation on the alarm
 net. It holds the net to the LEF's spacing rather than to its non-default

@@ -182,8 +182,11 @@ block does not read the bus. While fab_rst_n is low both stages hold zero.
 The supply sensor macro is clocked by sns_clk. Its 10-bit code is captured
 on every sns_clk rising edge and can be read in the SENSOR register.
 droop_alarm (out) is the sensor's asynchronous alarm, buffered and not
-registered, and reaches the port within 250 ps of the sensor's pin. The
-alarm also sets the sticky bit ALARM.seen.
+registered, and reaches the port within 250 ps of the sensor's pin. Every
+alarm pulse that reaches droop_alarm sets the sticky bit ALARM.seen,
+however short, because a flop with an asynchronous set on axi_clk catches
+the alarm's rising edge before it is synchronized. ALARM.live is the alarm
+synchronized in two stages to axi_clk.
 
 3.8 Test
 --------
@@ -287,7 +290,12 @@ addresses than a three-buffer packet needs, but not fewer than its
 watermark, from stalling its queue. Requests of one slice leave in the
 order in which they are made. Across slices the order is free.
 
-A packet that is served, after a fallback or not, marks no pool short.
+A packet marks a pool short only where it found too few addresses in it.
+A packet that is served, after a fallback or not, marks no pool short. A
+multi-buffer packet that is not served marks the large pool. It marks the
+small pool only where its tail fits the small size and the small pool is
+empty, and the medium pool only where its tail fits the medium size, the
+medium pool is empty and the tail would not have gone to the small pool.
 
 A response is accepted into the slice when its tag equals the current epoch
 and its queue and pool has a refill outstanding. Its four addresses then
@@ -399,12 +407,14 @@ queue                                queue's parked packets
 two slices asking for a replay       round robin
 two slices with a refill request     round robin, one per cycle
 AXI read and write, same cycle       read first
-AXI write and a packet using the     the write takes effect for descriptors
-changed setting                      accepted from 4 clk cycles after the
-                                     write's response, counted from the
-                                     rising edge after which s_axi_bvalid
-                                     is high; earlier ones may see either
-                                     value
+write of SMALL_SIZE, MEDIUM_SIZE,    let B be the rising edge of clk after
+LARGE_SIZE or WATERMARK and a packet which s_axi_bvalid of the write is
+                                     high. A descriptor accepted before
+                                     edge B+4 is served wholly with the old
+                                     or wholly with the new value of each
+                                     size (its error check, buffer choice
+                                     and record). Every later one is
+                                     served with the new values
 queue disable and a packet of that   the packet sees the old or the new
 queue in flight                      setting, and gives one record either way
 core reset and an AXI access in the  SLVERR
@@ -414,13 +424,18 @@ bridge
 5.9 Refill epoch
 ----------------
 
-The refill epoch is an 8-bit count of core resets, kept in the axi_clk
-domain and cleared only by axi_rst_n. Every refill request carries the
-current epoch in refill_req_tag. A response whose tag differs from the
-epoch that the core domain holds is discarded and counted in
-STALE_RESPONSES. A response held over up to 255 core resets can therefore
-never be taken for a newer request. After axi_rst_n alone, responses of
-requests made before it must have returned before the next core reset.
+The refill epoch is an 8-bit count held in the core domain. While rst_n
+and axi_rst_n are both asserted it is cleared to 0, so after power-up it is
+0 whichever reset is released first. A core reset alone advances it by
+one, and a control reset alone leaves it unchanged. Two core resets fewer
+than three clk cycles apart may advance it once.
+
+EPOCH reads the epoch, and every refill request carries it in
+refill_req_tag. A response whose tag is not the current epoch is discarded
+and counted in STALE_RESPONSES. A response held over up to 255 core resets
+alone can therefore never be taken for a newer request. A response to a
+request made before an overlap of rst_n and axi_rst_n must not be
+presented after that overlap.
 
 5.10 Model-checked properties
 -----------------------------
@@ -538,8 +553,8 @@ rising edge after rst_n falls is abandoned with the packets in flight.
 6.2 Control reset (axi_rst_n)
 -----------------------------
 
-The AXI4-Lite slave, the epoch, the sensor code register and ALARM return
-to their reset values, and an access in progress is abandoned. A write cut by a
+The AXI4-Lite slave, the sensor code register and ALARM return to their
+reset values, and an access in progress is abandoned. A write cut by a
 control reset may or may not take effect. The master must be reset with
 it. The core domain keeps running. While axi_rst_n is in effect every AXI
 ready and valid output is low.
@@ -635,8 +650,9 @@ in both products, and its ports are the same in both, except that
 pause_queue has one bit for each local queue and reg_index addresses one
 QUEUE for each local queue. Its number comes from the pins slice_id, tied at
 the top. Every slice output is registered inside the slice, and every slice
-input is registered by the slice before use, except clk, rst_n, the scan
-ports and the settings cfg_*, which are static while descriptors flow.
+input is registered by the slice before use, except clk, rst_n and the
+scan ports. The settings cfg_* may change while descriptors flow. The slice
+serves each packet with one value of each size, as section 5.8 gives.
 
 ==================== ===== ==== ===============================================
 Port                 Width Dir  Meaning
