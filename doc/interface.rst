@@ -379,8 +379,8 @@ status dropped. While a disabled queue still has parked packets, its new
 descriptors park behind them (or get status retry full when no entry is
 free), and leave with status dropped in their turn, so the queue's records
 keep their order. QUEUE.idle is set once the queue is disabled and has no
-parked packet and no refill outstanding. Software must wait for QUEUE.idle before it reclaims the queue's host
-buffers or enables it again.
+parked packet and no refill outstanding. Software must wait for QUEUE.idle
+before it reclaims the queue's host buffers or enables it again.
 
 5.8 Requests that meet
 ----------------------
