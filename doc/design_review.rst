@@ -126,8 +126,9 @@ Each one held for the plan and was fixed in the specification.
    * - E4
      - A one-bit epoch matches an old response again after two core resets.
      - high
-     - The epoch is eight bits and kept in the axi_clk domain outside the
-       core reset, so 255 core resets pass before a value repeats.
+     - The epoch is eight bits, held in the core domain and cleared only
+       while both resets are asserted, so 255 core resets pass before a
+       value repeats.
      - bench run core_reset
    * - E5
      - Disabling a queue leaves its cached addresses and parked packets

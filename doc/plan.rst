@@ -151,7 +151,7 @@ The top's registers whose sources or loads spread along the spine stand in
 the spine between them, which moves no register across a pipeline edge. The
 sets and their heights are listed below, with the longest wire on each side
 (die height 1,028 um). The refill response set also holds refill_rsp_ready
-and the core's copy of the epoch. The sensor sits from 522.8 to 542.8 um,
+and the epoch register. The sensor sits from 522.8 to 542.8 um,
 and the register bus band stays under its halo.
 
 =================== ====== ============================= ====================
