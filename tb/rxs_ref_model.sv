@@ -22,6 +22,19 @@ package rxs_ref_model_pkg;
   } setting_change_t;
 
   typedef struct {
+    int small_size;
+    int medium_size;
+    int large_size;
+  } sizes_t;
+
+  // A size write is seen by packets from start_edge on, and by every packet from end_edge on
+  typedef struct {
+    longint start_edge;
+    longint end_edge;
+    sizes_t sizes;
+  } size_change_t;
+
+  typedef struct {
     bit         served;
     int         count;
     int         first;
@@ -77,7 +90,10 @@ package rxs_ref_model_pkg;
     // Parked packets and setting changes of all queues live in one list each,
     // because per-queue lists inside the queue objects lost elements in Verilator
     setting_change_t changes [$];
+    size_change_t    size_changes [$];
 
+    // sizes before the first open change, and the last ones written
+    sizes_t     size_base;
     int         small_size;
     int         medium_size;
     int         large_size;
@@ -154,9 +170,11 @@ package rxs_ref_model_pkg;
       pending.delete();
       parked.delete();
       changes.delete();
+      size_changes.delete();
       small_size  = 256;
       medium_size = 2048;
       large_size  = 4096;
+      size_base   = current_sizes();
       for (int p = 0; p < POOLS; p++) watermark[p] = 2;
       epoch = new_epoch;
       stale_since_reset = 0;
@@ -167,11 +185,54 @@ package rxs_ref_model_pkg;
     endfunction
 
     // ------------------------------------------------------------ settings
+    function sizes_t current_sizes();
+      sizes_t sizes;
+      sizes.small_size  = small_size;
+      sizes.medium_size = medium_size;
+      sizes.large_size  = large_size;
+      return sizes;
+    endfunction
+
     function void set_sizes(int small_bytes, int medium_bytes, int large_bytes);
       if (pending.size() != 0) fail("bench: sizes changed with packets in flight");
       small_size  = small_bytes;
       medium_size = medium_bytes;
       large_size  = large_bytes;
+      size_changes.delete();
+      size_base = current_sizes();
+    endfunction
+
+    // A size write in traffic, with its end open until the write's response
+    function void change_sizes(int small_bytes, int medium_bytes, int large_bytes, longint start_edge);
+      size_change_t change;
+      small_size        = small_bytes;
+      medium_size       = medium_bytes;
+      large_size        = large_bytes;
+      change.start_edge = start_edge;
+      change.end_edge   = 64'h7fff_ffff_ffff;
+      change.sizes      = current_sizes();
+      size_changes.push_back(change);
+    endfunction
+
+    // The element is replaced whole, as in close_setting
+    function void close_sizes(longint end_edge);
+      size_change_t change = size_changes[size_changes.size() - 1];
+      change.end_edge = end_edge;
+      size_changes[size_changes.size() - 1] = change;
+    endfunction
+
+    // Every set of sizes that a packet at this edge may use as a whole
+    function void sizes_at(longint at_edge, ref sizes_t options [$]);
+      options.delete();
+      options.push_back(size_base);
+      foreach (size_changes[i]) begin
+        if (at_edge >= size_changes[i].end_edge) begin
+          options.delete();
+          options.push_back(size_changes[i].sizes);
+        end else if (at_edge >= size_changes[i].start_edge) begin
+          options.push_back(size_changes[i].sizes);
+        end
+      end
     endfunction
 
     function void set_watermarks(logic [31:0] value);
@@ -327,7 +388,7 @@ package rxs_ref_model_pkg;
     endfunction
 
     // ------------------------------------------------------------ buffer choice
-    function choice_t choose(int len, int available [3]);
+    function choice_t choose(int len, int available [3], sizes_t sizes);
       choice_t result;
       int k;
       int tail;
@@ -335,13 +396,13 @@ package rxs_ref_model_pkg;
       result.count  = 0;
       result.first  = 0;
       for (int i = 0; i < 3; i++) result.pool[i] = 2'd0;
-      if (len <= large_size) begin
+      if (len <= sizes.large_size) begin
         result.count = 1;
         result.first = len;
-        if (len <= small_size && available[0] > 0) begin
+        if (len <= sizes.small_size && available[0] > 0) begin
           result.served  = 1'b1;
           result.pool[0] = POOL_SMALL;
-        end else if (len <= medium_size && available[1] > 0) begin
+        end else if (len <= sizes.medium_size && available[1] > 0) begin
           result.served  = 1'b1;
           result.pool[0] = POOL_MEDIUM;
         end else if (available[2] > 0) begin
@@ -349,16 +410,16 @@ package rxs_ref_model_pkg;
           result.pool[0] = POOL_LARGE;
         end
       end else begin
-        k    = (len + large_size - 1) / large_size - 1;
-        tail = len - k * large_size;
+        k    = (len + sizes.large_size - 1) / sizes.large_size - 1;
+        tail = len - k * sizes.large_size;
         result.count = k + 1;
-        result.first = large_size;
+        result.first = sizes.large_size;
         for (int i = 0; i < k; i++) result.pool[i] = POOL_LARGE;
         if (available[2] >= k) begin
-          if (tail <= small_size && available[0] > 0) begin
+          if (tail <= sizes.small_size && available[0] > 0) begin
             result.served  = 1'b1;
             result.pool[k] = POOL_SMALL;
-          end else if (tail <= medium_size && available[1] > 0) begin
+          end else if (tail <= sizes.medium_size && available[1] > 0) begin
             result.served  = 1'b1;
             result.pool[k] = POOL_MEDIUM;
           end else if (available[2] >= k + 1) begin
@@ -463,70 +524,75 @@ package rxs_ref_model_pkg;
       bit          matched;
       logic [1:0]  status = record[40:39];
       bit          bad_length;
+      sizes_t      options [$];
 
       matched = 1'b0;
       for (int p = 0; p < 3; p++) floor[p] = 1 << 30;
-      settings   = settings_at(q, at_edge);
-      bad_length = packet.len == 0 || packet.len > 3 * large_size;
+      settings = settings_at(q, at_edge);
+      sizes_at(at_edge, options);
       for (int p = 0; p < 3; p++) visible_range(q, p, at_edge, replay, low[p], high[p]);
 
-      for (int setting = 0; setting < 4; setting++) begin
-        bit enable = setting[1];
-        bit policy = setting[0];
-        if (!settings[setting]) continue;
+      // The record follows one set of sizes as a whole
+      foreach (options[option]) begin
+        for (int setting = 0; setting < 4; setting++) begin
+          bit enable = setting[1];
+          bit policy = setting[0];
+          if (!settings[setting]) continue;
+          bad_length = packet.len == 0 || packet.len > 3 * options[option].large_size;
 
-        // error and disabled queue
-        if (!replay && bad_length) begin
-          if (!want_park && status == STATUS_ERROR) matched = 1'b1;
-          if (!enable && !want_park && status == STATUS_DROPPED) matched = 1'b1;
-          continue;
-        end
-        // a disabled queue with parked packets parks its new ones behind them
-        if (!enable) begin
-          if (!replay && parked_behind(q, at_edge)) begin
+          // error and disabled queue
+          if (!replay && bad_length) begin
+            if (!want_park && status == STATUS_ERROR) matched = 1'b1;
+            if (!enable && !want_park && status == STATUS_DROPPED) matched = 1'b1;
+            continue;
+          end
+          // a disabled queue with parked packets parks its new ones behind them
+          if (!enable) begin
+            if (!replay && parked_behind(q, at_edge)) begin
+              if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
+              if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
+              continue;
+            end
+            if (!want_park && status == STATUS_DROPPED) matched = 1'b1;
+            continue;
+          end
+
+          // behind parked packets of its own queue
+          if (!replay && policy && parked_behind(q, at_edge)) begin
             if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
             if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
             continue;
           end
-          if (!want_park && status == STATUS_DROPPED) matched = 1'b1;
-          continue;
-        end
 
-        // behind parked packets of its own queue
-        if (!replay && policy && parked_behind(q, at_edge)) begin
-          if (want_park && slice_parked[s] < RETRY_ENTRIES) matched = 1'b1;
-          if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) matched = 1'b1;
-          continue;
-        end
-
-        // every visible count
-        for (int c0 = low[0]; c0 <= high[0]; c0++) begin
-          if (!count_possible(q, 0, c0, low[0], high[0])) continue;
-          for (int c1 = low[1]; c1 <= high[1]; c1++) begin
-            if (!count_possible(q, 1, c1, low[1], high[1])) continue;
-            for (int c2 = low[2]; c2 <= high[2]; c2++) begin
-              bit hit;
-              if (!count_possible(q, 2, c2, low[2], high[2])) continue;
-              available[0] = c0;
-              available[1] = c1;
-              available[2] = c2;
-              choice = choose(packet.len, available);
-              hit = 1'b0;
-              if (choice.served) begin
-                if (!want_park && status == STATUS_OK && fields_match(record, choice)) hit = 1'b1;
-              end else if (replay) begin
+          // every visible count
+          for (int c0 = low[0]; c0 <= high[0]; c0++) begin
+            if (!count_possible(q, 0, c0, low[0], high[0])) continue;
+            for (int c1 = low[1]; c1 <= high[1]; c1++) begin
+              if (!count_possible(q, 1, c1, low[1], high[1])) continue;
+              for (int c2 = low[2]; c2 <= high[2]; c2++) begin
+                bit hit;
+                if (!count_possible(q, 2, c2, low[2], high[2])) continue;
+                available[0] = c0;
+                available[1] = c1;
+                available[2] = c2;
+                choice = choose(packet.len, available, options[option]);
                 hit = 1'b0;
-              end else if (!policy) begin
-                if (!want_park && status == STATUS_DROPPED) hit = 1'b1;
-              end else begin
-                if (want_park && slice_parked[s] < RETRY_ENTRIES) hit = 1'b1;
-                if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) hit = 1'b1;
-              end
-              if (hit) begin
-                matched = 1'b1;
-                if (c0 < floor[0]) floor[0] = c0;
-                if (c1 < floor[1]) floor[1] = c1;
-                if (c2 < floor[2]) floor[2] = c2;
+                if (choice.served) begin
+                  if (!want_park && status == STATUS_OK && fields_match(record, choice)) hit = 1'b1;
+                end else if (replay) begin
+                  hit = 1'b0;
+                end else if (!policy) begin
+                  if (!want_park && status == STATUS_DROPPED) hit = 1'b1;
+                end else begin
+                  if (want_park && slice_parked[s] < RETRY_ENTRIES) hit = 1'b1;
+                  if (!want_park && status == STATUS_RETRY_FULL && slice_parked[s] >= RETRY_ENTRIES) hit = 1'b1;
+                end
+                if (hit) begin
+                  matched = 1'b1;
+                  if (c0 < floor[0]) floor[0] = c0;
+                  if (c1 < floor[1]) floor[1] = c1;
+                  if (c2 < floor[2]) floor[2] = c2;
+                end
               end
             end
           end

@@ -571,6 +571,15 @@ module rxs_tb;
     else            axi_reset_low_edges = 0;
   end
 
+  // Rising edge after which s_axi_bvalid went high, for the 4-cycle rule
+  longint write_response_edge = -1;
+  bit     write_response_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (s_axi_bvalid === 1'b1 && !write_response_seen) write_response_edge = cycle;
+    write_response_seen = s_axi_bvalid === 1'b1;
+  end
+
   always @(negedge clk) begin
     if (axi_reset_low_edges >= 3 && !axi_rst_n &&
         {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
@@ -2525,6 +2534,50 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ size change
+  // LARGE_SIZE is written back and forth while a packet of one length comes
+  // in every cycle. The model takes the old sizes up to the write and the new
+  // ones from the fourth edge after its response, and in between checks each
+  // record against either set as a whole.
+  task automatic change_large_size(int large_bytes);
+    model.change_sizes(model.small_size, model.medium_size, large_bytes, cycle);
+    write_register(ADDR_LARGE_SIZE, large_bytes);
+    model.close_sizes(write_response_edge + 4);
+  endtask
+
+  task automatic phase_size_change(int len, int old_large, int new_large, int writes);
+    longint first_accepted;
+    longint first_cycle;
+    model.phase = $sformatf("size change %0d", len);
+    length_mix  = 0;
+    length_low  = len;
+    length_high = len;
+    traffic     = 1;
+    wait_cycles(100);
+
+    first_accepted = accepted;
+    first_cycle    = cycle;
+    for (int i = 0; i < writes; i++) begin
+      change_large_size(i % 2 == 0 ? new_large : old_large);
+      wait_cycles($urandom_range(6, 1));
+    end
+    if (accepted - first_accepted < (cycle - first_cycle) * 9 / 10)
+      fail($sformatf("%0d descriptors in %0d cycles of size writes", accepted - first_accepted, cycle - first_cycle));
+    wait_cycles(50);
+    drain();
+    model.phase = "";
+  endtask
+
+  task automatic test_size_change();
+    start_up();
+    set_sizes(930, 3065, 12032);
+    phase_size_change(7635, 12032, 4664, 40);
+    set_sizes(930, 3065, 4096);
+    phase_size_change(9552, 4096, 14132, 40);
+    check_refill_levels();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2563,6 +2616,7 @@ module rxs_tb;
       "fabric_reset":  test_fabric_reset();
       "sensor_reset":  test_sensor_reset();
       "fabric_sensor": test_fabric_sensor();
+      "size_change":   test_size_change();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
