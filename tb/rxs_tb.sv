@@ -249,7 +249,6 @@ module rxs_tb;
   int          script_index   = 0;
   longint      in_flight_max  = 0;
   int          requests_of [QUEUES*POOLS];
-  bit          epoch_known    = 1'b0;
 
   typedef struct {
     logic [8:0]   qid;
@@ -502,10 +501,6 @@ module rxs_tb;
       // refill request
       if (refill_req_valid && refill_req_ready) begin
         refill_t entry;
-        if (!epoch_known) begin
-          model.epoch = refill_req_tag;
-          epoch_known = 1'b1;
-        end
         model.request(refill_req_qid, refill_req_pool, refill_req_tag, edge_next);
         if (watched[refill_req_qid])
           request_trace.push_back(make_trace(refill_req_qid, 16'(refill_req_tag), 2'd0, refill_req_pool, edge_next));
@@ -2382,8 +2377,9 @@ module rxs_tb;
       fail($sformatf("read waiting over the control reset answered %0d with %h", id_resp, id_data));
     if (write_resp !== RESP_OKAY) fail("write in the first cycle after the control reset not OKAY");
 
-    // epoch, alarm and sensor register reset, refill tags unchanged
-    expect_register(ADDR_EPOCH, 0, 32'hFF);
+    // alarm and sensor register reset, epoch unchanged
+    expect_register(ADDR_EPOCH, epoch_before, 32'hFF);
+    check_epoch();
     expect_register(ADDR_ALARM, 0, 32'h3);
     wait_cycles(300);
     expect_register(ADDR_SENSOR, {15'd0, 1'b1, 6'd0, 10'h0F3}, 32'h0001_03FF);
@@ -2578,6 +2574,157 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ epoch
+  // Control reset alone, asserted between axi_clk edges
+  task automatic control_reset(int length = 8);
+    @(negedge axi_clk);
+    #(0.2ns) axi_rst_n = 1'b0;
+    repeat (length) @(negedge axi_clk);
+    #(0.2ns) axi_rst_n = 1'b1;
+    repeat (4) @(negedge axi_clk);
+  endtask
+
+  // Both resets asserted together and released lead cycles apart, which
+  // clears the epoch whichever is released first. The phase of axi_clk at
+  // the assertion decides on which edge the control side leaves its reset.
+  task automatic both_resets(bit control_first, int lead, bit axi_phase);
+    do @(negedge clk); while (axi_clk !== axi_phase);
+    #(0.1ns);
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    model.abandon_pending();
+    model.reset_core(8'd0);
+    for (int s = 0; s < SLICES; s++) pushes_of[s] = 0;
+    for (int q = 0; q < QUEUES; q++) last_record_of[q] = '0;
+    if (control_first) begin
+      wait_cycles(26 - lead);
+      #(0.2ns) axi_rst_n = 1'b1;
+      wait_cycles(lead);
+      #(0.2ns) rst_n = 1'b1;
+    end else begin
+      wait_cycles(26);
+      #(0.2ns) rst_n = 1'b1;
+      wait_cycles(lead);
+      #(0.2ns) axi_rst_n = 1'b1;
+    end
+    wait_cycles(4);
+  endtask
+
+  // A response held over a control reset and then a core reset is stale
+  task automatic test_epoch_control_reset();
+    int      q = 45;
+    refill_t renewed;
+    int      held = 0;
+    int      renewed_found = 0;
+    start_up();
+    check_epoch();
+    traffic    = 1;
+    length_mix = 1;
+    wait_cycles(200);
+    drain();
+
+    // core reset, then every pool asks once at epoch 1
+    core_reset(8);
+    wait_refills_quiet(8000);
+    expect_register(ADDR_EPOCH, 1, 32'hFF);
+    check_epoch();
+
+    // control reset alone keeps the epoch
+    control_reset(8);
+    expect_register(ADDR_EPOCH, 1, 32'hFF);
+    check_epoch();
+
+    // a small refill of q, held
+    watch(q);
+    hold_pool[q*POOLS + POOL_SMALL] = 1'b1;
+    traffic = 2;
+    add_script(q, 1, 3);
+    wait_script();
+    wait_refills_quiet();
+    foreach (refills[i])
+      if (refills[i].qid == q && refills[i].pool == POOL_SMALL && refills[i].tag == 8'd1) held++;
+    if (held != 1) fail($sformatf("queue %0d: %0d small refills of epoch 1 held, expected 1", q, held));
+
+    // core reset, every pool asks again at epoch 2 and q's new request is held too
+    core_reset(8);
+    wait_refills_quiet(8000);
+    expect_register(ADDR_EPOCH, 2, 32'hFF);
+    check_epoch();
+
+    // the held response first, while q's new request is outstanding
+    foreach (refills[i])
+      if (refills[i].qid == q && refills[i].pool == POOL_SMALL && refills[i].tag != 8'd1) begin
+        renewed = refills[i];
+        renewed_found++;
+      end
+    if (renewed_found != 1)
+      fail($sformatf("queue %0d: %0d small refills after the core reset, expected 1", q, renewed_found));
+    for (int i = refills.size() - 1; i >= 0; i--)
+      if (refills[i].qid == q && refills[i].pool == POOL_SMALL && refills[i].tag != 8'd1) refills.delete(i);
+    hold_pool[q*POOLS + POOL_SMALL] = 1'b0;
+    wait_refills_quiet();
+    if (model.stale_since_reset != 1)
+      fail($sformatf("%0d stale responses since the core reset, expected the held one", model.stale_since_reset));
+    expect_register(ADDR_STALE, 1);
+    if (model.pool_outstanding(q, POOL_SMALL) !== 1'b1)
+      fail($sformatf("queue %0d: small refill no longer outstanding after the stale response", q));
+
+    // then the true response, whose addresses serve the queue
+    if (renewed_found == 1) refills.push_back(renewed);
+    wait_refills_quiet();
+    add_script(q, 1, 6);
+    wait_script();
+    wait_cycles(20);
+    foreach (record_trace[i])
+      if (record_trace[i].status !== STATUS_OK)
+        fail($sformatf("queue %0d tag %h: status %0d after the refill", q, record_trace[i].tag,
+                       record_trace[i].status));
+    watch(-1);
+
+    traffic = 1;
+    wait_cycles(300);
+    drain();
+    check_epoch();
+    check_refill_levels();
+    check_counters();
+    expect_register(ADDR_STALE, 1);
+  endtask
+
+  // Both resets together, released four to six cycles apart in either order
+  // and at either phase of axi_clk, each time from a non-zero epoch
+  task automatic test_epoch_reset_order();
+    longint requests_before;
+    start_up();
+    check_epoch();
+    traffic    = 1;
+    length_mix = 1;
+    wait_cycles(200);
+    drain();
+    for (int round = 0; round < 12; round++) begin
+      bit control_first = round < 6;
+      int lead          = 4 + round % 6 / 2;
+      bit axi_phase     = round[0];
+      model.phase = $sformatf("%s released %0d cycles first, axi_clk %0b", control_first ? "axi_rst_n" : "rst_n",
+                              lead, axi_phase);
+      core_reset();
+      wait_refills_quiet(8000);
+      check_epoch();
+
+      requests_before = requests_seen;
+      both_resets(control_first, lead, axi_phase);
+      wait_refills_quiet(8000);
+      if (requests_seen == requests_before) fail("no refill request after the resets");
+      expect_register(ADDR_EPOCH, 0, 32'hFF);
+      check_epoch();
+      check_refill_levels();
+    end
+    model.phase = "";
+    traffic = 1;
+    wait_cycles(200);
+    drain();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2617,6 +2764,8 @@ module rxs_tb;
       "sensor_reset":  test_sensor_reset();
       "fabric_sensor": test_fabric_sensor();
       "size_change":   test_size_change();
+      "epoch_control_reset": test_epoch_control_reset();
+      "epoch_reset_order":   test_epoch_reset_order();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
