@@ -2725,6 +2725,83 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ tail short
+  // Queue q has its large pool, and the pools in empty, emptied with their
+  // refills held. A packet of len that needs a large buffer is then dropped.
+  // It marks the large pool short, and a tail pool only where the tail would
+  // have taken it and found it empty. A pool with addresses must not ask for
+  // a refill, and once the held responses land each marked pool asks once
+  // more.
+  task automatic phase_tail_short(int q, bit small_empty, bit medium_empty, int len,
+                                  bit small_short, bit medium_short);
+    int empty_len [POOLS] = '{100, 1000, 3000};
+    bit empty [POOLS];
+    bit marked [POOLS];
+    int asked [POOLS];
+    int held_addresses [POOLS];
+    empty  = '{small_empty, medium_empty, 1'b1};
+    marked = '{small_short, medium_short, 1'b1};
+    model.phase = $sformatf("tail short %0d", len);
+    traffic = 2;
+
+    // pools emptied, their refills held
+    for (int p = 0; p < POOLS; p++)
+      if (empty[p]) begin
+        hold_pool[q*POOLS + p] = 1'b1;
+        add_script(q, empty_len[p], model.pool_count(q, p));
+        wait_script();
+        wait_cycles(20);
+      end
+    for (int p = 0; p < POOLS; p++) begin
+      int addresses = model.pool_count(q, p);
+      if (empty[p] ? addresses != 0 || !model.pool_outstanding(q, p)
+                   : addresses != REFILL_ADDRESSES || model.pool_outstanding(q, p))
+        fail($sformatf("queue %0d pool %0d: %0d addresses, setup failed", q, p, addresses));
+      asked[p]          = requests_of[q*POOLS + p];
+      held_addresses[p] = addresses;
+    end
+
+    // the dropped packet
+    add_script(q, len);
+    wait_script();
+    wait_cycles(40);
+    if (last_record_of[q][40:39] !== STATUS_DROPPED)
+      fail($sformatf("queue %0d: len %0d with the large pool empty not dropped", q, len));
+    for (int p = 0; p < POOLS; p++)
+      if (requests_of[q*POOLS + p] != asked[p])
+        fail($sformatf("queue %0d: pool %0d with %0d addresses asked for a refill after len %0d", q, p,
+                       held_addresses[p], len));
+
+    // the held responses, then one more request from each marked pool
+    for (int p = 0; p < POOLS; p++) hold_pool[q*POOLS + p] = 1'b0;
+    wait_refills_quiet();
+    for (int p = 0; p < POOLS; p++)
+      if (requests_of[q*POOLS + p] - asked[p] != int'(marked[p]))
+        fail($sformatf("queue %0d pool %0d: %0d requests after the held responses, expected %0d", q, p,
+                       requests_of[q*POOLS + p] - asked[p], marked[p]));
+    model.phase = "";
+  endtask
+
+  task automatic test_tail_short();
+    int small_tail  = LARGE_RESET + SMALL_RESET - 152;
+    int medium_tail = LARGE_RESET + MEDIUM_RESET - 1000;
+    int three_tail  = 2 * LARGE_RESET + 100;
+    start_up();
+    phase_tail_short(37, 1'b0, 1'b0, small_tail, 1'b0, 1'b0);
+    phase_tail_short(50, 1'b0, 1'b0, medium_tail, 1'b0, 1'b0);
+    phase_tail_short(63, 1'b0, 1'b0, three_tail, 1'b0, 1'b0);
+    phase_tail_short(76, 1'b1, 1'b0, small_tail, 1'b1, 1'b0);
+    phase_tail_short(89, 1'b0, 1'b1, small_tail, 1'b0, 1'b0);
+    phase_tail_short(102, 1'b0, 1'b1, medium_tail, 1'b0, 1'b1);
+    phase_tail_short(115, 1'b1, 1'b1, small_tail, 1'b1, 1'b1);
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(300);
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2766,6 +2843,7 @@ module rxs_tb;
       "size_change":   test_size_change();
       "epoch_control_reset": test_epoch_control_reset();
       "epoch_reset_order":   test_epoch_reset_order();
+      "tail_short":    test_tail_short();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
