@@ -2802,6 +2802,33 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ alarm pulse
+  // Pulses of 1.5 ns that start 0.3 to 0.8 ns after a rising axi_clk edge
+  // end before the next one, and each must still set ALARM.seen
+  task automatic test_alarm_pulse();
+    real offsets [3] = '{0.3, 0.5, 0.8};
+    start_up();
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(100);
+    foreach (offsets[i]) begin
+      expect_register(ADDR_ALARM, 32'h0, 32'h3);
+      @(posedge axi_clk);
+      #(offsets[i] * 1ns);
+      set_alarm(1'b1);
+      #(1.3ns);
+      set_alarm(1'b0);
+      wait_cycles(20);
+      expect_register(ADDR_ALARM, 32'h1, 32'h3);
+      write_register(ADDR_ALARM, 32'h1);
+    end
+    wait_cycles(20);
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2844,6 +2871,7 @@ module rxs_tb;
       "epoch_control_reset": test_epoch_control_reset();
       "epoch_reset_order":   test_epoch_reset_order();
       "tail_short":    test_tail_short();
+      "alarm_pulse":   test_alarm_pulse();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
