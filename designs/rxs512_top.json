@@ -97,7 +97,12 @@
       "+test=axi_reset",
       "+test=fabric_reset",
       "+test=sensor_reset",
-      "+test=fabric_sensor"
+      "+test=fabric_sensor",
+      "+test=size_change",
+      "+test=epoch_control_reset",
+      "+test=epoch_reset_order",
+      "+test=tail_short",
+      "+test=alarm_pulse"
     ],
     "timescale": "1ns/1ps",
     "defines": [
