@@ -4,7 +4,8 @@
 
 BENCH_DIR    ?= $(BUILD)/bench
 BENCH_TESTS  ?= workload pools three_buffer refill park backpressure registers \
-                core_reset axi_reset fabric_reset sensor_reset fabric_sensor
+                core_reset axi_reset fabric_reset sensor_reset fabric_sensor size_change \
+                epoch_control_reset epoch_reset_order tail_short alarm_pulse
 BENCH_PERIOD ?= 1.176
 BENCH_SEED   ?= 1
 
