@@ -2815,6 +2815,7 @@ module rxs_tb;
       expect_register(ADDR_ALARM, 32'h0, 32'h3);
       @(posedge axi_clk);
       #(offsets[i] * 1ns);
+      // set_alarm spends 200 ps of the 1.5 ns on its check of droop_alarm
       set_alarm(1'b1);
       #(1.3ns);
       set_alarm(1'b0);
