@@ -43,6 +43,7 @@
       "rtl/rxs_top_pause.sv",
       "rtl/rxs_top_axi.sv",
       "rtl/rxs_top_bridge.sv",
+      "rtl/rxs_pulse_catch.sv",
       "rtl/rxs_top_sensor.sv",
       "rtl/rxs_top_fabric.sv",
       "rtl/rxs_top.sv",
@@ -64,7 +65,12 @@
       "+test=axi_reset",
       "+test=fabric_reset",
       "+test=sensor_reset",
-      "+test=fabric_sensor"
+      "+test=fabric_sensor",
+      "+test=size_change",
+      "+test=epoch_control_reset",
+      "+test=epoch_reset_order",
+      "+test=tail_short",
+      "+test=alarm_pulse"
     ],
     "timescale": "1ns/1ps",
     "defines": [
