@@ -2833,10 +2833,114 @@ module rxs_tb;
   // ==========================================================================
   // Run control
   // ==========================================================================
+  // +test takes one test or a comma-separated list, run in that order
   longint watchdog_cycles = 60000;
+  longint test_start      = 0;
+  string  test_names [$];
+  int     run_errors      = 0;
+  string  run_first_error = "";
+  int     run_latency     = 0;
+
+  function automatic void split_tests(string list);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Bench controls, traces and counts at their first values, with a new model
+  task automatic clear_bench();
+    traffic               = 0;
+    offer_percent         = 100;
+    obey_pause            = 1'b1;
+    length_mix            = 0;
+    length_low            = 1;
+    length_high           = 256;
+    queue_choice.delete();
+    script_qid.delete();
+    script_len.delete();
+
+    request_ready_percent = 100;
+    response_delay_low    = 2;
+    response_delay_high   = 6;
+    response_reorder      = 1'b0;
+    response_gap_percent  = 0;
+    release_holds();
+    refills.delete();
+    response_presenting   = 1'b0;
+    record_ready_percent  = 100;
+    record_stall          = 1'b0;
+
+    credit_check          = 1'b0;
+    slots_watched         = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      never_pause[q]    = 1'b0;
+      watched[q]        = 1'b0;
+      last_record_of[q] = '0;
+    end
+    for (int i = 0; i < QUEUES*POOLS; i++) requests_of[i] = 0;
+    for (int s = 0; s < SLICES; s++) pushes_of[s] = 0;
+    for (int e = 0; e < 256; e++) stale_of_epoch[e] = 0;
+    stale_address.delete();
+    clear_traces();
+
+    accepted            = 0;
+    delivered           = 0;
+    last_idle_edge      = cycle;
+    last_stall_edge     = -1;
+    in_flight_max       = 0;
+    requests_seen       = 0;
+    responses_seen      = 0;
+    ready_low_edges     = 0;
+    fabric_checked      = 0;
+    alarm_checks        = 0;
+    write_response_edge = -1;
+
+    axi_abort = 1'b0;
+    axi_idle();
+    sensor_stimulus_pkg::sensor_code  = 10'h200;
+    sensor_stimulus_pkg::sensor_alarm = 1'b0;
+    model = new();
+  endtask
+
+  // Every reset asserted at once, as at power-up, which also clears the epoch
+  task automatic assert_resets();
+    @(negedge clk);
+    #(0.1ns);
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    sns_rst_n = 1'b0;
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":            test_workload();
+      "pools":               test_pools();
+      "three_buffer":        test_three_buffer();
+      "refill":              test_refill();
+      "park":                test_park();
+      "backpressure":        test_backpressure();
+      "registers":           test_registers();
+      "core_reset":          test_core_reset();
+      "axi_reset":           test_axi_reset();
+      "fabric_reset":        test_fabric_reset();
+      "sensor_reset":        test_sensor_reset();
+      "fabric_sensor":       test_fabric_sensor();
+      "size_change":         test_size_change();
+      "epoch_control_reset": test_epoch_control_reset();
+      "epoch_reset_order":   test_epoch_reset_order();
+      "tail_short":          test_tail_short();
+      "alarm_pulse":         test_alarm_pulse();
+      default:               fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
 
   initial begin
-    int seed;
+    int    seed;
+    string test_list = "workload";
 
     // The RTL must serve the product's queues, or no run may pass
     $display("queues: %0d elaborated, %0d expected", QUEUES, PRODUCT_QUEUES);
@@ -2847,45 +2951,34 @@ module rxs_tb;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("short_reset=%s", short_reset));
-    for (int q = 0; q < QUEUES; q++) never_pause[q] = 1'b0;
-    release_holds();
-    axi_idle();
+    split_tests(test_list);
 
-    case (test_name)
-      "workload":      test_workload();
-      "pools":         test_pools();
-      "three_buffer":  test_three_buffer();
-      "refill":        test_refill();
-      "park":          test_park();
-      "backpressure":  test_backpressure();
-      "registers":     test_registers();
-      "core_reset":    test_core_reset();
-      "axi_reset":     test_axi_reset();
-      "fabric_reset":  test_fabric_reset();
-      "sensor_reset":  test_sensor_reset();
-      "fabric_sensor": test_fabric_sensor();
-      "size_change":   test_size_change();
-      "epoch_control_reset": test_epoch_control_reset();
-      "epoch_reset_order":   test_epoch_reset_order();
-      "tail_short":    test_tail_short();
-      "alarm_pulse":   test_alarm_pulse();
-      default:         fail($sformatf("no test named %s", test_name));
-    endcase
+    // Each test after the first starts from a full reset with the seed of a run of its own
+    foreach (test_names[i]) begin
+      if (i > 0) assert_resets();
+      clear_bench();
+      void'($urandom(seed));
+      test_name  = test_names[i];
+      test_start = cycle;
+      run_test();
+      end_test();
+    end
     finish_run();
   end
 
   initial begin
     wait (cycle >= 10);
-    while (cycle < watchdog_cycles) @(negedge clk);
+    while (cycle - test_start < watchdog_cycles) @(negedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    end_test();
     finish_run();
   end
 
-  function automatic void finish_run();
+  // Summary of one test, whose errors count for the run
+  function automatic void end_test();
     int latency = model.latency_max;
     for (int s = 0; s < SLICES; s++)
       if (model.latency_slice_max[s] > 0 &&
@@ -2899,11 +2992,22 @@ module rxs_tb;
              model.outcomes[3], model.parks, model.replays);
     $display("run %s: %0d refill requests, %0d responses, %0d stale, refill_rsp_ready low %0d cycles, fabric words %0d",
              test_name, requests_seen, responses_seen, model.stale_responses, ready_low_edges, fabric_checked);
-    $display("FIGURE latency %0d", latency);
     if (model.errors == 0) begin
+      $display("run %s: no errors", test_name);
+    end else begin
+      $display("run %s: %0d errors, first: %s", test_name, model.errors, model.first_error);
+      if (run_first_error == "") run_first_error = {test_name, ": ", model.first_error};
+    end
+    run_errors += model.errors;
+    if (latency > run_latency) run_latency = latency;
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE latency %0d", run_latency);
+    if (run_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+      $display("BENCH FAIL %0d errors, first: %s", run_errors, run_first_error);
     end
     $finish;
   endfunction
