@@ -87,22 +87,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pools",
+      "+test=pools,tail_short",
       "+test=three_buffer",
       "+test=refill",
       "+test=park",
       "+test=backpressure",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=registers,size_change",
+      "+test=core_reset,epoch_reset_order",
+      "+test=axi_reset,epoch_control_reset",
       "+test=fabric_reset",
       "+test=sensor_reset",
-      "+test=fabric_sensor",
-      "+test=size_change",
-      "+test=epoch_control_reset",
-      "+test=epoch_reset_order",
-      "+test=tail_short",
-      "+test=alarm_pulse"
+      "+test=fabric_sensor,alarm_pulse"
     ],
     "timescale": "1ns/1ps",
     "defines": [
