@@ -80,7 +80,6 @@ module rxs_top_axi
 
   state_t      state;
   logic        core_reset_seen;
-  logic [EPOCH_WIDTH-1:0] epoch_copy;
 
   logic        read_held;
   logic [13:0] read_address;
@@ -113,14 +112,6 @@ module rxs_top_axi
     end else begin
       core_reset_seen <= core_in_reset;
     end
-  end
-
-  // ---------------------------------------------------------------- epoch
-  // EPOCH reads a copy taken in every cycle, so the wire from the refill band
-  // runs between two registers. The epoch changes only while the core is in
-  // reset, when no access is accepted.
-  always_ff @(posedge clk) begin
-    epoch_copy <= epoch;
   end
 
   // ---------------------------------------------------------------- address and data capture
@@ -191,7 +182,7 @@ module rxs_top_axi
     case (word)
       WORD_ID:     local_data = ID_VALUE;
       WORD_CONFIG: local_data = {20'd0, 4'(SLICES), 8'(QUEUES_PER_SLICE)};
-      WORD_EPOCH:  local_data = {24'd0, epoch_copy};
+      WORD_EPOCH:  local_data = {24'd0, epoch};
       WORD_SENSOR: local_data = {15'd0, sensor_valid, 6'd0, sensor_code};
       WORD_ALARM:  local_data = {30'd0, alarm_live, alarm_seen};
       default:     local_hit  = 1'b0;
