@@ -188,6 +188,13 @@ however short, because a flop with an asynchronous set on axi_clk catches
 the alarm's rising edge before it is synchronized. ALARM.live is the alarm
 synchronized in two stages to axi_clk.
 
+Let edge 1 be the first rising edge of axi_clk after the alarm falls, and B
+the rising edge after which s_axi_bvalid of a write of 1 to ALARM.seen is
+high. For a pulse that holds no rising edge of axi_clk, the bit stays set
+when B is edge 5 or earlier and is cleared when B is edge 6 or later, and a
+pulse that holds one rising edge, or two or more, brings both limits one or
+two edges earlier.
+
 3.8 Test
 --------
 
