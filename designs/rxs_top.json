@@ -94,7 +94,7 @@
       "+test=axi_reset,epoch_control_reset",
       "+test=fabric_reset",
       "+test=sensor_reset",
-      "+test=fabric_sensor,alarm_pulse"
+      "+test=fabric_sensor,alarm_pulse,alarm_clear"
     ],
     "timescale": "1ns/1ps",
     "defines": [

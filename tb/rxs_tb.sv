@@ -2830,6 +2830,76 @@ module rxs_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------ alarm clear
+  // One pulse over spanned rising axi_clk edges and one clear whose bvalid
+  // rises at clear_edge, counted from the fall as in the interface manual,
+  // section 3.7
+  task automatic alarm_pulse_and_clear(real offset, int spanned, int clear_edge);
+    real         width         = 1.5 + spanned * 2.0 * period_ns;
+    bit          stays_set     = clear_edge <= 5 - spanned;
+    int          edge_count    = 0;
+    int          fall_edge     = -1;
+    int          response_edge = -1;
+    logic [1:0]  resp;
+    logic [31:0] data;
+
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+    @(posedge axi_clk);
+    fork
+      begin
+        #(offset * 1ns);
+        // set_alarm spends 200 ps of the width on its check
+        set_alarm(1'b1);
+        #((width - 0.2) * 1ns);
+        fall_edge = edge_count;
+        set_alarm(1'b0);
+      end
+      begin
+        repeat (spanned + clear_edge - 2) @(posedge axi_clk);
+        axi_write(ADDR_ALARM, 32'h1, 4'hF, resp);
+        if (resp !== RESP_OKAY) fail($sformatf("clear of ALARM answered %0d", resp));
+      end
+      while (response_edge < 0) begin
+        @(posedge axi_clk);
+        edge_count++;
+        @(negedge clk);
+        if (s_axi_bvalid === 1'b1) response_edge = edge_count;
+      end
+    join
+
+    // timing of the stimulus itself
+    if (fall_edge != spanned)
+      fail($sformatf("alarm of %.3f ns fell after %0d edges, not %0d", width, fall_edge, spanned));
+    if (response_edge - fall_edge != clear_edge)
+      fail($sformatf("clear of ALARM answered at edge %0d after the fall, not %0d",
+                     response_edge - fall_edge, clear_edge));
+
+    wait_cycles(20);
+    read_register(ADDR_ALARM, data);
+    if (data[0] !== stays_set)
+      fail($sformatf("ALARM.seen reads %b after a clear at edge %0d, pulse over %0d edges from %.1f ns, expected %b",
+                     data[0], clear_edge, spanned, offset, stays_set));
+    if (data[0] === 1'b1) write_register(ADDR_ALARM, 32'h1);
+  endtask
+
+  // Short pulses on both sides of the limit, then pulses over one and two edges
+  task automatic test_alarm_clear();
+    real offsets [3] = '{0.3, 0.5, 0.8};
+    start_up();
+    length_mix = 1;
+    traffic    = 1;
+    wait_cycles(100);
+    for (int spanned = 0; spanned <= 2; spanned++)
+      foreach (offsets[i])
+        for (int clear_edge = 2; clear_edge <= 7; clear_edge++)
+          alarm_pulse_and_clear(offsets[i], spanned, clear_edge);
+    wait_cycles(20);
+    expect_register(ADDR_ALARM, 32'h0, 32'h3);
+    drain();
+    check_refill_levels();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2934,6 +3004,7 @@ module rxs_tb;
       "epoch_reset_order":   test_epoch_reset_order();
       "tail_short":          test_tail_short();
       "alarm_pulse":         test_alarm_pulse();
+      "alarm_clear":         test_alarm_clear();
       default:               fail($sformatf("no test named %s", test_name));
     endcase
   endtask
