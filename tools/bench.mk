@@ -7,7 +7,7 @@ BENCH_DIR    ?= $(BUILD)/bench
 # test or several joined by commas, which the bench runs in turn.
 BENCH_TESTS  ?= workload pools,tail_short three_buffer refill park backpressure registers,size_change \
                 core_reset,epoch_reset_order axi_reset,epoch_control_reset fabric_reset sensor_reset \
-                fabric_sensor,alarm_pulse
+                fabric_sensor,alarm_pulse,alarm_clear
 BENCH_PERIOD ?= 1.176
 BENCH_SEED   ?= 1
 
@@ -47,7 +47,7 @@ sim:
 define bench_result
 last=$$(grep -v '^- ' $(1) | tail -n 1); \
 	  queues=$$(grep -m 1 '^queues:' $(1)); \
-	  printf '%-30s %-12s %s\n' $$test "$$last" "$$queues"; \
+	  printf '%-40s %-12s %s\n' $$test "$$last" "$$queues"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ "$$queues" != "$(QUEUE_LINE)" ]; then \
 	    failed=1; grep -m 4 -E "^ERROR|Scope:|BENCH FAIL" $(1) | sed 's/^/  /'; \
 	  fi
