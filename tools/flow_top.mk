@@ -72,7 +72,7 @@ top-inputs:
 	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl" \
 	  "4_1_cts:clock tree:$(TOP_FLOW_FILES)/cts_pre.tcl,$(TOP_FLOW_FILES)/cts_post.tcl,$(TOP_MAKEFILE)" \
 	  "5_1_grt:global route:$(TOP_FLOW_FILES)/route_layers.tcl" \
-	  "5_2_route::$(PROJECT_DIR)/tools/rxs_top_routed.tcl,$(TOP_FLOW_FILES)/route_post.tcl" \
+	  "5_2_route::$(PROJECT_DIR)/tools/rxs_top_routed.tcl,$(TOP_FLOW_FILES)/route_post.tcl,$(TOP_FLOW_FILES)/route_eco.tcl" \
 	  "5_3_fillcell::" \
 	  "6_1_fill:finish:"
 
