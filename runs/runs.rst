@@ -9,33 +9,38 @@ Every layout run that decided something is listed below, with its record in
 this folder. Slack is in ps at SS with the SDC's derates and uncertainty,
 overflow counts gcell edges of a global route, and area is the core in um2.
 
-================ ================= ====== ====== ====== ======== ==== =======
-Run              Stage reached     WNS    TNS    Hold   Overflow DRC  Area
-================ ================= ====== ====== ====== ======== ==== =======
-slice-place-1    detailed place    +22.9  0      +18.9  158      --   27,831
-slice-place-2    detailed place    +8.9   0      +16.6  77       --   27,831
-slice-place-3    detailed place    +38.8  0      +21.2  763      --   27,831
-slice-route-1    global route      -29.8  -44.8  +10.0  --       --   27,046
-slice-route-2    routed, GDS       +18.6  0      +8.1   21       0    27,046
-top-place-1      detailed place    +148.5 0      --     37       --   334,539
-top-route-1      routed, GDS       -525.5 -68300 +10.6  23       0    334,539
-top-route-2      routed, GDS       -84.3  -13900 +10.0  23       0    334,539
-top-route-3      routed, GDS       -97.5  -3776  +6.6   29       0    334,539
-top-route-4      routed, GDS       -92.1  -8994  +8.3   11       0    334,539
-top-route-5      routed, GDS       +27.3  0      +4.7   12       0    334,539
-top-route-6      routed, GDS       +20.8  0      +9.4   13       0    334,539
-top-route-7      routed, GDS       -8.7   -17    +2.0   8        0    334,539
-top-route-8      routed, GDS       +4.5   0      +11.1  7        0    334,539
-top-route-9      routed, GDS       +4.5   0      +11.1  7        0    334,539
-slice-route-3    routed, GDS       +38.1  0      +10.1  --       0    27,046
-top-route-10     routed, GDS       +35.6  0      -4.1   --       0    334,539
-top-route-11     routed, GDS       +26.6  0      +4.0   --       0    334,539
-slice-route-4    routed, GDS       +34.3  0      +8.6   --       0    27,046
-top-route-12     routed, GDS       +21.3  0      -0.6   --       0    334,539
-top-route-13     routed, GDS       +9.3   0      +2.2   9        0    334,539
-top-route-14     routed, GDS       -10.1  -10.1  +12.0  --       0    334,539
-top-route-15     routed, GDS       +1.8   0      +10.4  --       0    334,539
-================ ================= ====== ====== ====== ======== ==== =======
+================ ================= ====== ====== ====== ======== ====== =======
+Run              Stage reached     WNS    TNS    Hold   Overflow DRC    Area
+================ ================= ====== ====== ====== ======== ====== =======
+slice-place-1    detailed place    +22.9  0      +18.9  158      --     27,831
+slice-place-2    detailed place    +8.9   0      +16.6  77       --     27,831
+slice-place-3    detailed place    +38.8  0      +21.2  763      --     27,831
+slice-route-1    global route      -29.8  -44.8  +10.0  --       --     27,046
+slice-route-2    routed, GDS       +18.6  0      +8.1   21       0      27,046
+top-place-1      detailed place    +148.5 0      --     37       --     334,539
+top-route-1      routed, GDS       -525.5 -68300 +10.6  23       0      334,539
+top-route-2      routed, GDS       -84.3  -13900 +10.0  23       0      334,539
+top-route-3      routed, GDS       -97.5  -3776  +6.6   29       0      334,539
+top-route-4      routed, GDS       -92.1  -8994  +8.3   11       0      334,539
+top-route-5      routed, GDS       +27.3  0      +4.7   12       0      334,539
+top-route-6      routed, GDS       +20.8  0      +9.4   13       0      334,539
+top-route-7      routed, GDS       -8.7   -17    +2.0   8        0      334,539
+top-route-8      routed, GDS       +4.5   0      +11.1  7        0      334,539
+top-route-9      routed, GDS       +4.5   0      +11.1  7        0      334,539
+slice-route-3    routed, GDS       +38.1  0      +10.1  --       0      27,046
+top-route-10     routed, GDS       +35.6  0      -4.1   --       0      334,539
+top-route-11     routed, GDS       +26.6  0      +4.0   --       0      334,539
+slice-route-4    routed, GDS       +34.3  0      +8.6   --       0      27,046
+top-route-12     routed, GDS       +21.3  0      -0.6   --       0      334,539
+top-route-13     routed, GDS       +9.3   0      +2.2   9        0      334,539
+top-route-14     routed, GDS       -10.1  -10.1  +12.0  --       0      334,539
+top-route-15     routed, GDS       +1.8   0      +10.4  --       0      334,539
+slice-route-5    routed, GDS       +5.3   0      +3.9   --       0      27,046
+top-route-16     routed, GDS       -25.1  -44.1  +10.6  7        0      334,539
+top-route-17     detailed route    --     --     --     10       75,640 334,539
+top-route-18     detailed route    --     --     --     17       68,273 334,539
+top-route-19     global route      --     --     --     46       --     334,539
+================ ================= ====== ====== ====== ======== ====== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
 before the tree is built. Overflow at placement comes from a trial global
@@ -49,7 +54,10 @@ routed runs give sign-off's figures in the same way, with the slices timed
 by their views. From slice-route-3 on, the slice's figures are the flow's
 report, and the top's are flat timing of both levels on OpenROAD's
 extraction, with hold at the worse of SS and FF (make flat-timing).
-top-route-12 lists its third layout.
+top-route-12 lists its third layout. From slice-route-5 on, the slice's
+figures are the flow's report, and so are top-route-16's, which sign-off's
+timing passed (record top-route-16). top-route-17 to -19 stopped in the
+detailed route or the global route, and give that step's last count.
 
 2. RTL freeze
 =============
@@ -111,6 +119,14 @@ rxs512-slice-route-3  routed, GDS       +19.9  0      +14.8  --       0      27,
 rxs512-top-route-6    detailed route    -84.5  -84.5  --     4        73,690 342,355
 rxs512-slice-route-4  routed, GDS       +18.8  0      +17.4  --       0      27,831
 rxs512-top-route-7    detailed route    -79.7  -2,349 --     4        77,057 342,355
+rxs512-slice-route-5  routed, GDS       +29.4  0      +0.9   --       0      27,831
+rxs512-top-route-9    routed, GDS       -23.9  -259.8 +10.2  7        0      342,355
+rxs512-top-route-10   detailed route    --     --     --     --       58,313 342,355
+rxs512-top-route-11   detailed route    --     --     --     --       81,141 342,355
+rxs512-top-route-12   routed, GDS       -13.3  -85.1  +10.2  7        0      342,355
+rxs512-top-route-13   routed, GDS       -13.3  -85.1  +10.2  7        0      342,355
+rxs512-top-route-14   routed, GDS       -60.1  -306.0 +10.2  7        0      342,355
+rxs512-top-route-15   routed, GDS       -13.1  -75.3  +10.2  7        0      342,355
 ===================== ================= ====== ====== ====== ======== ====== =======
 
 rxs512-top-route-1 stopped in the detailed route, and rxs512-top-route-2
@@ -123,3 +139,6 @@ of these tops closed, and release 1.1 rebuilt the first pass's layouts.
 The sign-off runs of rxs512-slice-route-1 and rxs512-top-route-3, and the
 project's checks on them, are in the record rxs512-signoff-1: both levels
 gave SIGNOFF PASS (top setup +22.7 ps at SS, hold +11.9 ps at FF).
+rxs512-slice-route-5 and rxs512-top-route-9 to -15 are the derivative on
+the repaired RTL (record rxs512-top-route-9), with the flow's own timing;
+sign-off's timing passed rxs512-top-route-15 alone.
