@@ -45,36 +45,45 @@ The levels are listed below with their current layout and sign-off.
 ============= ============== ==================== =========== ============== ====================
 Level         Module         Outline (um)         Signal pins Layout         Sign-off
 ============= ============== ==================== =========== ============== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       top-route-15   release-3,
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-16   release-6, no
+                                                                             verdict yet
+Slice         rxs_slice      117.936 x 234.900    731         slice-route-5  release-6,
                                                                              PASS on 30 checks
-Slice         rxs_slice      117.936 x 234.900    731         slice-route-4  release-3,
-                                                                             PASS on 29 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
-Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-5,
-                                                              route-3        PASS on 31 checks
-Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-5,
-                                                              route-1        PASS on 30 checks
+Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-7, no
+                                                              route-15       verdict yet
+Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-7, no
+                                                              route-5        verdict yet
 ============= ============== ==================== =========== ============== ====================
 
-Release-4 rebuilt release 1.0's layouts byte for byte from a clean clone
-of commit 7aa89e5 and signed both levels off again with the release bars.
-Release 1.1, the derivative rxs512, is commit 3d9f5cd: release-5 ran make
-signoff-rxs512 from a clean clone of it, with the release bars, and both
-levels gave SIGNOFF PASS.
+Release-6 signed off release 1.0's slice with the release bars and gave
+SIGNOFF PASS, with 30 checks passed and 4 not applicable. Its run on the
+top has not given a verdict. Until it does, the top of top-route-16 rests
+on partial runs of the sign-off command on the same layout. The slack and
+electrical checks passed in one of them, and bench, size, placement,
+routing, power, slack and exceptions in another, where the top's power
+leaves the slices out (section 9).
+
+Release-7 has given no verdict for either level of rxs512. The partial
+runs on its layouts passed bench, size, placement, routing, power, slack
+and exceptions on rxs512-slice-route-5. On rxs512-top-route-15 they passed
+bench, size, placement, slack and exceptions, and every pin met its slew
+and capacitance limits. Its routing check found no open and no short, but
+its rule check did not finish, because the router was killed, and its
+power check needs the slice's own sign-off report, which that run did not
+have.
 
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends
 with the project's checks: flat timing, the targets and
-``make handoff-check`` among them. Release-3 ran it from a clean clone of
-commit 80a1f10, release 1.0. Both levels gave SIGNOFF PASS and every
-project check passed, the 703 targets of flat timing and the target
-checks included. It rebuilt the layouts of slice-route-4 and top-route-15
-byte for byte, and every sign-off figure equals that of slice-signoff-3
-and top-signoff-5, the earlier sign-off runs of the same layouts, which
-this document also names. Behaviour at the ports is specified in the
-interface and register manual, and this document repeats only what the
-surrounding chip must provide.
+``make handoff-check`` among them. The target checks and flat timing on
+top-route-16 fail 12 of their 703 targets, and those on
+rxs512-top-route-15 fail 11 of 703. The failures are the reset hop's top
+side on the far slices (section 6.2), the slice's clk skew at SS in
+release 1.0 and the SRAM clock lead in both products (section 4.2).
+Behaviour at the ports is specified in the interface and register manual,
+and this document repeats only what the surrounding chip must provide.
 
 2. Outline and placement
 ========================
@@ -223,20 +232,20 @@ The block has four clocks, each on the port of the same name. Their names
 in the constraints equal the port names in both modes, function (func) and
 scan shift (shift). The table gives the mean clock arrival at the top's
 registers, measured from the port on the routed clock trees. It is the
-arrival of the register that stands for the mean in the top's sign-off
-timing of top-signoff-5.
+arrival of the register that stands for the mean in the sign-off timing
+of top-route-16.
 
 ======== ========== ====== ========================== ======== ================
 Clock    Function   Shift  Relation                   Setup/   Mean arrival
                                                       hold     SS/TT/FF (ps)
                                                       uncert.
 ======== ========== ====== ========================== ======== ================
-clk      1.176 ns   10 ns  core clock                 35/8 ps  851.9/656.3/541.5
-axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  847.5/654.7/541.2
+clk      1.176 ns   10 ns  core clock                 35/8 ps  872.5/669.5/550.9
+axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  861.9/668.7/555.3
                            the block, rising edges
                            aligned at the ports
-fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  487.8/390.1/333.5
-sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  332.9/256.0/208.6
+fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  482.2/355.9/282.7
+sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  343.8/270.8/223.8
                            the sensor
 ======== ========== ====== ========================== ======== ================
 
@@ -246,7 +255,7 @@ crossing between the two as synchronous, and its register bridge has a
 fixed latency, so any misalignment at the ports counts against the 35 ps
 setup and 8 ps hold uncertainty of those paths. Inside the block axi_clk
 follows the same way as clk to the bottom strip and is balanced there, and
-the two mean arrivals differ by 4.4 ps at SS. fab_clk and sns_clk may
+the two mean arrivals differ by 10.6 ps at SS. fab_clk and sns_clk may
 have any phase relation to the others. In shift mode the setup uncertainty
 of fab_clk is 35 ps.
 
@@ -255,6 +264,11 @@ Every clock must run while any reset is asserted. In shift mode
 
 4.2 Balance between the top and the slices
 ------------------------------------------
+
+The offset between the top and the slices at FF, the slice's flop
+insertion at TT and FF and the top's sign-off clock check were not
+measured again on the current layouts, and keep the figures of their
+earlier runs, which are named with them.
 
 The clk tree of the top is a trunk up the spine with a tap between the two
 slices of each pair. The top's own registers hang from roots of their own,
@@ -267,42 +281,59 @@ registers and the slices' flops are therefore balanced to one mean arrival
 at SS, which is the reference of every spine hop (section 6.2).
 
 The balance holds at SS. At FF the top's registers ran about 24 ps ahead
-of the slices' on top-route-13, and this offset has not been measured
-since. The top's output ports on clk are repaired for 30 ps of hold beyond
-their constraints, and the slices accept inputs up to 20 ps ahead of their
-mean arrival (section 6.2).
+of the slices' on top-route-13. The top's output ports on clk are
+repaired for 30 ps of hold beyond their constraints, and the slices accept
+inputs up to 20 ps ahead of their mean arrival (section 6.2).
 
-Each SRAM of a slice is clocked 40 +/- 30 ps ahead of the slice's mean flop
-arrival at SS by a clock buffer of its own, which gives back hold at the
-SRAM inputs and time on its read path. Flat timing checks this offset at
-SS, and on top-route-15 it lies from 15.0 to 58.3 ps in every slice
-instance, against limits of 10 and 70 ps. At FF it lies from 7.1 to
-35.1 ps. The slice's clock skew is counted over its flops alone.
+Each SRAM of a slice is meant to be clocked 40 +/- 30 ps ahead of the
+slice's mean flop arrival at SS by a clock buffer of its own, which gives
+back hold at the SRAM inputs and time on its read path. Flat timing checks
+this lead at SS against limits of 10 and 70 ps, and both products miss
+it. The lead in every slice instance is listed below, from the target
+checks and flat timing on top-route-16 and rxs512-top-route-15.
 
-The mean flop insertion that the slice's layout writes beside its views is
-327.9 ps at SS, 237.1 ps at TT and 185.0 ps at FF (slice-route-4). The
-slice's mean clock arrival at its port registers is 347.6, 248.2 and
-191.1 ps in slice-signoff-3.
+=========== ============ ============ ============= ======
+Product     SS (ps)      FF (ps)      Limit at SS   Result
+                                      (ps)
+=========== ============ ============ ============= ======
+rxs         3.0 to 34.8  3.0 to 20.2  10 to 70      FAIL
+rxs512      27.0 to      10.4 to      10 to 70      FAIL
+            117.0        57.0
+=========== ============ ============ ============= ======
 
-The insertion and skew of every clock are listed below, from the targets
-on top-route-15. The flat figures were timed over both levels on
-OpenROAD's extraction. The skew limit is 5% of each clock's period.
+In rxs the least lead is 7.0 ps short of its limit, and in rxs512 the
+greatest lead is 47.0 ps over it. The slice's clock skew is counted over
+its flops alone.
+
+The mean flop insertion that the slice's layout writes beside its slow
+view is 358.6 ps at SS (slice-route-5), and was 237.1 ps at TT and
+185.0 ps at FF on slice-route-4. The slice's mean
+clock arrival at its port registers is 378.8, 265.9 and 202.3 ps at SS,
+TT and FF in release-6.
+
+The insertion and skew of every clock are listed below, from the target
+checks and flat timing on top-route-16. The flat figures were timed over
+both levels on OpenROAD's extraction. The skew limit is 5% of each
+clock's period.
 
 ======== ====== ================ ============= ==========
 Clock    Level  Insertion        Skew          Skew limit
                 SS / FF (ps)     SS / FF (ps)  (ps)
 ======== ====== ================ ============= ==========
-clk      top    852.0 / 541.5    28.0 / 18.0   58.8
-clk      slice  347.6 / 191.1    16.5 / 12.1   58.8
-clk      flat   848.8 / 555.6    31.2 / 32.1   58.8
-axi_clk  top    847.7 / 541.2    1.5 / 3.1     117.6
-fab_clk  top    487.8 / 311.2    3.2 / 26.3    50.0
-sns_clk  top    333.1 / 208.6    0.2 / 0.1     2,000
+clk      top    872.5 / 551.0    45.7 / 20.3   58.8
+clk      slice  378.8 / 202.4    60.7 / 29.0   58.8
+clk      flat   874.8 / 565.2    65.3 / 34.0   58.8
+axi_clk  top    862.0 / 555.3    2.6 / 2.2     117.6
+fab_clk  top    475.6 / 302.3    9.6 / 23.6    50.0
+sns_clk  top    344.2 / 224.3    0.6 / 1.1     2,000
 ======== ====== ================ ============= ==========
 
 axi_clk, fab_clk and sns_clk reach no slice, so their flat figures equal
-the top's. The flat clk skew was 40.6 ps at SS and 50.7 ps at FF on
-top-route-13. The top's sign-off clock check passed for every clock in
+the top's. The clk skew at SS fails its 58.8 ps limit in the slice
+(60.7 ps) and over both levels (65.3 ps). At FF both stay inside it. The
+slice's sign-off clock check, which judges its port registers alone,
+passed in release-6, with every port register within 10.4 ps of the mean
+arrival at SS. The top's sign-off clock check passed for every clock in
 top-signoff-5 (25 of 25 items), with every port register within 5% of the
 period of its clock's mean arrival.
 
@@ -374,7 +405,8 @@ clears the refill epoch to 0 (section 7.3).
 
 The block's constraints set each reset port's input delay to 0 from the mean
 arrival of its clock and check no hold from it. The recovery slack of rst_n
-into its synchronizer is +83.7 ps at SS (top-signoff-5).
+into its synchronizer is +16.3 ps at SS in the sign-off timing of
+top-route-16.
 
 6. Port budgets
 ===============
@@ -391,50 +423,51 @@ before the capturing edge and holds past that edge (minimum delay 0).
 Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF
 load.
 
-The budgets are listed below with the worst slack that the top's sign-off
-found in top-signoff-5 in the function mode, setup at SS and hold at the
+The budgets are listed below with the worst slack that the sign-off timing
+of top-route-16 found in the function mode, setup at SS and hold at the
 worst of SS, TT and FF.
 
 =========== ==================================== ==== ======== ===== ==== ====== ======
 Interface   Ports                                Dir  Clock    Max   Min  Setup  Hold
                                                                (ps)  (ps) (ps)   (ps)
 =========== ==================================== ==== ======== ===== ==== ====== ======
-descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +84.7  +137.6
+descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +81.1  +142.9
             desc_tag
-descriptors desc_ready                           out  clk      470   0    +358.1 +111.3
-records     rec_ready                            in   clk      590   0    +60.5  +45.4
-records     rec_valid, rec_data                  out  clk      590   0    +199.4 +93.8
-pause       pause_queue                          out  clk      530   0    +147.3 +89.7
-refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +0.7   +12.5
+descriptors desc_ready                           out  clk      470   0    +418.0 +86.1
+records     rec_ready                            in   clk      590   0    +70.0  +36.3
+records     rec_valid, rec_data                  out  clk      590   0    +209.0 +77.8
+pause       pause_queue                          out  clk      530   0    +152.5 +81.9
+refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +27.1  +12.0
             refill_rsp_qid, refill_rsp_pool,
             refill_rsp_tag, refill_rsp_addr
-refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +132.8 +123.9
+refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +132.3 +125.2
             refill_req_pool, refill_req_tag,
             refill_rsp_ready
-control     s_axi_* inputs                       in   axi_clk  1,180 0    +533.6 +25.0
-control     s_axi_* outputs                      out  axi_clk  1,180 0    +718.7 +49.8
-fabric      fabric_in                            in   fab_clk  450   0    +72.8  +111.6
-fabric      fabric_out                           out  fab_clk  450   0    +100.5 +101.9
+control     s_axi_* inputs                       in   axi_clk  1,180 0    +428.0 +20.6
+control     s_axi_* outputs                      out  axi_clk  1,180 0    +853.8 +65.4
+fabric      fabric_in                            in   fab_clk  450   0    +5.4   +60.6
+fabric      fabric_out                           out  fab_clk  450   0    +155.8 +141.9
 =========== ==================================== ==== ======== ===== ==== ====== ======
 
 Sign-off reports the worst path into each register, so a port appears only
 where its path is the worst at some register. The descriptor inputs are
 the worst at a register at SS alone, and their hold figure is that of SS.
 
-The refill inputs leave the least margin, +0.7 ps of setup at SS
-(refill_rsp_valid into the enable of the refill response clock gate) and
-+12.5 ps of hold at FF (refill_req_ready). This setup slack is the
-thinnest of the top's sign-off. The chip must deliver these inputs within
-their 650 ps with no allowance taken from the block.
+The fabric inputs leave the least setup margin, +5.4 ps at SS
+(fabric_in[230] into the first fabric stage), which is the thinnest setup
+slack of the top's sign-off timing. The refill inputs leave the least hold
+margin, +12.0 ps at FF (refill_rsp_addr[130]), and +27.1 ps of setup at SS
+(refill_rsp_addr[162]). The chip must deliver both groups within their
+budgets with no allowance taken from the block.
 
 In shift mode the port delays above are unchanged. Scan port ``k`` takes
 30% of the period of its chain's clock (3,000 ps in shift), counted from the
 mean arrival of that clock, with a minimum of 0. In the function mode the
 chains are not timed. scan_en and test_mode are static while any clock runs.
-In shift mode the worst scan port slack is +5,865.2 ps of setup
-(scan_in[7], SS) and +39.3 ps of hold (scan_in[9], FF). The worst hold
-slack of the shift mode is +10.4 ps at FF, inside the pause register's
-scan chain.
+In shift mode the worst scan port slack is +5,924.6 ps of setup
+(scan_in[7], SS) and +34.6 ps of hold (scan_in[9], FF). The worst hold
+slack of the shift mode is +10.1 ps at FF, inside the refill block's scan
+chain.
 
 6.2 Slice by pin group
 ----------------------
@@ -484,45 +517,49 @@ constant. The budgets go to the hand-off as slice_port_budgets.csv
 Flat timing checks both shares of every group on every slice instance. The
 margins are the budget less the top's worst share over the eight
 instances, and what the slice keeps less its own worst share. They are
-listed below for flat timing at SS on top-route-15, with those of
-top-route-13 for comparison.
+listed below for the target checks and flat timing at SS on top-route-16
+(rxs) and rxs512-top-route-15 (rxs512). A negative margin is a failed
+target.
 
 =================== ============ ============ ============ ============
 Group               Top (ps)     Slice (ps)   Top (ps)     Slice (ps)
-                    top-route-15 top-route-15 top-route-13 top-route-13
+                    rxs          rxs          rxs512       rxs512
 =================== ============ ============ ============ ============
-descriptor          61.5         75.7         97.8         63.1
-refill_response     59.1         97.2         78.6         90.6
-refill_grant        123.9        226.9        77.9         223.3
-register_bus        86.5         167.6        108.7        165.5
-settings            89.0         101.6        137.8        103.5
-reset               59.0         322.1        49.5         329.9
-record              44.1         5.3          66.4         13.9
-credit              115.2        127.0        151.6        130.9
-replay              154.8        167.3        112.3        166.5
-pause               31.1         131.2        41.6         136.8
-refill_request      98.7         127.6        96.5         122.9
-refill_full         115.4        239.9        88.4         240.6
-register_answer     106.5        133.5        75.7         135.6
+descriptor          53.6         62.8         40.8         76.2
+refill_response     78.4         73.1         36.6         79.9
+refill_grant        59.2         213.1        16.6         234.7
+register_bus        117.6        153.4        52.8         115.0
+settings            72.6         79.2         65.8         72.5
+reset               -3.9         278.2        -18.6        303.0
+record              49.3         11.7         36.5         16.7
+credit              177.7        220.2        121.7        179.6
+replay              144.9        151.6        135.1        144.7
+pause               119.1        132.7        23.8         111.4
+refill_request      58.4         133.8        29.2         117.6
+refill_full         120.3        256.2        76.4         263.6
+register_answer     91.9         131.5        83.1         113.6
 =================== ============ ============ ============ ============
 
-Every group of every instance stays inside its budget on top-route-15. The
-thinnest margins are the pause group's 31.1 ps on the top's side and the
-record group's 5.3 ps on the slice's side (record output of a slice
-instance, 250.7 ps of 256 ps). The top's layout closes against a slice
+The reset group fails on the top's side in both products. The top's share
+of the rst_n hop is 543.9 ps at u_slice5 against its 540 ps budget in rxs,
+and 558.2 and 558.6 ps at u_slice6 and u_slice7 in rxs512. Every other
+group of every instance stays inside its budget. The thinnest of these
+margins are the refill_grant group's 16.6 ps on the top's side in rxs512
+and the record group's 11.7 ps on the slice's side in rxs (record output
+of u_slice4, 244.3 ps of 256 ps). The top's layout closes against a slice
 view whose pins are timed to the budgets less 20 ps, and the slice's
 layout keeps 15 ps of setup margin of its own.
 
 In the slice's own sign-off, timed from its mean clock arrival
-(section 4.2), the worst setup slack at its pins is +35.1 ps (desc_replay
-into the input register, SS), the worst output slack +82.0 ps
-(rec_data[255], SS), and the worst hold slack +8.0 ps (desc_qid[2] into
-the input register, FF), all in slice-signoff-3.
+(section 4.2), the worst setup slack at its pins is +12.0 ps (desc_replay
+into the input register, SS), the worst output slack +87.1 ps
+(rec_data[255], SS), and the worst hold slack +4.0 ps (desc_valid into
+the input register, FF), all in release-6.
 
 The slice's sign-off configuration gives every pin group its own budget,
 as listed at the start of this section, in place of one port delay for
 every pin. The slice's constraint check passes in both modes in
-slice-signoff-3.
+release-6.
 
 7. Behaviour at the ports
 =========================
@@ -534,7 +571,7 @@ The classifier presents at most one descriptor per clk cycle and obeys
 desc_ready, which never depends on desc_valid in the same cycle. A
 descriptor accepted at rising edge 0 has its record presented after edge 6
 when the record queue is empty and no replay is pending. The bench measured
-6 cycles and 850.3 Mpps on the workload (targets on top-route-15).
+6 cycles and 850.3 Mpps on the workload (target checks on top-route-16).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
 presented. A descriptor of queue ``q`` can still be accepted at the two
@@ -594,19 +631,19 @@ non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.
 
-Flat timing on top-route-15 measured the path at 216.5 ps at SS and
-177.7 ps at FF, with the port load of section 6.1. The top's sign-off
-timing in top-signoff-5 agrees, with 33.5 ps of the bound left at SS. The
-path took 204.1 ps at SS on top-route-13. A larger load on droop_alarm
-adds to these figures. The chip's own delay from the port to its clock
-stretching is outside this bound.
+Flat timing on top-route-16 measured the path at 209.2 ps at SS and 171.8
+ps at FF, with the port load of section 6.1. The sign-off timing of the
+same top agrees, with 40.9 ps of the bound left at SS. On
+rxs512-top-route-15 the path takes 224.7 ps at SS and 184.9 ps at FF. A
+larger load on droop_alarm adds to these figures. The chip's own delay
+from the port to its clock stretching is outside this bound.
 
 Inside the block every alarm pulse that reaches droop_alarm sets
 ALARM.seen, however short, because a flop with an asynchronous set on
 axi_clk catches the alarm's rising edge before it is synchronized.
 ALARM.live is the alarm synchronized in two stages to axi_clk.
 
-The sign-off routing check of top-signoff-5 found no violation on the alarm
+The sign-off routing check of top-route-16 found no violation on the alarm
 net. It holds the net to the LEF's spacing rather than to its non-default
 rule.
 
@@ -666,18 +703,21 @@ over the whole block (section 10.1), so no chip wire crosses the sensor.
 9. Power and IR drop
 ====================
 
-Power was measured by the sign-off command at TT on the bench's workload
-run (7,794.5 ns of traffic, every clock at its function-mode period). The
-activity comes from a simulation without cell delays, so glitch power is
-left out. Each SRAM counts 4 mW above its Liberty power, as the
-specification sets, and the sensor counts its specified power on VDDA
-(section 8.2). The power per level is listed below with its run.
+The top's total power and its drop were not measured again on the current
+layouts, so the top's figures below are those of top-signoff-5, on
+top-route-15. Power was measured by the sign-off command at TT on the
+bench's workload run (7,794.5 ns of traffic, every clock at its
+function-mode period). The activity comes from a simulation without cell
+delays, so glitch power is left out. Each SRAM counts 4 mW above its
+Liberty power, as the specification sets, and the sensor counts its
+specified power on VDDA (section 8.2). The power per level is listed below
+with its run.
 
 =================== ======== ================================ ===============
 Level               Power    Parts                            Run
 =================== ======== ================================ ===============
-rxs_slice           43.4 mW  SRAMs 38.5, clock tree 1.3,      slice-signoff-3
-                             registers 2.2, logic 1.3
+rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-6
+                             registers 2.3, logic 1.4
 rxs_top             386.1 mW eight slices 346.9, sensor 1.5,  top-signoff-5
                              clock tree 3.2, registers 5.1,
                              logic 29.3
@@ -685,14 +725,20 @@ two engines         772.1 mW twice rxs_top                    top-signoff-5
 =================== ======== ================================ ===============
 
 In the top's figure each slice counts with the 43.36 mW of
-slice-signoff-3, and the top's own cells draw 37.6 mW.
+slice-signoff-3, and the top's own cells draw 37.6 mW. On top-route-16
+the top's own cells draw 37.1 mW (clock tree 2.6, registers 4.9, logic
+29.6), with the sensor's 1.5 mW beside them, in a partial sign-off run
+that leaves the slices out. The rxs512 slice draws 44.2 mW on
+rxs512-slice-route-5 (SRAMs 38.5, clock tree 1.8, registers 2.5, logic
+1.4).
 
 The static IR drop is checked per rail with ideal supplies at the feed
 points, on the power above. The slice is fed over its M6 pin shapes. The top
 is fed at the bumps of section 8.1, with each slice drawing the power of
 its own sign-off at its M6 pins. The 3% limit of the specification is
 shared as 1.0% in the slice and 2.0% in the top. The results of
-slice-signoff-3 and top-signoff-5 are listed below.
+release-6 for the slice and of top-signoff-5 for the top are listed
+below.
 
 ========== ====== ====== ======== ========== ================================
 Level      Rail   Limit  Drop     Drop (mV)  Worst place (um)
@@ -707,10 +753,9 @@ rxs_top    VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
 rxs_top    VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
 ========== ====== ====== ======== ========== ================================
 
-Every rail of both levels stays inside its share, and the top's drop check
-passed in top-signoff-5 (4 of 4 items). The top's VSS drop was 2.20% in
-release-1, on top-route-13, and fell below 2.0% with the added VSS strap
-in the spine's rows. The VDD drop rose from 1.66% in release-1 to 1.84%.
+Every rail of both levels stays inside its share. The slice's drop check
+passed in release-6 (2 of 2 items) and the top's in top-signoff-5 (4 of 4
+items).
 
 Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
 specified power, so both are estimates.
@@ -721,8 +766,10 @@ specified power, so both are estimates.
 10.1 Views
 ----------
 
-``make handoff`` builds every level from the repository and writes the views
-of each into ``build/handoff/<level>/``, and ``make signoff`` writes the
+The hand-off views were not written and checked again on the current
+layouts, so the figures of this section are those of slice-route-4 and
+top-route-15. ``make handoff`` builds every level from the repository and
+writes the views of each into ``build/handoff/<level>/``, and ``make signoff`` writes the
 same views after the layouts. The views of the slice are listed below.
 Those marked as estimates rest on the SRAMs' Liberty, which is typical only
 and stands in at every corner. The constraints derate its delays by 0.90
@@ -884,10 +931,20 @@ sign-off command signoff     1.6d                           every sign-off figur
 The points below were not measured, or were measured and leave little
 margin.
 
-* The thinnest margins of the design are +0.7 ps of setup at SS on
-  refill_rsp_valid in top-signoff-5 (section 6.1), +1.8 ps of flat setup
-  at SS on clk and the record group's 5.3 ps on the slice's side in flat
-  timing on top-route-15 (section 6.2).
+* Three kinds of target fail on the current layouts. The top's share of
+  the reset hop exceeds its 540 ps budget on u_slice5 in rxs and on
+  u_slice6 and u_slice7 in rxs512 (section 6.2). The slice's clk skew at
+  SS is 60.7 ps, and 65.3 ps over both levels, against 58.8 ps in rxs. The
+  SRAM clock lead lies outside 10 to 70 ps in both products. Both are
+  given in section 4.2.
+* The thinnest passing margins are +5.4 ps of setup at SS on fabric_in in
+  the sign-off timing of top-route-16 (section 6.1), +5.5 ps of flat setup
+  at SS on fab_clk and the record group's 11.7 ps on the slice's side in
+  flat timing on top-route-16 (section 6.2). In rxs512 the flat setup at
+  SS on clk is +8.0 ps and the refill_grant group keeps 16.6 ps on the
+  top's side.
+* The top of either product has no sign-off verdict on its current
+  layout, nor has the rxs512 slice (section 1).
 * The hand-off SDCs were timed in OpenSTA and in the layout tool only.
   A timer that reads a reference register otherwise, or the kit's clock
   gates with their shift-mode condition, gives other figures (section
@@ -901,9 +958,10 @@ margin.
   specification's figure and its views are the project's, so neither was
   measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice and 701 of 3,502 in the top (release-3), with no
-  violation in either. The kit has no LVS deck and no antenna rules. LVS traced
-  the metal to the cells' pins and extracted no device, and inside the top
-  the slices and the sensor were traced to their pins only.
+  288 in the slice (release-6) and 701 of 3,502 in the top (release-3, on
+  top-route-15), with no violation in either. The kit has no LVS deck and
+  no antenna rules. LVS traced the metal to the cells' pins and extracted
+  no device, and inside the top the slices and the sensor were traced to
+  their pins only.
 * Two engines were never analysed together, and no chip-level timing, drop
   or coupling over the engine was run.
