@@ -80,3 +80,23 @@ The flow's own timing still reads -13.1 ps on the record queue's clock
 gate enables, which sign-off's timing passes, as in release 1.1. Release
 1.0's top takes neither step; its layout (top-route-16) passes sign-off's
 timing as routed.
+
+5. Target checks
+================
+
+make flat-timing and make targets (PRODUCT=rxs512) ran on
+rxs512-slice-route-5 and rxs512-top-route-15 in the layouts' build. Flat
+timing passed 608 of 610 targets (setup +8.0 ps at SS, hold +10.1 ps at
+FF), and the target checks passed 692 of 703. The misses::
+
+  TARGET flat.ss.func.slice6.reset.top 558.2 <=540 FAIL
+  TARGET flat.ss.func.slice7.reset.top 558.6 <=540 FAIL
+  TARGET slice.ss.func.sram_lead.most 117.0 <=70 FAIL
+  (and the SRAM lead of each of the eight slice instances)
+
+The slice's clk skew is 16.0 ps at SS, but the clock of SRAM 5 leads the
+mean flop arrival by 117.0 ps: the clock tree step fed its buffer from
+clknet_leaf_1_clk, 25.1 um away, and estimated the lead at 124.5 ps. The
+reset hop into the far pair takes 558.6 ps of its 540 ps on the top's
+side; sign-off's timing of the top passes the same paths against the
+slice's timing view. Neither miss was repaired in this run.

@@ -64,3 +64,38 @@ routed top (rxs512-top-route-9). Why a copy of eight bits moves the
 router's result at the sensor this far is not found. The sensitivity of
 the top's routing at the sensor's edges stays an open weakness of the
 flow.
+
+4. Target checks
+================
+
+make flat-timing and make targets ran on slice-route-5 and top-route-16 in
+the layouts' build. Flat timing passed 609 of 610 targets (setup +5.5 ps
+at SS, hold +10.2 ps at FF), and the target checks passed 691 of 703. The
+misses::
+
+  TARGET flat.ss.func.slice5.reset.top 543.9 <=540 FAIL
+  TARGET slice.ss.func.skew.clk 60.7 <=58.8 FAIL
+  TARGET slice.ss.func.sram_lead.least 3.0 >=10 FAIL
+  TARGET flat.ss.func.skew.clk 65.3 <=58.8 FAIL
+  (and the SRAM lead of each of the eight slice instances)
+
+The slice's flops arrive from 365.5 to 439.4 ps at SS (mean 378.8 ps). The
+latest are the registers beside the large pool's SRAMs (u_cache's source
+selects and write buffer, u_select's result registers), at up to 471 ps by
+the late arrival. Their branch passes clknet_5_4_0_clk, a tree net driven
+by a BUFx3 that the clock tree step also loaded with the BUFx12f clock
+buffers of SRAMs 4 and 5 (log of 4_1_cts: "sram_clock_buffer_4 ... fed
+from clknet_5_4_0_clk"). The two large inputs slow the whole subtree, and
+SRAM 4's clock then leads the slice's mean by only 3.0 ps. Release 1.0's
+slice (slice-route-4) had 16.5 ps of skew and leads of 15.0 to 58.3 ps.
+
+The reset hop runs from u_core_reset at the foot of the spine to the rst_n
+pins of the upper pairs through a chain of about 25 inverters; the top's
+share into u_slice5 is 543.9 ps of the 540 ps that the slice's budget
+leaves, and into u_slice4 538.3 ps. Sign-off's timing of the top passes
+the same paths against the slice's timing view.
+
+Neither miss was repaired in this run. Both need the slice's clock tree
+step (drive of a tree net that feeds an SRAM clock buffer) or the top's
+reset distribution changed, and the layouts and sign-off of both levels
+run again.
