@@ -36,8 +36,8 @@ Slice outline (um)  117.936 x 234.900             119.664 x 238.140
 =================== ============================= =============================
 
 The derivative's slice budgets were derived again from its own layouts
-(the plan, section 9.4), but no top laid out on them closed, so release
-1.1 hands off release 1.0's budgets in its slice_port_budgets.csv. Every
+(the plan, section 9.4), but no top laid out on them closed, so rxs512
+hands off release 1.0's budgets in its slice_port_budgets.csv. Every
 other port, clock and reset rule of this document holds for both products.
 
 The levels are listed below with their current layout and sign-off.
@@ -45,8 +45,8 @@ The levels are listed below with their current layout and sign-off.
 ============= ============== ==================== =========== ============== ====================
 Level         Module         Outline (um)         Signal pins Layout         Sign-off
 ============= ============== ==================== =========== ============== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       top-route-16   release-6, no
-                                                                             verdict yet
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-16   release-6,
+                                                                             PASS on 31 checks
 Slice         rxs_slice      117.936 x 234.900    731         slice-route-5  release-6,
                                                                              PASS on 30 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
@@ -57,13 +57,9 @@ Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  rel
                                                               route-5        verdict yet
 ============= ============== ==================== =========== ============== ====================
 
-Release-6 signed off release 1.0's slice with the release bars and gave
-SIGNOFF PASS, with 30 checks passed and 4 not applicable. Its run on the
-top has not given a verdict. Until it does, the top of top-route-16 rests
-on partial runs of the sign-off command on the same layout. The slack and
-electrical checks passed in one of them, and bench, size, placement,
-routing, power, slack and exceptions in another, where the top's power
-leaves the slices out (section 9).
+Release-6 ran the sign-off command on both levels of release 1.0 with the
+release bars and gave SIGNOFF PASS, with 30 checks passed on the slice
+and 31 on the top.
 
 Release-7 has given no verdict for either level of rxs512. The partial
 runs on its layouts passed bench, size, placement, routing, power, slack
@@ -334,8 +330,8 @@ the top's. The clk skew at SS fails its 58.8 ps limit in the slice
 slice's sign-off clock check, which judges its port registers alone,
 passed in release-6, with every port register within 10.4 ps of the mean
 arrival at SS. The top's sign-off clock check passed for every clock in
-top-signoff-5 (25 of 25 items), with every port register within 5% of the
-period of its clock's mean arrival.
+release-6 (25 of 25 items), with every port register within 5% of the
+period of its clock's mean arrival (clk 45.6 ps at SS).
 
 5. Resets
 =========
@@ -703,9 +699,7 @@ over the whole block (section 10.1), so no chip wire crosses the sensor.
 9. Power and IR drop
 ====================
 
-The top's total power and its drop were not measured again on the current
-layouts, so the top's figures below are those of top-signoff-5, on
-top-route-15. Power was measured by the sign-off command at TT on the
+Power was measured by the sign-off command at TT on the
 bench's workload run (7,794.5 ns of traffic, every clock at its
 function-mode period). The activity comes from a simulation without cell
 delays, so glitch power is left out. Each SRAM counts 4 mW above its
@@ -718,17 +712,14 @@ Level               Power    Parts                            Run
 =================== ======== ================================ ===============
 rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-6
                              registers 2.3, logic 1.4
-rxs_top             386.1 mW eight slices 346.9, sensor 1.5,  top-signoff-5
-                             clock tree 3.2, registers 5.1,
-                             logic 29.3
-two engines         772.1 mW twice rxs_top                    top-signoff-5
+rxs_top             387.4 mW eight slices 348.8, sensor 1.5,  release-6
+                             the top's own cells 37.1
+two engines         774.8 mW twice rxs_top                    release-6
 =================== ======== ================================ ===============
 
-In the top's figure each slice counts with the 43.36 mW of
-slice-signoff-3, and the top's own cells draw 37.6 mW. On top-route-16
-the top's own cells draw 37.1 mW (clock tree 2.6, registers 4.9, logic
-29.6), with the sensor's 1.5 mW beside them, in a partial sign-off run
-that leaves the slices out. The rxs512 slice draws 44.2 mW on
+In the top's figure each slice counts with the 43.6 mW of its own run,
+and the top's own cells draw 37.1 mW (clock tree 2.6, registers 4.9,
+logic 29.6), measured in a partial sign-off run on the same layout. The rxs512 slice draws 44.2 mW on
 rxs512-slice-route-5 (SRAMs 38.5, clock tree 1.8, registers 2.5, logic
 1.4).
 
@@ -737,25 +728,22 @@ points, on the power above. The slice is fed over its M6 pin shapes. The top
 is fed at the bumps of section 8.1, with each slice drawing the power of
 its own sign-off at its M6 pins. The 3% limit of the specification is
 shared as 1.0% in the slice and 2.0% in the top. The results of
-release-6 for the slice and of top-signoff-5 for the top are listed
-below.
+release-6 are listed below.
 
 ========== ====== ====== ======== ========== ================================
 Level      Rail   Limit  Drop     Drop (mV)  Worst place (um)
 ========== ====== ====== ======== ========== ================================
 rxs_slice  VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
 rxs_slice  VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
-rxs_top    VDD    2.0%   1.84%    12.9       clock buffer of the first
-                                             fabric stage, (147.474, 272.430)
-rxs_top    VSS    2.0%   1.67%    11.7       spine above the bottom strip,
-                                             (164.106, 55.080)
+rxs_top    VDD    2.0%   1.77%    12.4       port buffer in the bottom
+                                             strip, (202.77, 0.81)
+rxs_top    VSS    2.0%   1.60%    11.2       u_slice7, (272.952, 894.333)
 rxs_top    VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
 rxs_top    VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
 ========== ====== ====== ======== ========== ================================
 
 Every rail of both levels stays inside its share. The slice's drop check
-passed in release-6 (2 of 2 items) and the top's in top-signoff-5 (4 of 4
-items).
+passed in release-6 (2 of 2 items) and the top's too (4 of 4 items).
 
 Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
 specified power, so both are estimates.
