@@ -51,24 +51,22 @@ Slice         rxs_slice      117.936 x 234.900    731         slice-route-5  rel
                                                                              PASS on 30 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
-Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-7, no
-                                                              route-15       verdict yet
-Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-7, no
-                                                              route-5        verdict yet
+Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-7, FAIL:
+                                                              route-15       routing and DRC
+Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-7,
+                                                              route-5        PASS on 30 checks
 ============= ============== ==================== =========== ============== ====================
 
 Release-6 ran the sign-off command on both levels of release 1.0 with the
 release bars and gave SIGNOFF PASS, with 30 checks passed on the slice
 and 31 on the top.
 
-Release-7 has given no verdict for either level of rxs512. The partial
-runs on its layouts passed bench, size, placement, routing, power, slack
-and exceptions on rxs512-slice-route-5. On rxs512-top-route-15 they passed
-bench, size, placement, slack and exceptions, and every pin met its slew
-and capacitance limits. Its routing check found no open and no short, but
-its rule check did not finish, because the router was killed, and its
-power check needs the slice's own sign-off report, which that run did not
-have.
+Release-7 ran the sign-off command on both levels of rxs512 with the
+release bars. The slice gave SIGNOFF PASS with 30 checks passed. The top
+passed 29 checks and failed the routing and DRC checks on one spot of the
+droop alarm's wide M7 wire at (176.9, 68.4) um, three Rect_Only shapes
+and two 'M7 may not bend' markers, which the router left after its last
+round. The rxs512 top draws 392.0 mW with its slices.
 
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends
@@ -931,8 +929,8 @@ margin.
   flat timing on top-route-16 (section 6.2). In rxs512 the flat setup at
   SS on clk is +8.0 ps and the refill_grant group keeps 16.6 ps on the
   top's side.
-* The top of either product has no sign-off verdict on its current
-  layout, nor has the rxs512 slice (section 1).
+* The rxs512 top fails the sign-off routing and DRC checks on one spot of
+  the droop alarm's wide M7 wire (section 1).
 * The hand-off SDCs were timed in OpenSTA and in the layout tool only.
   A timer that reads a reference register otherwise, or the kit's clock
   gates with their shift-mode condition, gives other figures (section
@@ -946,8 +944,9 @@ margin.
   specification's figure and its views are the project's, so neither was
   measured on the macro.
 * The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice (release-6) and 701 of 3,502 in the top (release-3, on
-  top-route-15), with no violation in either. The kit has no LVS deck and
+  288 in the slice and 701 of 3,502 in the top in release-6, with no
+  violation in either; in release-7 the rxs512 top's deck found the two
+  markers above. The kit has no LVS deck and
   no antenna rules. LVS traced the metal to the cells' pins and extracted
   no device, and inside the top the slices and the sensor were traced to
   their pins only.

@@ -87,6 +87,10 @@ release-3 80a1f10 slice PASS, top PASS          all passed         2 h 11 min
 release-4 7aa89e5 slice PASS, top PASS, release all passed         see record
 release-5 3d9f5cd rxs512_slice PASS, rxs512_top all passed         2 h 11 min
                   PASS, release
+release-6 2c32d93 slice PASS, top PASS, release flat timing and    see record
+                                                targets missed
+release-7 2c32d93 rxs512_slice PASS,            flat timing and    see record
+                  rxs512_top FAIL (2), release  targets missed
 ========= ======= ============================= ================== ==========
 
 Release-2, release-3 and release-4 rebuilt the layouts of slice-route-4
@@ -96,6 +100,11 @@ out-of-memory stop (89 min for make signoff, 82 min for the top's sign-off
 again). Release-5 is make signoff-rxs512, release 1.1, which rebuilt the
 layouts of rxs512-slice-route-1 and rxs512-top-route-3, and in the same
 clone release 1.0's layouts byte for byte.
+Release-6 (release 1.0.1) built its layouts from a clean clone of 36a38db
+and ran the sign-off after the clone was advanced to 2c32d93, which added
+the sign-off record of the new layouts (record release-6). Release-7
+(release 1.1.1) is a clean clone of 2c32d93. Both rebuilt the layouts of
+the development build byte for byte.
 
 4. Derivative runs
 ==================

@@ -77,7 +77,17 @@ With both steps (rxs512-top-route-15) the flow's timing reads fab_clk +66.9 ps a
   PASS  slack        42 of 42 items passed, 437 s
 
 The flow's own timing still reads -13.1 ps on the record queue's clock
-gate enables, which sign-off's timing passes, as in release 1.1. Release
+gate enables, which sign-off's timing passes, as in release 1.1.
+
+The router left one violation after its last round in every derivative
+top on the repaired RTL (rxs512-top-route-9 to -15), on the droop alarm's
+wide M7 wire; the ECO's routing kept it. Sign-off's routing check in
+release-7 failed on it alone::
+
+  fail rules/Rect_Only/M7: 3 in .../rxs512_top/routing/violations.txt: alarm_repeater2_out
+    at 176.896 68.368 um, alarm_repeater2_out at 176.912 68.384 um, alarm_repeater2_out at 176.928 68.368 um
+
+It was not repaired in this session, and signoff/pending lists it. Release
 1.0's top takes neither step; its layout (top-route-16) passes sign-off's
 timing as routed.
 
