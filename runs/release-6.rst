@@ -77,4 +77,5 @@ rxs_top/final/rxs_top.v          755439f238223140a4783ed823fbf0773aaa22211c9448e
 ================================ ==================================================================
 
 The layouts' build in the development tree gave the same slice and top
-DEF.
+DEF. ``make handoff`` then ran in the same build and ended without error,
+writing the views into build/handoff/.

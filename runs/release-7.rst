@@ -10,8 +10,8 @@ steps of ``make signoff-rxs512`` in its order, on eight sign-off jobs and
 the pinned thread counts: synthesis, the layouts of both levels
 (rxs512-slice-route-5 and rxs512-top-route-15, 14 min), the hand-off views
 (17 min), the sign-off command with ``--release`` on the slice (21 min) and
-on the top (67 min), and the project's checks, then ``make
-handoff-rxs512``. The top's sign-off waited 30 minutes for release-6's top
+on the top (67 min), and the project's checks. ``make handoff-rxs512``
+followed and had not ended when this record was written. The top's sign-off waited 30 minutes for release-6's top
 sign-off to end, so that one top sign-off ran at a time.
 
 The route stage of the top ran the derivative's two steps after routing
