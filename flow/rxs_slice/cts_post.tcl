@@ -51,11 +51,19 @@ estimate_parasitics -placement
 # Each SRAM is clocked about 40 ps ahead of the flops, which gives back
 # hold at its inputs (50 ps in its Liberty) and time on its read path, and
 # costs setup only on the short paths into it. It gets a BUFx12f of its own
-# beside the nearest true-polarity leaf driver, fed from the leaf net, from
-# the driver's input net or from one of the two buffers ahead of it,
-# whichever gives the lead nearest 40 ps. Hung on a tree net directly, the SRAM's clock pin slowed
-# every sibling leaf, by up to 95 ps where the net's driver was a BUFx3.
-set sram_lead 40.0
+# beside a true-polarity leaf driver near it, fed from the leaf net, from
+# the driver's input net or from one of the two nets ahead of it.
+#
+# A tap's input pin also slows every other load of the net that feeds it:
+# on a BUFx3 net above the leaves, two taps held the registers below it
+# 60 ps late (slice-route-5), and the nearest leaf alone gave one SRAM a
+# lead of 117 ps (rxs512-slice-route-5). Every feed of the four nearest
+# leaves is therefore tried with three sizes of buffer, whose input loads
+# the feed less the smaller it is, and the choice kept gives a lead within
+# 25 to 55 ps with the least spread of the flop arrivals around their mean.
+set sram_lead      40.0
+set lead_tolerance 15.0
+set nearest_leaves 4
 
 proc leaf_driver { net } {
   foreach iterm [$net getITerms] {
@@ -75,14 +83,26 @@ proc input_net { inst } {
   return "NULL"
 }
 
-set flop_times {}
+set ::flop_pins {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
-    continue
+  if { [get_property [get_cells -of_objects $pin] ref_name] ne "fakeram7_64x256" } {
+    lappend ::flop_pins $pin
   }
-  lappend flop_times [get_property $pin arrival_max_rise]
 }
-set flop_mean [expr { [tcl::mathop::+ {*}$flop_times] / [llength $flop_times] }]
+
+# Mean late arrival at the flops and the largest distance from it
+proc flop_spread { } {
+  set times [lmap pin $::flop_pins { get_property $pin arrival_max_rise }]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set far 0.0
+  foreach time $times {
+    set far [expr { max($far, abs($time - $mean)) }]
+  }
+  return [list $mean $far]
+}
+lassign [flop_spread] flop_mean flop_far
+utl::info FLW 990 [format "flop clk arrival before the SRAM taps: mean %.1f ps, farthest %.1f ps from it" \
+  $flop_mean $flop_far]
 
 set leaves {}
 dict for {name entry} $tree {
@@ -102,98 +122,104 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 962 "no leaf net of the register tree found"
 }
 
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set tap_masters [lmap name {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R} {
+  [ord::get_db] findMaster $name
+}]
 set index 0
 foreach item $::sram_clock_pins {
   lassign $item iterm old_name
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
+
+  # Nearest leaf drivers
+  set by_distance {}
   foreach net $leaves {
     set driver [leaf_driver $net]
     if { $driver == "NULL" } {
       continue
     }
     lassign [$driver getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    lappend by_distance [list [expr { abs($x - $pin_x) + abs($y - $pin_y) }] $net $driver]
+  }
+  set by_distance [lrange [lsort -real -index 0 $by_distance] 0 [expr { $nearest_leaves - 1 }]]
+
+  # Feeds of each: the leaf net and up to three nets ahead of it
+  set candidates {}
+  foreach entry $by_distance {
+    lassign $entry distance net leaf_driver
+    set driver $leaf_driver
+    lappend candidates [list $net $leaf_driver $distance]
+    foreach level {0 1 2} {
+      if { $driver == "NULL" || [is_inverter [$driver getMaster]] } {
+        break
+      }
+      set net [input_net $driver]
+      if { $net == "NULL" } {
+        break
+      }
+      lappend candidates [list $net $leaf_driver $distance]
+      set driver [leaf_driver $net]
     }
   }
 
-  set leaf_driver [leaf_driver $best]
-  set feeds [list $best]
-  set driver $leaf_driver
-  foreach level {0 1 2} {
-    if { $driver == "NULL" || [is_inverter [$driver getMaster]] } {
-      break
-    }
-    set net [input_net $driver]
-    if { $net == "NULL" } {
-      break
-    }
-    lappend feeds $net
-    set driver [leaf_driver $net]
-  }
-  if { [llength $feeds] == 0 } {
-    utl::error FLW 964 "leaf [$best getName] has no buffered input net for an SRAM tap"
-  }
-  set feed [lindex $feeds 0]
-
-  set tap [odb::dbInst_create $block $tap_master "sram_clock_buffer_$index"]
+  set tap [odb::dbInst_create $block [lindex $tap_masters 0] "sram_clock_buffer_$index"]
   set tap_net [odb::dbNet_create $block "sram_clock_$index"]
   $tap_net setSigType CLOCK
-  foreach pin [$tap getITerms] {
-    if { [$pin isInputSignal] } {
-      $pin connect $feed
-    } elseif { [$pin isOutputSignal] } {
-      $pin connect $tap_net
-    }
-  }
-  lassign [$leaf_driver getLocation] x y
-  $tap setOrient [$leaf_driver getOrient]
-  $tap setLocation $x $y
-  $tap setPlacementStatus PLACED
-  $iterm connect $tap_net
-
   set tap_input ""
   foreach pin [$tap getITerms] {
     if { [$pin isInputSignal] } {
       set tap_input $pin
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $tap_net
     }
   }
+  $iterm connect $tap_net
+  $tap setPlacementStatus PLACED
   set sram_pin [get_pins [[$iterm getInst] getName]/clk]
-  set best_feed $feed
-  set best_error 1e18
-  foreach candidate $feeds {
-    $tap_input disconnect
-    $tap_input connect $candidate
-    estimate_parasitics -placement
-    set lead [expr { $flop_mean - [get_property $sram_pin arrival_max_rise] }]
-    if { abs($lead - $sram_lead) < $best_error } {
-      set best_feed $candidate
-      set best_error [expr { abs($lead - $sram_lead) }]
+
+  set best ""
+  set best_cost 1e18
+  foreach candidate $candidates {
+    lassign $candidate feed leaf_driver distance
+    lassign [$leaf_driver getLocation] x y
+    $tap setOrient [$leaf_driver getOrient]
+    $tap setLocation $x $y
+    $tap_input connect $feed
+    foreach master $tap_masters {
+      $tap swapMaster $master
+      estimate_parasitics -placement
+      lassign [flop_spread] mean far
+      set lead [expr { $mean - [get_property $sram_pin arrival_max_rise] }]
+      set cost [expr { $far + 10.0 * max(0.0, abs($lead - $sram_lead) - $lead_tolerance) }]
+      if { $cost < $best_cost } {
+        set best [list $feed $leaf_driver $distance $master $lead $far]
+        set best_cost $cost
+      }
     }
+    $tap_input disconnect
   }
-  $tap_input disconnect
-  $tap_input connect $best_feed
-  set feed $best_feed
-  utl::info FLW 963 [format "%s clock from %s beside %s, %.1f um from it, fed from %s" \
-    [[$iterm getInst] getName] [$tap getName] [$leaf_driver getName] [expr { $best_distance / double($dbu) }] \
-    [$feed getName]]
+  lassign $best feed leaf_driver distance master lead far
+  lassign [$leaf_driver getLocation] x y
+  $tap setOrient [$leaf_driver getOrient]
+  $tap setLocation $x $y
+  $tap swapMaster $master
+  $tap_input connect $feed
+  utl::info FLW 963 [format "%s clock from %s (%s) beside %s, %.1f um from it, fed from %s: lead %.1f ps, flops within %.1f ps" \
+    [[$iterm getInst] getName] [$tap getName] [$master getName] [$leaf_driver getName] \
+    [expr { $distance / double($dbu) }] [$feed getName] $lead $far]
   incr index
 }
 global_connect
 estimate_parasitics -placement
 
+lassign [flop_spread] flop_mean flop_far
 set sram_leads {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
     lappend sram_leads [format %.1f [expr { $flop_mean - [get_property $pin arrival_max_rise] }]]
   }
 }
-utl::info FLW 965 [format "SRAM clocks lead the mean flop arrival (%.1f ps) by %s ps" $flop_mean [join $sram_leads ", "]]
+utl::info FLW 965 [format "SRAM clocks lead the mean flop arrival (%.1f ps) by %s ps, flops within %.1f ps of it" \
+  $flop_mean [join $sram_leads ", "] $flop_far]
 
 # ---------------------------------------------------------------- repair
 repair_timing_helper
