@@ -77,10 +77,14 @@ for {set stage 0} {$stage < 3} {incr stage} {
   lappend alarm_nets [$net getName]
 }
 
-# The synchronizer and the sticky bit take the alarm from the last
-# repeater, so that the port buffer drives the port alone
+# The synchronizer and the catch flop of the sticky bit take the alarm from
+# a buffer of their own beside the last repeater, so that the port buffer
+# drives the port alone and the wide wire has no branch. Fed from the wide
+# wire in the bottom strip, the branch to the catch logic bent the wide M7
+# wire, which the rules forbid (rxs512-top-route-15).
+set status_net [alarm_buffer alarm_status $net [expr { $alarm_x + 2.0 }] [expr { $first_y - 2 * $step }]]
 foreach iterm $alarm_loads {
-  $iterm connect $net
+  $iterm connect $status_net
 }
 alarm_buffer alarm_port $net $alarm_x 1.0 $port_net
 

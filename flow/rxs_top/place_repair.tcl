@@ -58,6 +58,9 @@ foreach bterm [$block getBTerms] {
 # legalized again, before the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# ---------------------------------------------------------------- slice reset
+source [file join [file dirname [info script]] slice_reset.tcl]
 detailed_placement
 check_placement
 estimate_parasitics -placement
