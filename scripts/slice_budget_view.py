@@ -10,7 +10,8 @@ share of a hop stays within the budget whatever the slice leaves free.
 Sign-off and flat timing use the slice's own views.
 
 An input's setup constraint becomes the constant that puts its required
-time at the slice's mean flop arrival plus the budget, less a margin. An
+time at the slice's mean flop arrival plus the budget, less a margin (a
+pin group may be given a larger one). An
 output's clock-to-output delay becomes the slice's full share of the hop,
 plus the same margin, so the top gets exactly the budget less the margin.
 Hold constraints, transitions and the clock tree arcs are kept.
@@ -64,10 +65,18 @@ def main():
     parser.add_argument("--uncertainty", type=float, required=True)
     parser.add_argument("--derate", type=float, required=True, help="late cell derate of the top")
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--group-margin", action="append", default=[], metavar="GROUP=PS",
+                        help="a larger margin for one pin group")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     groups = read_budgets(args.budgets)
+    margins = {}
+    for item in args.group_margin:
+        name, _, value = item.partition("=")
+        if name not in {group[0] for group in groups} or not value:
+            sys.exit(f"slice_budget_view: --group-margin {item} names no pin group of {args.budgets}")
+        margins[name] = float(value)
     # The file holds the late arrival; the budgets count from the mean of
     # early and late, about 5% of the tree below it
     insertion = read_insertion(args.clock) / args.derate
@@ -98,10 +107,11 @@ def main():
             in_table = False
         elif in_table and "values" in stripped or in_table and stripped.startswith('"'):
             name, direction, budget, _ = group
+            margin = margins.get(name, args.margin)
             if direction == "input":
-                value = args.period - args.uncertainty - insertion - budget + args.margin
+                value = args.period - args.uncertainty - insertion - budget + margin
             else:
-                value = (insertion + args.period - args.uncertainty - budget + args.margin) / args.derate
+                value = (insertion + args.period - args.uncertainty - budget + margin) / args.derate
             head, _, tail = line.partition('"')
             body, _, rest = tail.rpartition('"')
             body = NUMBER.sub(f"{value:.2f}", body)

@@ -128,8 +128,14 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Long late nets get free neighbour tracks from setup repair (1) or not (0)
-export RXS_WIDE_LATE_NETS    ?= 1
+# Long late nets get free neighbour tracks from setup repair (1) or not
+# (0). The spine's M7 cannot hold them where there are thousands. The
+# derivative's first top gave 3,427 such nets and its router stopped with
+# 61,026 violations after three rounds (rxs512-top-route-1). Release 1.0
+# gave none on top-route-16, but 2,206 once its slices had their SRAM
+# clocks chosen for skew, and its router rested with 55,895 violations
+# (top-route-24). Without the spacing the router has the tracks.
+export RXS_WIDE_LATE_NETS    ?= 0
 
 # ---------------------------------------------------------------- clock tree
 # The clk trunk is placed by hand before the tree is built, and the tree
@@ -169,6 +175,29 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_
 # The repair after routing reads it under its own name.
 export SLEW_MARGIN     = 25
 export RXS_SLEW_MARGIN = $(SLEW_MARGIN)
+
+# The timing repair on the routed top stopped 21.6 ps short at SS on the
+# EPOCH read path (800 um from the refill band to the AXI slave) in the
+# derivative, since no round gained enough to be routed. The repair takes
+# rounds of any gain.
+export RXS_ROUTED_NARROW_MISS = 1
+
+# In ps. After that repair sign-off still failed ends by up to 13 ps on
+# the fabric middle hop and refill response bits, which the flow read with
+# +10.9 ps and more (rxs512-top-route-9, top-route-25): the long late nets
+# keep no free neighbour tracks, and sign-off times them with their
+# switching neighbours. Weak drivers on paths under this slack, with an
+# output slew over RXS_ECO_SLEW (ps), get drive 4 on the routed top.
+export RXS_ECO_SLACK = 30
+export RXS_ECO_SLEW  = 100
+
+# In ps. The refill response inputs' registers are clocked about 90 ps
+# after the ports' reference, and their hold read 12 ps worse at sign-off
+# (-0.9 ps at FF in the shift mode) and 20 ps worse in flat timing at SS
+# than on the routed top's own extraction, where the repair had left
+# +10.9 ps (rxs512-top-route-20). Ends under this hold slack on the routed
+# top get hold buffers in the same ECO.
+export RXS_ECO_HOLD_MARGIN = 25
 
 # ---------------------------------------------------------------- finish
 # The GDS takes in the slices' and the sensor's own layouts

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl : drive strength ECO on late paths of the routed top
+# route_eco.tcl : drive strength and hold ECO of the routed top
 # ============================================================================
 
 # Sign-off's extraction reads the long spine hops 20 to 60 ps slower than
@@ -51,13 +51,18 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $eco_slack -group
   }
 }
 
-# ---------------------------------------------------------------- resize and route
-# The wires of every net on a changed or moved cell are taken out, so the
-# router lays them again from the new pins.
-utl::info FLW 975 [format "route ECO: %d cells to drive 4 on paths under %s ps, slew over %s ps" \
-  [dict size $late_cells] $eco_slack $eco_slew]
+# ---------------------------------------------------------------- hold
+# Ends under RXS_ECO_HOLD_MARGIN (ps) get hold buffers, routed together
+# with the resized cells.
+set hold_margin $::env(RXS_ECO_HOLD_MARGIN)
+set hold_worst [sta::worst_slack -min]
+utl::info FLW 975 [format "route ECO: %d cells to drive 4 on paths under %s ps, slew over %s ps, worst hold %.1f ps" \
+  [dict size $late_cells] $eco_slack $eco_slew $hold_worst]
 
-if { [dict size $late_cells] > 0 } {
+# ---------------------------------------------------------------- resize and route
+# The wires of every net on a changed, moved or new cell are taken out, so
+# the router lays them again from the new pins.
+if { [dict size $late_cells] > 0 || $hold_worst < $hold_margin } {
   set block [ord::get_db_block]
   global_route -start_incremental
 
@@ -68,12 +73,15 @@ if { [dict size $late_cells] > 0 } {
   dict for {name master} $late_cells {
     replace_cell $name $master
   }
+  if { $hold_worst < $hold_margin } {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  }
   detailed_placement
 
   set touched [dict keys $late_cells]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $places $name] && [dict get $places $name] ne [$inst getLocation] } {
+    if { ![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] } {
       lappend touched $name
     }
   }
@@ -101,4 +109,5 @@ if { [dict size $late_cells] > 0 } {
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   report_worst_slack -max
+  report_worst_slack -min
 }
