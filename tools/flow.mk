@@ -134,11 +134,17 @@ views-slice:
 	$(MAKE) --no-print-directory port-budgets
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/slice_budget_view.py --view $(SLICE_VIEWS)/rxs_slice_slow.lib \
 	  --budgets $(SLICE_BUDGETS) --clock $(SLICE_VIEWS)/rxs_slice_slow.clock --period 1176 --uncertainty 35 \
-	  --derate 1.05 --margin $(SLICE_BUDGET_MARGIN) --out $(SLICE_VIEWS)/rxs_slice_budget_slow.lib
+	  --derate 1.05 --margin $(SLICE_BUDGET_MARGIN) --group-margin reset=$(SLICE_RESET_MARGIN) \
+	  --out $(SLICE_VIEWS)/rxs_slice_budget_slow.lib
 	@$(KEEP_DATES) restore $(SLICE_VIEWS)/dates.txt
 
-# The top closes its side of each hop 20 ps inside the budget
+# The top closes its side of each hop 20 ps inside the budget, and of the
+# core reset's hop 60 ps. The reset runs up the spine to the far pair as
+# one chain of inverters, which flat timing read 38 ps slower than the
+# top's own layout did (top-route-26: 552.8 ps into u_slice6, where the
+# layout read 513.8).
 SLICE_BUDGET_MARGIN ?= 20
+SLICE_RESET_MARGIN  ?= 60
 
 report-route-slice:
 	$(SLICE_MAKE) run RUN_SCRIPT=$(SLICE_FLOW_FILES)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route

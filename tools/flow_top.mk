@@ -44,6 +44,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RXS_SENSOR_LEF=$(RXS_SENSOR_LEF) RXS_SENSOR_LIB=$(RXS_SENSOR_LIB) \
   PRE_GLOBAL_PLACE_TCL=$(PROJECT_DIR)/tools/rxs_top_place.tcl \
   PRE_RESIZE_TCL=$(PROJECT_DIR)/tools/rxs_top_resize.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/rxs_top_detail.tcl \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/rxs_top_routed.tcl \
   CTS_ARGS="$(TOP_CTS_ARGS)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -69,10 +70,10 @@ top-inputs:
 	  "3_2_place_iop::" \
 	  "3_3_place_gp:placement:$(TOP_FLOW_FILES)/place_release.tcl,$(PROJECT_DIR)/tools/rxs_top_place.tcl" \
 	  "3_4_place_resized::$(PROJECT_DIR)/tools/rxs_top_resize.tcl" \
-	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl" \
+	  "3_5_place_dp::$(TOP_FLOW_FILES)/place_repair.tcl,$(TOP_FLOW_FILES)/slice_reset.tcl" \
 	  "4_1_cts:clock tree:$(TOP_FLOW_FILES)/cts_pre.tcl,$(TOP_FLOW_FILES)/cts_post.tcl,$(TOP_MAKEFILE)" \
 	  "5_1_grt:global route:$(TOP_FLOW_FILES)/route_layers.tcl" \
-	  "5_2_route::$(PROJECT_DIR)/tools/rxs_top_routed.tcl,$(TOP_FLOW_FILES)/route_post.tcl,$(TOP_FLOW_FILES)/route_eco.tcl" \
+	  "5_2_route::$(PROJECT_DIR)/tools/rxs_top_detail.tcl,$(PROJECT_DIR)/tools/rxs_top_routed.tcl,$(TOP_FLOW_FILES)/route_post.tcl,$(TOP_FLOW_FILES)/route_eco.tcl" \
 	  "5_3_fillcell::" \
 	  "6_1_fill:finish:"
 
