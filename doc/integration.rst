@@ -620,7 +620,8 @@ droop_alarm is the sensor's asynchronous alarm, buffered and not
 registered, for the chip's clock stretching. It runs straight down the
 spine from the sensor's alarm pin to its port on the bottom edge (section
 3.1), through three BUFx12f_ASAP7_75t_SL repeaters about 172 um apart and a
-port buffer that drives the port alone. Every segment is routed on M7 with a
+port buffer that drives the port alone. The alarm's synchronizer and catch
+flop are fed from a buffer beside the last repeater. Every segment is routed on M7 with a
 non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.

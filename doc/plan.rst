@@ -196,7 +196,10 @@ budget is the top's share in top-route-11 plus 30 ps, rounded up to 5 ps
 shares of a group moved by up to 20 ps from one route to the next. The slice closes its side with a setup margin of 15 ps, and the
 top closes its side against a slice view whose pins are timed to the
 budgets less 20 ps, so that its shares stay inside them whatever the slice
-leaves free. Flat timing checks both shares of every group on every
+leaves free. The core reset's pins are timed to their budget less 60 ps,
+because its hop to the far pair is one chain of inverters up the spine,
+which flat timing read 39 ps slower than the top's layout did
+(top-route-26). Flat timing checks both shares of every group on every
 instance. The budgets are listed below.
 
 =================== ====== ============================================ =========== ====== ==========
@@ -271,16 +274,19 @@ their mean arrival (section 5.6).
 Each SRAM of a slice is clocked about 40 ps ahead of the slice's mean flop
 arrival at SS, which gives back hold at its inputs (50 ps in its Liberty)
 and time on its read path (the SRAM's view is typical only, so its 50 ps is
-an estimate). It has a BUFx12f of its own beside the nearest
-leaf driver of the slice's tree, fed from the leaf net, the leaf driver's
-input or one of the two nets ahead of it, whichever gives the lead nearest
-40 ps. The choice steps by one buffer, 20 to 35 ps, and is made on
-placement parasitics, so the lead lands within 40 +/- 30 ps, which flat
-timing checks at SS. Clock skew is counted over the flops alone, against
-5% of the period. Hung on a tree net directly, an SRAM's clock pin had
-slowed the sibling leaves of a BUFx3 by up to 95 ps (skew 92.5 ps in
-slice-signoff-2). axi_clk follows the same way as clk to the bottom strip and is
-balanced there. fab_clk has a root at each fabric stage, and its reset
+an estimate). It has a clock buffer of its own beside a leaf driver of the
+slice's tree, fed from the leaf net, the leaf driver's input or one of the
+two nets ahead of it. The input of that buffer loads its feed net and
+slows every other register below it, so each feed of the four nearest
+leaf drivers is tried with a BUFx12f, a BUFx6f and a BUFx4f on placement
+parasitics. The choice kept gives a lead within 25 to 55 ps with the
+least spread of the flop arrivals around their mean, and flat timing checks
+the lead within 40 +/- 30 ps at SS. Clock skew is counted over the flops
+alone, against 5% of the period. Hung on a tree net directly, an SRAM's
+clock pin had slowed the sibling leaves of a BUFx3 by up to 95 ps (skew
+92.5 ps in slice-signoff-2), and two clock buffers on one BUFx3 net still
+held the registers below it 60 ps late (slice-route-5). axi_clk follows
+the same way as clk to the bottom strip and is balanced there. fab_clk has a root at each fabric stage, and its reset
 synchronizer hangs on the first stage's root.
 
 The modes are func and shift. Full scan covers every flop except the
@@ -318,7 +324,14 @@ other spine registers stand in bands between their ends (section 5.5).
 Port delays count from the mean clock arrival at the registers of their
 clock. The droop alarm runs straight down the spine from the sensor's pin
 to droop_alarm, on a 0.16 um M7 wire at 0.16 um spacing through three
-repeaters and a port buffer.
+repeaters and a port buffer. The alarm's synchronizer and catch flop take
+it from a buffer of their own beside the last repeater, so that the wide
+wire has no branch, since a branch to them in the bottom strip bent the
+wide M7 wire, which the rules forbid (rxs512-top-route-15). The core reset
+reaches each slice pin from the net of its repair tree that gives the
+earliest arrival there, chosen after placement. Left to the tree as
+built, u_slice5's reset ran up to the refill band and down again
+(top-route-16).
 
 The pins are placed by interface. A port whose first or last cell stands
 more than 80 um from its pin after placement gets a buffer at the pin, so
@@ -472,7 +485,7 @@ top's repair left its long spine paths as chains of small inverters. Release 1.1
 budgets for the derivative. The table gives the values in ps.
 
 =================== ======== ====== ====== ======== ====== ====== ======
-Group               Release  First pass    Derived  route-4       Even
+Group               Release  Pass 1 Pass 1 Derived  Run 4  Run 4  Even
                     1.0      top    slice  budget   top    slice  split
 =================== ======== ====== ====== ======== ====== ====== ======
 descriptor          755      659.9  320.0  690      633.9  360.5  740
