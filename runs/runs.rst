@@ -40,6 +40,15 @@ top-route-16     routed, GDS       -25.1  -44.1  +10.6  7        0      334,539
 top-route-17     detailed route    --     --     --     10       75,640 334,539
 top-route-18     detailed route    --     --     --     17       68,273 334,539
 top-route-19     global route      --     --     --     46       --     334,539
+slice-route-6    routed, GDS       +21.9  0      +14.2  --       0      27,046
+top-route-20     detailed route    --     --     --     --       1      334,539
+top-route-21     detailed route    --     --     --     --       --     334,539
+top-route-22     detailed route    --     --     --     --       24     334,539
+top-route-23     detailed route    --     --     --     --       54,648 334,539
+top-route-24     detailed route    --     --     --     --       55,895 334,539
+top-route-25     routed, GDS       -14.8  -197.4 +12.4  --       0      334,539
+top-route-26     routed, GDS       -14.7  -193.6 --     --       0      334,539
+top-route-27     routed, GDS       +6.4   0      +27.6  15       0      334,539
 ================ ================= ====== ====== ====== ======== ====== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
@@ -58,6 +67,11 @@ top-route-12 lists its third layout. From slice-route-5 on, the slice's
 figures are the flow's report, and so are top-route-16's, which sign-off's
 timing passed (record top-route-16). top-route-17 to -19 stopped in the
 detailed route or the global route, and give that step's last count.
+slice-route-6 and top-route-20 to -27 give the flow's report as well
+(records slice-route-6 and top-route-20). top-route-21 to -24 stopped when
+the router rested at 50,000 to 60,000 violations, and the last count of
+top-route-21 was not kept. top-route-20 and -22 left that many violations
+on the droop alarm's wire. Sign-off's timing passed top-route-26 and -27.
 
 2. RTL freeze
 =============
@@ -136,6 +150,15 @@ rxs512-top-route-12   routed, GDS       -13.3  -85.1  +10.2  7        0      342
 rxs512-top-route-13   routed, GDS       -13.3  -85.1  +10.2  7        0      342,355
 rxs512-top-route-14   routed, GDS       -60.1  -306.0 +10.2  7        0      342,355
 rxs512-top-route-15   routed, GDS       -13.1  -75.3  +10.2  7        0      342,355
+rxs512-slice-route-6  routed, GDS       +29.6  0      +6.5   --       0      27,831
+rxs512-top-route-16   detailed route    --     --     --     --       0      342,355
+rxs512-top-route-17   detailed route    --     --     --     --       --     342,355
+rxs512-top-route-18   detailed route    --     --     --     --       --     342,355
+rxs512-top-route-19   detailed route    --     --     --     --       --     342,355
+rxs512-top-route-20   routed, GDS       +27.0  0      -7.1   --       0      342,355
+rxs512-top-route-21   routed, GDS       +27.0  0      -7.1   --       0      342,355
+rxs512-top-route-22   routed, GDS       --     --     --     --       0      342,355
+rxs512-top-route-23   routed, GDS       +21.1  0      +12.2  1,419    0      342,355
 ===================== ================= ====== ====== ====== ======== ====== =======
 
 rxs512-top-route-1 stopped in the detailed route, and rxs512-top-route-2
@@ -150,4 +173,12 @@ project's checks on them, are in the record rxs512-signoff-1: both levels
 gave SIGNOFF PASS (top setup +22.7 ps at SS, hold +11.9 ps at FF).
 rxs512-slice-route-5 and rxs512-top-route-9 to -15 are the derivative on
 the repaired RTL (record rxs512-top-route-9), with the flow's own timing;
-sign-off's timing passed rxs512-top-route-15 alone.
+sign-off's timing passed rxs512-top-route-15 alone. rxs512-slice-route-6
+and rxs512-top-route-16 to -23 (records slice-route-6 and top-route-20)
+give the flow's report: -17 to -19 stopped when the router rested, -16
+was not timed, and -22's report was not kept (sign-off's setup -11.3 ps).
+The hold of -20 and -21 is the flow's final report at FF, where sign-off
+read -0.9 ps. Overflow of -23 counts the gcell edges over the derated
+capacity after the refill address took twice the spacing; every one had
+free tracks, and the router left no violation. Sign-off's timing passed
+rxs512-top-route-23.

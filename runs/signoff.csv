@@ -1,18 +1,18 @@
 name,figure,value
 rxs512_slice,bench_latency,6
 rxs512_slice,bench_mpps,850.3
-rxs512_slice,cell_area_um2,5517.7
+rxs512_slice,cell_area_um2,5512.44
 rxs512_slice,core_area_um2,27830.5
 rxs512_slice,die_area_um2,28496.8
 rxs512_slice,excepted_endpoints,2
 rxs512_slice,exceptions,6
-rxs512_slice,hold_slack_ns,0.007671
+rxs512_slice,hold_slack_ns,0.010891
 rxs512_slice,period_ns,1.176
-rxs512_slice,power_mw,44.243
-rxs512_slice,setup_slack_ns,0.032517
+rxs512_slice,power_mw,44.2035
+rxs512_slice,setup_slack_ns,0.029199
 rxs512_slice,synth_cells,29948
 rxs512_slice,timed_endpoints,27188
-rxs512_slice,wire_length_um,622368
+rxs512_slice,wire_length_um,620785
 rxs512_top,bench_latency,6
 rxs512_top,bench_mpps,850.3
 rxs512_top,cell_area_um2,6928.37
@@ -30,30 +30,30 @@ rxs512_top,timed_endpoints,36063
 rxs512_top,wire_length_um,2.76941e+06
 rxs_slice,bench_latency,6
 rxs_slice,bench_mpps,850.3
-rxs_slice,cell_area_um2,5024.11
+rxs_slice,cell_area_um2,4975.4
 rxs_slice,core_area_um2,27046.2
 rxs_slice,die_area_um2,27703.2
 rxs_slice,excepted_endpoints,2
 rxs_slice,exceptions,6
-rxs_slice,hold_slack_ns,0.003964
+rxs_slice,hold_slack_ns,0.01411
 rxs_slice,period_ns,1.176
-rxs_slice,power_mw,43.6015
-rxs_slice,setup_slack_ns,0.012037
+rxs_slice,power_mw,43.604
+rxs_slice,setup_slack_ns,0.026038
 rxs_slice,synth_cells,26838
 rxs_slice,timed_endpoints,25148
-rxs_slice,wire_length_um,582345
+rxs_slice,wire_length_um,580999
 rxs_top,bench_latency,6
 rxs_top,bench_mpps,850.3
-rxs_top,cell_area_um2,7310.67
+rxs_top,cell_area_um2,7036.1
 rxs_top,core_area_um2,334539
 rxs_top,die_area_um2,347321
 rxs_top,excepted_endpoints,6317
 rxs_top,exceptions,14
-rxs_top,hold_slack_ns,0.010146
+rxs_top,hold_slack_ns,0.009645
 rxs_top,max_delays_ns,232.89
 rxs_top,period_ns,1.176
 rxs_top,power_mw,386.065
-rxs_top,setup_slack_ns,0.005384
+rxs_top,setup_slack_ns,0.004789
 rxs_top,synth_cells,15485
 rxs_top,timed_endpoints,35294
-rxs_top,wire_length_um,2.72568e+06
+rxs_top,wire_length_um,2.65139e+06
