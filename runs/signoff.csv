@@ -15,19 +15,19 @@ rxs512_slice,timed_endpoints,27188
 rxs512_slice,wire_length_um,620785
 rxs512_top,bench_latency,6
 rxs512_top,bench_mpps,850.3
-rxs512_top,cell_area_um2,6928.37
+rxs512_top,cell_area_um2,6887.8
 rxs512_top,core_area_um2,342355
 rxs512_top,die_area_um2,355298
 rxs512_top,excepted_endpoints,6829
 rxs512_top,exceptions,14
-rxs512_top,hold_slack_ns,0.003574
+rxs512_top,hold_slack_ns,0.003441
 rxs512_top,max_delays_ns,232.89
 rxs512_top,period_ns,1.176
 rxs512_top,power_mw,389.384
-rxs512_top,setup_slack_ns,0.012697
+rxs512_top,setup_slack_ns,0.004748
 rxs512_top,synth_cells,15882
 rxs512_top,timed_endpoints,36063
-rxs512_top,wire_length_um,2.76941e+06
+rxs512_top,wire_length_um,2.79275e+06
 rxs_slice,bench_latency,6
 rxs_slice,bench_mpps,850.3
 rxs_slice,cell_area_um2,4975.4
