@@ -138,7 +138,8 @@ targets all passed (12, 5 and 72). The miss::
 
   TARGET flat.ss.func.slice4.record.slice 256.1 <=256 FAIL
 
-The slice's record outputs drive the top's wires to the record merge,
-which weigh more than the 5 fF that the slice's constraints put on its
-outputs. u_slice4's share was 244.3 ps on top-route-16. The flat
+u_slice4's record outputs drive up to 120 um of the top's wire (median
+53 um, read from the routed top's database) to the record merge's first
+gates, well over the 5 fF that the slice's constraints put on its outputs.
+u_slice4's share was 244.3 ps on top-route-16. The flat
 measurement reads the timer's report to about 1 ps. It is not repaired.
