@@ -45,37 +45,35 @@ The levels are listed below with their current layout and sign-off.
 ============= ============== ==================== =========== ============== ====================
 Level         Module         Outline (um)         Signal pins Layout         Sign-off
 ============= ============== ==================== =========== ============== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       top-route-16   release-6,
-                                                                             PASS on 31 checks
-Slice         rxs_slice      117.936 x 234.900    731         slice-route-5  release-6,
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-27   release-8, FAIL:
+                                                                             IR drop on VDD
+Slice         rxs_slice      117.936 x 234.900    731         slice-route-6  release-8,
                                                                              PASS on 30 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
-Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-7, FAIL:
-                                                              route-15       routing and DRC
-Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-7,
-                                                              route-5        PASS on 30 checks
+Top, rxs512   rxs_top        341.442 x 1,040.580  2,410       rxs512-top-    release-9,
+                                                              route-23       PASS on 31 checks
+Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  release-9,
+                                                              route-6        PASS on 30 checks
 ============= ============== ==================== =========== ============== ====================
 
-Release-6 ran the sign-off command on both levels of release 1.0 with the
+Release-8 ran the sign-off command on both levels of release 1.0 with the
+release bars. The slice gave SIGNOFF PASS with 30 checks passed. The top
+passed 30 checks and failed the static IR drop on VDD, 2.37% against its
+2.0% share, at a port buffer on the bottom edge (202.5, 0.81 um), where
+release-6 had read 1.77% (section 9).
+
+Release-9 ran the sign-off command on both levels of rxs512 with the
 release bars and gave SIGNOFF PASS, with 30 checks passed on the slice
 and 31 on the top.
-
-Release-7 ran the sign-off command on both levels of rxs512 with the
-release bars. The slice gave SIGNOFF PASS with 30 checks passed. The top
-passed 29 checks and failed the routing and DRC checks on one spot of the
-droop alarm's wide M7 wire at (176.9, 68.4) um, three Rect_Only shapes
-and two 'M7 may not bend' markers, which the router left after its last
-round. The rxs512 top draws 392.0 mW with its slices.
 
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends
 with the project's checks: flat timing, the targets and
 ``make handoff-check`` among them. The target checks and flat timing on
-top-route-16 fail 12 of their 703 targets, and those on
-rxs512-top-route-15 fail 11 of 703. The failures are the reset hop's top
-side on the far slices (section 6.2), the slice's clk skew at SS in
-release 1.0 and the SRAM clock lead in both products (section 4.2).
+top-route-27 fail one target, the slice's share of the record hop of
+u_slice4 (section 6.2), and those on rxs512-top-route-23 none. The
+hand-off check passes 153 of 153 in both releases.
 Behaviour at the ports is specified in the interface and register manual,
 and this document repeats only what the surrounding chip must provide.
 
@@ -225,21 +223,20 @@ slice's hand-off file pin_order.csv (section 10.1).
 The block has four clocks, each on the port of the same name. Their names
 in the constraints equal the port names in both modes, function (func) and
 scan shift (shift). The table gives the mean clock arrival at the top's
-registers, measured from the port on the routed clock trees. It is the
-arrival of the register that stands for the mean in the sign-off timing
-of top-route-16.
+registers, measured from the port on the routed clock trees by the target
+checks on top-route-27 (rxs).
 
 ======== ========== ====== ========================== ======== ================
 Clock    Function   Shift  Relation                   Setup/   Mean arrival
-                                                      hold     SS/TT/FF (ps)
+                                                      hold     SS/FF (ps)
                                                       uncert.
 ======== ========== ====== ========================== ======== ================
-clk      1.176 ns   10 ns  core clock                 35/8 ps  872.5/669.5/550.9
-axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  861.9/668.7/555.3
+clk      1.176 ns   10 ns  core clock                 35/8 ps  896.5/564.9
+axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  882.0/573.2
                            the block, rising edges
                            aligned at the ports
-fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  482.2/355.9/282.7
-sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  343.8/270.8/223.8
+fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  474.2/303.4
+sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  352.4/226.2
                            the sensor
 ======== ========== ====== ========================== ======== ================
 
@@ -279,34 +276,30 @@ of the slices' on top-route-13. The top's output ports on clk are
 repaired for 30 ps of hold beyond their constraints, and the slices accept
 inputs up to 20 ps ahead of their mean arrival (section 6.2).
 
-Each SRAM of a slice is meant to be clocked 40 +/- 30 ps ahead of the
-slice's mean flop arrival at SS by a clock buffer of its own, which gives
-back hold at the SRAM inputs and time on its read path. Flat timing checks
-this lead at SS against limits of 10 and 70 ps, and both products miss
-it. The lead in every slice instance is listed below, from the target
-checks and flat timing on top-route-16 and rxs512-top-route-15.
+Each SRAM of a slice is clocked 40 +/- 30 ps ahead of the slice's mean
+flop arrival at SS by a clock buffer of its own, which gives back hold at
+the SRAM inputs and time on its read path. Flat timing checks this lead
+at SS against limits of 10 and 70 ps. The lead over every slice instance
+is listed below, from the target checks and flat timing on top-route-27
+and rxs512-top-route-23.
 
 =========== ============ ============ ============= ======
 Product     SS (ps)      FF (ps)      Limit at SS   Result
                                       (ps)
 =========== ============ ============ ============= ======
-rxs         3.0 to 34.8  3.0 to 20.2  10 to 70      FAIL
-rxs512      27.0 to      10.4 to      10 to 70      FAIL
-            117.0        57.0
+rxs         28.5 to 52.2 11.8 to 31.0 10 to 70      PASS
+rxs512      23.3 to 35.0 12.0 to 23.7 10 to 70      PASS
 =========== ============ ============ ============= ======
 
-In rxs the least lead is 7.0 ps short of its limit, and in rxs512 the
-greatest lead is 47.0 ps over it. The slice's clock skew is counted over
-its flops alone.
+The slice's clock skew is counted over its flops alone.
 
-The mean flop insertion that the slice's layout writes beside its slow
-view is 358.6 ps at SS (slice-route-5), and was 237.1 ps at TT and
-185.0 ps at FF on slice-route-4. The slice's mean
-clock arrival at its port registers is 378.8, 265.9 and 202.3 ps at SS,
-TT and FF in release-6.
+The mean flop insertion that the slice's layout writes beside its views
+is 361.6, 257.7 and 198.9 ps at SS, TT and FF (slice-route-6). The
+slice's mean clock arrival at its port registers is 381.7, 267.8 and 203.6
+ps at SS, TT and FF in release-8.
 
 The insertion and skew of every clock are listed below, from the target
-checks and flat timing on top-route-16. The flat figures were timed over
+checks and flat timing on top-route-27. The flat figures were timed over
 both levels on OpenROAD's extraction. The skew limit is 5% of each
 clock's period.
 
@@ -314,22 +307,20 @@ clock's period.
 Clock    Level  Insertion        Skew          Skew limit
                 SS / FF (ps)     SS / FF (ps)  (ps)
 ======== ====== ================ ============= ==========
-clk      top    872.5 / 551.0    45.7 / 20.3   58.8
-clk      slice  378.8 / 202.4    60.7 / 29.0   58.8
-clk      flat   874.8 / 565.2    65.3 / 34.0   58.8
-axi_clk  top    862.0 / 555.3    2.6 / 2.2     117.6
-fab_clk  top    475.6 / 302.3    9.6 / 23.6    50.0
-sns_clk  top    344.2 / 224.3    0.6 / 1.1     2,000
+clk      top    896.5 / 564.9    23.9 / 29.0   58.8
+clk      slice  381.6 / 203.7    25.0 / 14.6   58.8
+clk      flat   880.0 / 568.6    40.3 / 32.7   58.8
+axi_clk  top    882.0 / 573.2    2.4 / 1.0     117.6
+fab_clk  top    474.2 / 303.4    5.0 / 31.1    50.0
+sns_clk  top    352.4 / 226.2    0.2 / 0.3     2,000
 ======== ====== ================ ============= ==========
 
 axi_clk, fab_clk and sns_clk reach no slice, so their flat figures equal
-the top's. The clk skew at SS fails its 58.8 ps limit in the slice
-(60.7 ps) and over both levels (65.3 ps). At FF both stay inside it. The
-slice's sign-off clock check, which judges its port registers alone,
-passed in release-6, with every port register within 10.4 ps of the mean
-arrival at SS. The top's sign-off clock check passed for every clock in
-release-6 (25 of 25 items), with every port register within 5% of the
-period of its clock's mean arrival (clk 45.6 ps at SS).
+the top's. Every skew stays inside its limit at both corners, in rxs512
+too (clk 36.0, 14.3 and 40.3 ps at SS in the top, the slice and flat).
+The slice's sign-off clock check passed in release-8, with every port
+register within 12.1 ps of the mean arrival at SS, and the top's passed
+for every clock (25 of 25 items).
 
 5. Resets
 =========
@@ -418,50 +409,49 @@ Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 5 fF
 load.
 
 The budgets are listed below with the worst slack that the sign-off timing
-of top-route-16 found in the function mode, setup at SS and hold at the
-worst of SS, TT and FF.
+of top-route-27 (rxs) found in the function mode, setup at SS and hold at
+the worst of SS, TT and FF.
 
 =========== ==================================== ==== ======== ===== ==== ====== ======
 Interface   Ports                                Dir  Clock    Max   Min  Setup  Hold
                                                                (ps)  (ps) (ps)   (ps)
 =========== ==================================== ==== ======== ===== ==== ====== ======
-descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +81.1  +142.9
+descriptors desc_valid, desc_qid, desc_len,      in   clk      470   0    +53.9  +139.3
             desc_tag
-descriptors desc_ready                           out  clk      470   0    +418.0 +86.1
-records     rec_ready                            in   clk      590   0    +70.0  +36.3
-records     rec_valid, rec_data                  out  clk      590   0    +209.0 +77.8
-pause       pause_queue                          out  clk      530   0    +152.5 +81.9
-refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +27.1  +12.0
+descriptors desc_ready                           out  clk      470   0    +354.7 +108.1
+records     rec_ready                            in   clk      590   0    +18.8  +51.1
+records     rec_valid, rec_data                  out  clk      590   0    +156.6 +88.1
+pause       pause_queue                          out  clk      530   0    +110.1 +91.0
+refill      refill_req_ready, refill_rsp_valid,  in   clk      650   0    +4.8   +9.6
             refill_rsp_qid, refill_rsp_pool,
             refill_rsp_tag, refill_rsp_addr
-refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +132.3 +125.2
+refill      refill_req_valid, refill_req_qid,    out  clk      650   0    +107.7 +132.1
             refill_req_pool, refill_req_tag,
             refill_rsp_ready
-control     s_axi_* inputs                       in   axi_clk  1,180 0    +428.0 +20.6
-control     s_axi_* outputs                      out  axi_clk  1,180 0    +853.8 +65.4
-fabric      fabric_in                            in   fab_clk  450   0    +5.4   +60.6
-fabric      fabric_out                           out  fab_clk  450   0    +155.8 +141.9
+control     s_axi_* inputs                       in   axi_clk  1,180 0    +584.5 +25.5
+control     s_axi_* outputs                      out  axi_clk  1,180 0    +785.6 +73.1
+fabric      fabric_in                            in   fab_clk  450   0    +104.2 +52.2
+fabric      fabric_out                           out  fab_clk  450   0    +136.7 +157.8
 =========== ==================================== ==== ======== ===== ==== ====== ======
 
 Sign-off reports the worst path into each register, so a port appears only
-where its path is the worst at some register. The descriptor inputs are
-the worst at a register at SS alone, and their hold figure is that of SS.
+where its path is the worst at some register.
 
-The fabric inputs leave the least setup margin, +5.4 ps at SS
-(fabric_in[230] into the first fabric stage), which is the thinnest setup
-slack of the top's sign-off timing. The refill inputs leave the least hold
-margin, +12.0 ps at FF (refill_rsp_addr[130]), and +27.1 ps of setup at SS
-(refill_rsp_addr[162]). The chip must deliver both groups within their
-budgets with no allowance taken from the block.
+The refill inputs leave the least margin, +4.8 ps of setup at SS
+(refill_rsp_addr[47]), which is the thinnest setup slack of the top's
+sign-off timing, and +9.6 ps of hold (refill_req_ready). In rxs512
+(rxs512-top-route-23) the thinnest are +38.8 ps of setup on fabric_in and
++3.4 ps of hold on refill_req_ready. The chip must deliver every group
+within its budget with no allowance taken from the block.
 
 In shift mode the port delays above are unchanged. Scan port ``k`` takes
 30% of the period of its chain's clock (3,000 ps in shift), counted from the
 mean arrival of that clock, with a minimum of 0. In the function mode the
 chains are not timed. scan_en and test_mode are static while any clock runs.
-In shift mode the worst scan port slack is +5,924.6 ps of setup
-(scan_in[7], SS) and +34.6 ps of hold (scan_in[9], FF). The worst hold
-slack of the shift mode is +10.1 ps at FF, inside the refill block's scan
-chain.
+In shift mode the worst scan port slack is +5,876.9 ps of setup
+(scan_in[7], SS) and +36.4 ps of hold (scan_in[8], FF). The worst hold
+slack of the shift mode is +9.6 ps at FF, inside the refill block
+(top-route-27).
 
 6.2 Slice by pin group
 ----------------------
@@ -511,49 +501,49 @@ constant. The budgets go to the hand-off as slice_port_budgets.csv
 Flat timing checks both shares of every group on every slice instance. The
 margins are the budget less the top's worst share over the eight
 instances, and what the slice keeps less its own worst share. They are
-listed below for the target checks and flat timing at SS on top-route-16
-(rxs) and rxs512-top-route-15 (rxs512). A negative margin is a failed
+listed below for the target checks and flat timing at SS on top-route-27
+(rxs) and rxs512-top-route-23 (rxs512). A negative margin is a failed
 target.
 
 =================== ============ ============ ============ ============
 Group               Top (ps)     Slice (ps)   Top (ps)     Slice (ps)
                     rxs          rxs          rxs512       rxs512
 =================== ============ ============ ============ ============
-descriptor          53.6         62.8         40.8         76.2
-refill_response     78.4         73.1         36.6         79.9
-refill_grant        59.2         213.1        16.6         234.7
-register_bus        117.6        153.4        52.8         115.0
-settings            72.6         79.2         65.8         72.5
-reset               -3.9         278.2        -18.6        303.0
-record              49.3         11.7         36.5         16.7
-credit              177.7        220.2        121.7        179.6
-replay              144.9        151.6        135.1        144.7
-pause               119.1        132.7        23.8         111.4
-refill_request      58.4         133.8        29.2         117.6
-refill_full         120.3        256.2        76.4         263.6
-register_answer     91.9         131.5        83.1         113.6
+descriptor          57.1         69.2         72.3         71.8
+refill_response     41.0         66.1         50.6         73.6
+refill_grant        91.0         209.5        75.0         228.7
+register_bus        98.1         150.6        88.3         82.8
+settings            100.1        65.1         84.3         75.2
+reset               69.1         262.2        79.3         306.4
+record              4.5          -0.1         54.1         19.6
+credit              133.6        197.0        128.0        183.0
+replay              88.1         125.9        95.1         143.5
+pause               19.8         135.9        76.3         103.6
+refill_request      65.5         127.7        46.7         124.5
+refill_full         121.3        218.0        120.5        253.6
+register_answer     57.8         125.7        115.6        115.6
 =================== ============ ============ ============ ============
 
-The reset group fails on the top's side in both products. The top's share
-of the rst_n hop is 543.9 ps at u_slice5 against its 540 ps budget in rxs,
-and 558.2 and 558.6 ps at u_slice6 and u_slice7 in rxs512. Every other
-group of every instance stays inside its budget. The thinnest of these
-margins are the refill_grant group's 16.6 ps on the top's side in rxs512
-and the record group's 11.7 ps on the slice's side in rxs (record output
-of u_slice4, 244.3 ps of 256 ps). The top's layout closes against a slice
-view whose pins are timed to the budgets less 20 ps, and the slice's
-layout keeps 15 ps of setup margin of its own.
+The record group fails on the slice's side of u_slice4 in rxs by 0.1 ps
+(256.1 ps of 256 ps), a figure that the flat timing reads to about 1 ps.
+u_slice4's record outputs drive up to 120 um of the top's wire (median
+53 um) to the record merge's first gates, well over the 5 fF that the
+slice's constraints put on each output. Every other group of every instance stays inside its budget in
+both products. The thinnest other margin is the record group's 4.5 ps on
+the top's side in rxs. The top's layout closes against a slice view whose
+pins are timed to the budgets less 20 ps, and less 60 ps on the core
+reset, and the slice's layout keeps 15 ps of setup margin of its own.
 
 In the slice's own sign-off, timed from its mean clock arrival
-(section 4.2), the worst setup slack at its pins is +12.0 ps (desc_replay
-into the input register, SS), the worst output slack +87.1 ps
-(rec_data[255], SS), and the worst hold slack +4.0 ps (desc_valid into
-the input register, FF), all in release-6.
+(section 4.2), the worst setup slack at its pins is +26.0 ps (desc_qid[8]
+into the input register, SS), the worst output slack +84.2 ps
+(rec_data[1], SS), and the worst hold slack +14.1 ps (desc_valid into
+the input register, FF), all on slice-route-6.
 
 The slice's sign-off configuration gives every pin group its own budget,
 as listed at the start of this section, in place of one port delay for
 every pin. The slice's constraint check passes in both modes in
-release-6.
+release-8.
 
 7. Behaviour at the ports
 =========================
@@ -565,7 +555,7 @@ The classifier presents at most one descriptor per clk cycle and obeys
 desc_ready, which never depends on desc_valid in the same cycle. A
 descriptor accepted at rising edge 0 has its record presented after edge 6
 when the record queue is empty and no replay is pending. The bench measured
-6 cycles and 850.3 Mpps on the workload (target checks on top-route-16).
+6 cycles and 850.3 Mpps on the workload (sign-off bench of release-8).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
 presented. A descriptor of queue ``q`` can still be accepted at the two
@@ -626,10 +616,10 @@ non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.
 
-Flat timing on top-route-16 measured the path at 209.2 ps at SS and 171.8
+Flat timing on top-route-27 measured the path at 224.0 ps at SS and 183.6
 ps at FF, with the port load of section 6.1. The sign-off timing of the
-same top agrees, with 40.9 ps of the bound left at SS. On
-rxs512-top-route-15 the path takes 224.7 ps at SS and 184.9 ps at FF. A
+same top agrees, with 26.0 ps of the bound left at SS. On
+rxs512-top-route-23 the path takes 221.9 ps at SS and 182.4 ps at FF. A
 larger load on droop_alarm adds to these figures. The chip's own delay
 from the port to its clock stretching is outside this bound.
 
@@ -638,9 +628,9 @@ ALARM.seen, however short, because a flop with an asynchronous set on
 axi_clk catches the alarm's rising edge before it is synchronized.
 ALARM.live is the alarm synchronized in two stages to axi_clk.
 
-The sign-off routing check of top-route-16 found no violation on the alarm
-net. It holds the net to the LEF's spacing rather than to its non-default
-rule.
+The sign-off routing checks of release-8 and release-9 found no violation
+on any net, the alarm's included. They hold a net to the LEF's spacing
+rather than to its non-default rule.
 
 8. Supplies
 ===========
@@ -709,40 +699,47 @@ with its run.
 =================== ======== ================================ ===============
 Level               Power    Parts                            Run
 =================== ======== ================================ ===============
-rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-6
+rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-8
                              registers 2.3, logic 1.4
-rxs_top             387.4 mW eight slices 348.8, sensor 1.5,  release-6
-                             the top's own cells 37.1
-two engines         774.8 mW twice rxs_top                    release-6
+rxs_top             385.8 mW eight slices 348.8, sensor 1.5,  release-8
+                             the top's own cells 35.4
+rxs512_slice        44.2 mW  SRAMs 38.5, clock tree 1.8,      release-9
+                             registers 2.5, logic 1.4
+rxs512_top          389.4 mW eight slices 353.6, sensor 1.5,  release-9
+                             the top's own cells 34.3
+two engines         771.6 mW twice rxs_top                    release-8
 =================== ======== ================================ ===============
 
-In the top's figure each slice counts with the 43.6 mW of its own run,
-and the top's own cells draw 37.1 mW (clock tree 2.6, registers 4.9,
-logic 29.6), measured in a partial sign-off run on the same layout. The rxs512 slice draws 44.2 mW on
-rxs512-slice-route-5 (SRAMs 38.5, clock tree 1.8, registers 2.5, logic
-1.4).
-
 The static IR drop is checked per rail with ideal supplies at the feed
-points, on the power above. The slice is fed over its M6 pin shapes. The top
-is fed at the bumps of section 8.1, with each slice drawing the power of
-its own sign-off at its M6 pins. The 3% limit of the specification is
-shared as 1.0% in the slice and 2.0% in the top. The results of
-release-6 are listed below.
+points, on the power above. The slice is fed over its M6 pin shapes. The
+top is fed at the bumps of section 8.1, with each slice drawing the power
+of its own sign-off at its M6 pins. The 3% limit of the specification is
+shared as 1.0% in the slice and 2.0% in the top. The results are listed
+below.
 
-========== ====== ====== ======== ========== ================================
-Level      Rail   Limit  Drop     Drop (mV)  Worst place (um)
-========== ====== ====== ======== ========== ================================
-rxs_slice  VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
-rxs_slice  VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
-rxs_top    VDD    2.0%   1.77%    12.4       port buffer in the bottom
-                                             strip, (202.77, 0.81)
-rxs_top    VSS    2.0%   1.60%    11.2       u_slice7, (272.952, 894.333)
-rxs_top    VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
-rxs_top    VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
-========== ====== ====== ======== ========== ================================
+============ ====== ====== ======== ========== ================================
+Level        Rail   Limit  Drop     Drop (mV)  Worst place (um)
+============ ====== ====== ======== ========== ================================
+rxs_slice    VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
+rxs_slice    VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
+rxs_top      VDD    2.0%   2.37%    16.6       port buffer on the bottom
+                                               edge, (202.5, 0.81)
+rxs_top      VSS    2.0%   1.60%    11.2       u_slice7, (272.952, 894.333)
+rxs_top      VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
+rxs_top      VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
+rxs512_slice VDD    1.0%   0.29%    2.05       SRAM 1, (102.175, 166.464)
+rxs512_slice VSS    1.0%   0.52%    3.63       clock root, (79.704, 190.08)
+rxs512_top   VDD    2.0%   1.65%    11.5       bottom strip, (139.428, 218.43)
+rxs512_top   VSS    2.0%   1.71%    11.9       spine, (210.465, 774.36)
+rxs512_top   VDDA   2.0%   0.61%    4.26       sensor, (170.704, 543.328)
+rxs512_top   VSSA   2.0%   0.69%    4.83       sensor, (170.704, 535.264)
+============ ====== ====== ======== ========== ================================
 
-Every rail of both levels stays inside its share. The slice's drop check
-passed in release-6 (2 of 2 items) and the top's too (4 of 4 items).
+The rxs top's VDD drop fails its share in release-8, at the same bottom
+edge spot that read 1.77% in release-6. The new layout holds 13% more
+cells within 10 um of that edge between x = 170 and 240 um, the routed
+top's hold buffers among them. Every other rail of both products stays
+inside its share.
 
 Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
 specified power, so both are estimates.
@@ -918,20 +915,15 @@ sign-off command signoff     1.6d                           every sign-off figur
 The points below were not measured, or were measured and leave little
 margin.
 
-* Three kinds of target fail on the current layouts. The top's share of
-  the reset hop exceeds its 540 ps budget on u_slice5 in rxs and on
-  u_slice6 and u_slice7 in rxs512 (section 6.2). The slice's clk skew at
-  SS is 60.7 ps, and 65.3 ps over both levels, against 58.8 ps in rxs. The
-  SRAM clock lead lies outside 10 to 70 ps in both products. Both are
-  given in section 4.2.
-* The thinnest passing margins are +5.4 ps of setup at SS on fabric_in in
-  the sign-off timing of top-route-16 (section 6.1), +5.5 ps of flat setup
-  at SS on fab_clk and the record group's 11.7 ps on the slice's side in
-  flat timing on top-route-16 (section 6.2). In rxs512 the flat setup at
-  SS on clk is +8.0 ps and the refill_grant group keeps 16.6 ps on the
-  top's side.
-* The rxs512 top fails the sign-off routing and DRC checks on one spot of
-  the droop alarm's wide M7 wire (section 1).
+* One target fails on the current layouts: the slice's share of the
+  record hop of u_slice4 in rxs, 256.1 ps of 256 ps (section 6.2).
+* The thinnest passing margins are +4.8 ps of setup at SS on
+  refill_rsp_addr in the sign-off timing of top-route-27 (section 6.1) and
+  the record group's 4.5 ps on the top's side in flat timing on the same
+  top (section 6.2). In rxs512 the top's sign-off hold is +3.4 ps at FF on
+  refill_req_ready, and flat hold at SS +3.4 ps.
+* The rxs top fails the sign-off IR drop check on VDD, 2.37% of its 2.0%
+  share at a port buffer on the bottom edge (section 9).
 * The hand-off SDCs were timed in OpenSTA and in the layout tool only.
   A timer that reads a reference register otherwise, or the kit's clock
   gates with their shift-mode condition, gives other figures (section
@@ -944,10 +936,9 @@ margin.
   and the constraints do not derate its checks. The sensor's power is the
   specification's figure and its views are the project's, so neither was
   measured on the macro.
-* The DRC deck ran on the windows that the sign-off command draws, 58 of
-  288 in the slice and 701 of 3,502 in the top in release-6, with no
-  violation in either; in release-7 the rxs512 top's deck found the two
-  markers above. The kit has no LVS deck and
+* The DRC deck ran on the windows that the sign-off command draws,
+  58 of 288 in the slice and 701 of 3,502 in the top in release-8, and 58
+  of 288 and 735 of 3,675 in release-9, with no violation in any. The kit has no LVS deck and
   no antenna rules. LVS traced the metal to the cells' pins and extracted
   no device, and inside the top the slices and the sensor were traced to
   their pins only.

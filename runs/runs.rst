@@ -105,6 +105,10 @@ release-6 2c32d93 slice PASS, top PASS, release flat timing and    see record
                                                 targets missed
 release-7 2c32d93 rxs512_slice PASS,            flat timing and    see record
                   rxs512_top FAIL (2), release  targets missed
+release-8 a8d72b7 slice PASS, top FAIL (1),     flat timing missed see record
+                  release
+release-9 def6075 rxs512_slice PASS,            all passed         see record
+                  rxs512_top PASS, release
 ========= ======= ============================= ================== ==========
 
 Release-2, release-3 and release-4 rebuilt the layouts of slice-route-4
@@ -118,7 +122,12 @@ Release-6 (release 1.0.1) built its layouts from a clean clone of 36a38db
 and ran the sign-off after the clone was advanced to 2c32d93, which added
 the sign-off record of the new layouts (record release-6). Release-7
 (release 1.1.1) is a clean clone of 2c32d93. Both rebuilt the layouts of
-the development build byte for byte.
+the development build byte for byte. Release-8 (release 1.0.2) and release-9
+(release 1.1.2) built their layouts from clean clones of 208ef50 and ran
+the sign-off after each clone was advanced to the commit with its sign-off
+record (a8d72b7 and def6075); both rebuilt the development build's layouts
+byte for byte, and each top's sign-off ran alone after two runs side by
+side ran out of memory.
 
 4. Derivative runs
 ==================

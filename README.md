@@ -22,91 +22,85 @@ Runs and their records are in `runs/`.
 
 ## Status
 
-Releases 1.0.1 (rxs, 384 queues) and 1.1.1 (rxs512, 512 queues) repair
-five defects at the ports of releases 1.0 and 1.1. A LARGE_SIZE write in
-traffic could give a record that mixed two sizes; the refill epoch went
-back to 0 on a control reset, so a response held over the next core reset
-was taken as current, and resets released a few cycles apart disturbed
-it; an unserved multi-buffer packet made a tail pool with addresses ask
-for a refill; and an alarm pulse between two axi_clk edges did not set
-ALARM.seen. The interface manual states the repaired behaviour (sections
-3.7, 5.2, 5.8, 5.9 and 8), and a directed bench test covers each defect
-(record top-function-2). Both levels of both products were laid out again,
-and the sign-off command ran on each level with the release bars.
+Releases 1.0.2 (rxs, 384 queues) and 1.1.2 (rxs512, 512 queues) are new
+layouts of releases 1.0.1 and 1.1.1, with no change of RTL, ports or
+registers. They repair what the layouts of 1.0.1 and 1.1.1 missed: the
+slice's clock tree now picks each SRAM's clock buffer for the least
+spread of the flop arrivals (clk skew and SRAM clock leads), each slice's
+core reset pin takes the nearest net of the reset tree (the reset hop
+into the upper pairs), and the droop alarm's synchronizer and catch flop
+are fed from a buffer of their own, so the wide alarm wire has no branch
+(the derivative's routing and DRC defect). Both products now share the
+top's routed repair and ECO settings, and the derivative's refill address
+runs at twice the spacing (records slice-route-6 and top-route-20).
+Releases 1.0.1 and 1.1.1 repaired five defects at the ports of releases
+1.0 and 1.1 (record top-function-2).
 
-- Release 1.0.1 (rxs) is commit 2c32d93 (run release-6). The sign-off
-  command gave SIGNOFF PASS for rxs_slice (30 checks) and rxs_top (31)
-  with the release bars, and the hand-off check passed 153 of 153.
-- Release 1.1.1 (rxs512) is commit 2c32d93 (run release-7). The sign-off
-  command gave SIGNOFF PASS for rxs512_slice (30 checks) with the release
-  bars and SIGNOFF FAIL for rxs512_top, with 29 checks passed.
-
-Neither product is signed off. Release 1.1.1's top fails the sign-off
-command's routing and DRC checks on one spot of the droop alarm's wide M7
-wire at (176.9, 68.4) um, which the router left after its last round
-(three Rect_Only shapes, two 'M7 may not bend' markers), and the project's own target checks miss three figures on the new
-layouts of both products. signoff/pending lists each with its cause:
-- The top's side of the core reset hop into the upper slices takes 543.9
-  ps (rxs, u_slice5) and 558.6 ps (rxs512, u_slice7) of its 540 ps budget
-  at SS. Sign-off's timing of each top, which holds the slices to their
-  timing views, passes.
-- Release 1.0.1's slice clk skew is 60.7 ps at SS against 58.8 ps (flat
-  65.3 ps): the registers on the SRAM side of the slice are clocked up to
-  60 ps after the mean.
-- The SRAM clock leads miss the plan's 40 +/- 30 ps: 3.0 ps for one SRAM
-  of the rxs slice, 117.0 ps for one of the rxs512 slice.
+- Release 1.1.2 (rxs512) is commit def6075 (run release-9). The sign-off
+  command gave SIGNOFF PASS for rxs512_slice (30 checks) and rxs512_top
+  (31) with the release bars, and every project check passed: flat
+  timing 610 of 610, every target, and the hand-off check 153 of 153.
+  Release 1.1.2 is signed off.
+- Release 1.0.2 (rxs) is commit a8d72b7 (run release-8). The sign-off
+  command gave SIGNOFF PASS for rxs_slice (30 checks) and SIGNOFF FAIL for
+  rxs_top, with 30 checks passed: the static IR drop on VDD is 2.37% of
+  its 2.0% share, at a port buffer on the bottom edge near x = 202 um,
+  where release 1.0.1 read 1.77%. Flat timing misses one target, the
+  slice's share of the record hop of u_slice4 (256.1 of 256 ps). Release
+  1.0.2 is not signed off, and signoff/pending lists both with their
+  causes.
 
 Other open items:
 - The derivative's own slice port budgets (plan, section 9.4) did not
   close, so rxs512 keeps the budgets of rxs (signoff/pending).
-- The derivative's top needs two steps after routing that the top of rxs
-  does not: rounds of any gain in the timing repair, and drive 4 for weak
-  inverters and buffers on late paths (flow/rxs_top/route_eco.tcl, record
-  rxs512-top-route-9).
-- The top's detailed routing is sensitive at the sensor's edges: two
-  layouts with an eight-bit copy of the epoch stopped with 58,000 to
-  88,000 violations there, in both products (record top-route-16). The
-  cause is not found.
+- The top's detailed routing is sensitive at the sensor's edges: the
+  router rests at 50,000 to 60,000 violations there when setup repair
+  spaces thousands of long late nets, and in some derivative runs without
+  them at normal effort (record top-route-20). The top's flow therefore
+  runs without that spacing and at the router's high effort.
+- The top's timing at sign-off differs from the flow's own on the long
+  spine wires: the refill address of the derivative runs at twice the
+  spacing so that sign-off's crosstalk leaves setup and hold both met.
 - Only static IR drop is analysed.
 
 Releases 1.0 (commit 80a1f10, record release-3) and 1.1 (commit 3d9f5cd,
-record release-5) carry the five defects.
+record release-5) carry the five port defects.
 
 ## Targets and results
 
 The targets of the specification are listed below against both products'
-figures on the new layouts: slice-route-5 and top-route-16 for rxs,
-rxs512-slice-route-5 and rxs512-top-route-15 for rxs512. Sign-off figures
-come from release-6 and release-7, and the flat timing and target figures
-from the project's checks in the same runs.
+figures: slice-route-6 and top-route-27 for rxs, rxs512-slice-route-6 and
+rxs512-top-route-23 for rxs512, which release-8 and release-9 rebuilt byte
+for byte. Sign-off figures come from release-8 and release-9, and the flat
+timing and target figures from the project's checks in the same runs.
 
 | Target | Specification | rxs (384 queues) | rxs512 (512 queues) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks (release-6) | SIGNOFF PASS with --release, 30 checks (release-7) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 31 checks, the levels check on the slice's run (release-6) | SIGNOFF FAIL, 29 checks passed; routing (3 Rect_Only shapes) and DRC (2 markers) fail on one spot of the alarm wire (release-7) |
-| Project checks | all pass | equivalence, scan shift, unknown-value check, counter carry and refill state pass; flat timing 609 of 610 and target checks 82 of 93 pass (misses below) | equivalence, scan shift, unknown-value check, counter carry and refill state pass; flat timing 608 of 610 and target checks 84 of 93 pass (misses below) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks (release-6) | 153 of 153 hand-off checks (release-7) |
-| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | sign-off setup: slice +12.0 ps, top +5.4 ps | slice +32.5 ps, top +12.7 ps |
-| Hold, FF | uncertainty 8 ps | sign-off: slice +4.0 ps, top +10.1 ps | slice +7.7 ps, top +3.6 ps |
-| axi_clk | 425 MHz, synchronous | flat setup +40.4 ps, hold +14.4 ps at FF | +23.0 ps, +13.3 ps |
-| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +5.5 ps, hold +33.4 ps at FF | +45.5 ps, +27.0 ps |
-| sns_clk | 25 MHz, asynchronous | flat hold +21.7 ps at FF | +12.9 ps |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks (release-8) | SIGNOFF PASS with --release, 30 checks (release-9) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 30 checks passed; static IR drop on VDD 2.37% of 2.0% at a port buffer on the bottom edge (release-8) | SIGNOFF PASS with --release, 31 checks, the levels check on the slice's run (release-9) |
+| Project checks | all pass | equivalence, scan shift, unknown-value check, counter carry and refill state pass; flat timing 609 of 610 (record hop, slice side of u_slice4, 256.1 of 256 ps) and every target check pass | equivalence, scan shift, unknown-value check, counter carry and refill state pass; flat timing 610 of 610 and every target check pass |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, pin order | 153 of 153 hand-off checks (release-8) | 153 of 153 hand-off checks (release-9) |
+| clk, function mode, SS 0.63 V 100 C | 850 MHz (1.176 ns), setup uncertainty 35 ps | sign-off setup: slice +26.0 ps, top +4.8 ps | slice +29.2 ps, top +4.7 ps |
+| Hold, FF | uncertainty 8 ps | sign-off: slice +14.1 ps, top +9.6 ps | slice +10.9 ps, top +3.4 ps |
+| axi_clk | 425 MHz, synchronous | flat setup +27.5 ps, hold +25.3 ps at FF | +11.5 ps, +13.9 ps |
+| fab_clk | 1.0 GHz, uncertainty 30 ps | flat setup +11.1 ps, hold +38.1 ps at FF | +5.0 ps, +27.2 ps |
+| sns_clk | 25 MHz, asynchronous | flat hold +27.6 ps at FF | +21.1 ps |
 | Scan shift | 100 MHz, every clock | shift mode met in sign-off; 12 chains shifted, 0 wrong bits | shift mode met in sign-off; 12 chains shifted, 0 wrong bits |
 | I/O delays of the top | 470, 590, 530, 650, 1,180, 450 ps | met in the top's sign-off timing of every mode and corner | met |
-| Slice port budgets | per pin group (plan, section 5.6) | missed on the reset hop's top side into u_slice5, 543.9 ps of 540; thinnest slice side 11.7 ps (record) | missed into u_slice6 and u_slice7, 558.6 ps of 540; thinnest slice side 16.7 ps (record) |
-| Flat timing, both levels with extracted parasitics | setup and hold met | setup +5.5 ps at SS, hold +10.2 ps at FF | setup +8.0 ps, hold +10.1 ps |
-| Droop alarm to the bottom edge | 250 ps | 209.2 ps at SS, 171.8 ps at FF | 224.7 ps, 184.9 ps |
-| Fabric bus ports | 450 ps | fabric_in +5.5 ps, fabric_out +108.3 ps at SS | +45.5 ps, +105.1 ps |
-| Clock skew, clk | 5% of the period (58.8 ps) | slice 60.7 (missed), top 45.7, flat 65.3 ps (missed) at SS; 29.0, 20.3, 34.0 ps at FF | 16.0, 33.6, 33.2 ps at SS; 13.9, 18.4, 31.9 ps at FF |
-| Clock insertion, clk | | slice 378.8, top 872.5, flat 874.8 ps at SS | 357.0, 888.4, 888.8 ps |
-| SRAM clock lead | 40 +/- 30 ps at SS (plan, section 6) | 3.0 to 34.8 ps (missed) | 27.0 to 117.0 ps (missed) |
+| Slice port budgets | per pin group (plan, section 5.6) | missed on the record hop's slice side of u_slice4, 256.1 ps of 256; reset hop's top side at most 470.9 ps of 540 | met on every group; thinnest slice side 19.6 ps (record), reset hop's top side at most 481.7 ps of 540 |
+| Flat timing, both levels with extracted parasitics | setup and hold met | setup +12.5 ps at SS, hold +11.5 ps at FF | setup +31.6 ps, hold +3.4 ps at SS |
+| Droop alarm to the bottom edge | 250 ps | 224.0 ps at SS, 183.6 ps at FF | 221.9 ps, 182.4 ps |
+| Fabric bus ports | 450 ps | fabric_in +100.6 ps, fabric_out +88.2 ps at SS | +38.9 ps, +32.9 ps |
+| Clock skew, clk | 5% of the period (58.8 ps) | slice 25.0, top 23.9, flat 40.3 ps at SS; 14.6, 29.0, 32.7 ps at FF | 14.3, 36.0, 40.3 ps at SS; 12.7, 19.7, 31.3 ps at FF |
+| Clock insertion, clk | | slice 381.6, top 896.5, flat 880.0 ps at SS | 352.8, 869.8, 864.5 ps |
+| SRAM clock lead | 40 +/- 30 ps at SS (plan, section 6) | 28.5 to 52.2 ps | 23.3 to 35.0 ps |
 | Latency, throughput | at most 11 cycles; 850 Mpps | 6 cycles, every slice; 850.3 Mpps | 6 cycles; 850.3 Mpps |
-| SLVT share | at most 32% of cells | slice 0%, top 30.0%, flat 4.8% | 0%, 30.0%, 4.4% |
-| Static IR drop, slice | 1.0% of 3% | VDD 0.30%, VSS 0.30% | VDD 0.29%, VSS 0.32% |
-| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 1.77%, VSS 1.60%, VDDA 0.65%, VSSA 0.69% | VDD 1.63%, VSS 1.78%, VDDA 0.61%, VSSA 0.69% |
-| Power, 4 mW per SRAM included | | slice 43.6 mW, top with its slices 387.4 mW | slice 44.2 mW, top 392.0 mW |
+| SLVT share | at most 32% of cells | slice 0%, top 27.3%, flat 4.6% | 0%, 30.0%, 4.4% |
+| Static IR drop, slice | 1.0% of 3% | VDD 0.30%, VSS 0.30% | VDD 0.29%, VSS 0.52% |
+| Static IR drop, top, with the slices' power | 2.0% of 3% per rail, VDDA included | VDD 2.37% (missed), VSS 1.60%, VDDA 0.65%, VSSA 0.69% | VDD 1.65%, VSS 1.71%, VDDA 0.61%, VSSA 0.69% |
+| Power, 4 mW per SRAM included | | slice 43.6 mW, top with its slices 385.8 mW | slice 44.2 mW, top 389.4 mW |
 | Size after synthesis | about 27,000 cells a slice, 14,000 of the top | 26,838 and 15,485 | 29,948 and 15,882 |
-| Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell or wire | 53.4%, 6.06 and 6.07 um, none | 53.7%, 6.08 and 6.07 um, none |
+| Slice utilization, channels, sensor halo | 53%, at most 12 um, no cell or wire | 53.2%, 6.06 and 6.07 um, none | 53.6%, 6.08 and 6.07 um, none |
 | Die area, slice | at most 27,800 um2 (rxs), 28,600 um2 (rxs512) | 27,703 um2 | 28,497 um2 |
 | Die area, top | at most 348,000 um2 (rxs), 356,000 um2 (rxs512) | 347,321 um2 | 355,298 um2 |
 
@@ -116,15 +110,16 @@ setup and hold slacks at the SRAM pins and on the paths through the SRAMs
 are estimates too, because that Liberty serves every corner and the
 constraints derate its delays but not its checks.
 
-The release records (runs/release-6.rst and runs/release-7.rst) give the
-SHA-256 of each product's final DEF and netlists. `make handoff` and `make handoff-rxs512` write the views
-into `build/handoff/` and `build/rxs512/handoff/` (doc/integration.rst,
-section 10).
+The release records (runs/release-8.rst and runs/release-9.rst) give the
+SHA-256 of each product's final DEF, netlists and GDS, the GDS hashed
+without its write times (`scripts/gds_hash.py`). `make handoff` and `make
+handoff-rxs512` write the views into `build/handoff/` and
+`build/rxs512/handoff/` (doc/integration.rst, section 10).
 
 Three mutants survive the sign-off mutant runs within their bars, each
 killed by a test outside the sign-off bench: bit 7 of a counter's upper
 half stuck at 0 (both tops) by the counter carry test, and two of the
-rxs512 slice's outstanding flags by the refill state test (release-7).
+rxs512 slice's outstanding flags by the refill state test (release-9).
 
 ## Tools
 
