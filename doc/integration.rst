@@ -386,7 +386,9 @@ surrounding blocks must then do, are listed below.
 
 A refill response to a request made before an overlap of rst_n and
 axi_rst_n must not be presented after that overlap, because the overlap
-clears the refill epoch to 0 (section 7.3).
+clears the refill epoch to 0 (section 7.3). A reset asserted before the
+second rising edge of the other reset's clock after that reset is released
+counts as overlapping it, and leaves the epoch at 0 or 1.
 
 The block's constraints set each reset port's input delay to 0 from the mean
 arrival of its clock and check no hold from it. The recovery slack of rst_n
@@ -592,7 +594,11 @@ unchanged. It is cleared to 0 while rst_n and axi_rst_n are both asserted,
 so it is 0 after power-up. It can be read in EPOCH (0x0020). A response
 whose tag is not the current epoch is discarded and counted in
 STALE_RESPONSES (0x0024), so a response held over up to 255 core resets
-alone is never taken for a newer request.
+alone is never taken for a newer request. A response to a request made
+before an overlap of rst_n and axi_rst_n must not be presented after that
+overlap; a reset asserted before the second rising edge of the other
+reset's clock after that reset is released counts as overlapping it, and
+leaves the epoch at 0 or 1.
 
 7.4 Fabric bus
 --------------

@@ -442,7 +442,9 @@ refill_req_tag. A response whose tag is not the current epoch is discarded
 and counted in STALE_RESPONSES. A response held over up to 255 core resets
 alone can therefore never be taken for a newer request. A response to a
 request made before an overlap of rst_n and axi_rst_n must not be
-presented after that overlap.
+presented after that overlap. A reset asserted before the second rising
+edge of the other reset's clock after that reset is released counts as
+overlapping it, and leaves the epoch at 0 or 1.
 
 5.10 Model-checked properties
 -----------------------------
