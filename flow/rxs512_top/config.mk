@@ -5,13 +5,10 @@
 # Release 1.0's settings, and the derivative's own below
 include $(dir $(lastword $(MAKEFILE_LIST)))../rxs_top/config.mk
 
-# ---------------------------------------------------------------- global route
-# The refill response registers stand 226 um below their ports and are
-# clocked about 90 ps after the ports' reference. With hold buffers to 25
-# ps on the routed top's extraction, sign-off failed setup on 28 of their
-# inputs by up to 11.3 ps, and without them hold by 0.9 ps
-# (rxs512-top-route-22 and -21): sign-off times the 256 address wires with
-# their switching neighbours. The address runs at twice the spacing, and
-# only ends under the routed repair's own margin get hold buffers.
-export RXS_SPACED_INPUTS   = refill_rsp_addr*
-export RXS_ECO_HOLD_MARGIN = 10
+# ---------------------------------------------------------------- placement
+# The derivative's signed-off layout (release 1.1) was made without the
+# slice output buffers, the input spacing and the setup sizing of the
+# routed top, and its build repeats that layout.
+export RXS_SLICE_OUTPUT_REACH = 0
+export RXS_INPUT_PADDING      = 0
+export RXS_ECO_SETUP_MARGIN   = 0

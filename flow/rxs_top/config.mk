@@ -128,6 +128,14 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# A slice output whose net reaches further than this from its pin, in um,
+# gets a buffer at the pin (flow/rxs_top/place_repair.tcl)
+export RXS_SLICE_OUTPUT_REACH ?= 20
+
+# Sites kept free on each side of the cells at the input ports when the
+# placement is legalized after its repair (flow/rxs_top/place_repair.tcl)
+export RXS_INPUT_PADDING ?= 4
+
 # Long late nets get free neighbour tracks from setup repair (1) or not
 # (0). The spine's M7 cannot hold them where there are thousands. The
 # derivative's first top gave 3,427 such nets and its router stopped with
@@ -191,13 +199,22 @@ export RXS_ROUTED_NARROW_MISS = 1
 export RXS_ECO_SLACK = 30
 export RXS_ECO_SLEW  = 100
 
-# In ps. The refill response inputs' registers are clocked about 90 ps
-# after the ports' reference, and their hold read 12 ps worse at sign-off
-# (-0.9 ps at FF in the shift mode) and 20 ps worse in flat timing at SS
-# than on the routed top's own extraction, where the repair had left
-# +10.9 ps (rxs512-top-route-20). Ends under this hold slack on the routed
-# top get hold buffers in the same ECO.
-export RXS_ECO_HOLD_MARGIN = 25
+# The refill response registers stand up to 226 um below their ports and
+# are clocked about 90 ps after the ports' reference, which leaves their
+# inputs a narrow window. Sign-off times the 256 parallel address wires with
+# their switching neighbours, and moved both sides of the window against
+# the routed top's own extraction: hold by 12 ps (-0.9 ps at FF,
+# rxs512-top-route-21) and, with hold buffers to 25 ps, setup by up to
+# 11.3 ps (rxs512-top-route-22, and -2.4 ps in top-route-29). The address
+# runs at twice the spacing from the ports to the registers, and ends under
+# RXS_ECO_HOLD_MARGIN (ps) on the routed top get hold buffers in the same
+# ECO.
+export RXS_SPACED_INPUTS   = refill_rsp_addr*
+export RXS_ECO_HOLD_MARGIN = 10
+
+# In ps. Ends under this setup slack on the routed top get their cells
+# sized in the same ECO (flow/rxs_top/route_eco.tcl).
+export RXS_ECO_SETUP_MARGIN ?= 20
 
 # ---------------------------------------------------------------- finish
 # The GDS takes in the slices' and the sensor's own layouts

@@ -60,9 +60,11 @@ utl::info FLW 975 [format "route ECO: %d cells to drive 4 on paths under %s ps, 
   [dict size $late_cells] $eco_slack $eco_slew $hold_worst]
 
 # ---------------------------------------------------------------- resize and route
-# The wires of every net on a changed, moved or new cell are taken out, so
-# the router lays them again from the new pins.
-if { [dict size $late_cells] > 0 || $hold_worst < $hold_margin } {
+# One round resizes the given cells, sizes cells of ends under the setup
+# margin and adds hold buffers, as asked, then legalizes. The wires of every
+# net on a changed, moved or new cell are taken out, so the router lays
+# them again from the new pins.
+proc route_eco_round { late_cells setup_repair hold_repair } {
   set block [ord::get_db_block]
   global_route -start_incremental
 
@@ -73,8 +75,21 @@ if { [dict size $late_cells] > 0 || $hold_worst < $hold_margin } {
   dict for {name master} $late_cells {
     replace_cell $name $master
   }
-  if { $hold_worst < $hold_margin } {
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  if { $setup_repair } {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $::env(RXS_ECO_SETUP_MARGIN) -sequence {size vt_swap}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
+        dict set late_cells $name [[$inst getMaster] getName]
+      }
+    }
+  }
+  if { $hold_repair } {
+    repair_timing -hold -hold_margin $::env(RXS_ECO_HOLD_MARGIN) -skip_cell_moves
   }
   detailed_placement
 
@@ -110,4 +125,29 @@ if { [dict size $late_cells] > 0 || $hold_worst < $hold_margin } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   report_worst_slack -max
   report_worst_slack -min
+}
+
+if { [dict size $late_cells] > 0 || $hold_worst < $hold_margin } {
+  route_eco_round $late_cells 0 [expr { $hold_worst < $hold_margin }]
+}
+
+# ---------------------------------------------------------------- setup
+# Ends that the first round's routing left under RXS_ECO_SETUP_MARGIN (ps)
+# get their cells sized, without new cells or moves, in a second round. The
+# port delays count from the mean clock arrival, which this step's
+# constraints took from the tree before routing; read again on the routed
+# tree, as the reports and sign-off read them, the refill response's valid
+# bit into its clock gate had 6.6 ps less (top-route-32). A margin of 0
+# leaves setup to the repair before the ECO.
+set setup_margin $::env(RXS_ECO_SETUP_MARGIN)
+if { $setup_margin > 0 } {
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(RXS_TOP_SDC)
+  set_propagated_clock [all_clocks]
+  set setup_worst [sta::worst_slack -max]
+  utl::info FLW 977 [format "route ECO: worst setup %.1f ps, cells sized up to %s ps" $setup_worst $setup_margin]
+  if { $setup_worst < $setup_margin } {
+    route_eco_round {} 1 0
+  }
 }
