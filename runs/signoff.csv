@@ -44,16 +44,16 @@ rxs_slice,timed_endpoints,25148
 rxs_slice,wire_length_um,580999
 rxs_top,bench_latency,6
 rxs_top,bench_mpps,850.3
-rxs_top,cell_area_um2,7036.1
+rxs_top,cell_area_um2,7090.91
 rxs_top,core_area_um2,334539
 rxs_top,die_area_um2,347321
 rxs_top,excepted_endpoints,6317
 rxs_top,exceptions,14
-rxs_top,hold_slack_ns,0.009645
+rxs_top,hold_slack_ns,0.008101
 rxs_top,max_delays_ns,232.89
 rxs_top,period_ns,1.176
 rxs_top,power_mw,386.065
-rxs_top,setup_slack_ns,0.004789
+rxs_top,setup_slack_ns,0.009602
 rxs_top,synth_cells,15485
 rxs_top,timed_endpoints,35294
-rxs_top,wire_length_um,2.65139e+06
+rxs_top,wire_length_um,2.66064e+06
