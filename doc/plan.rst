@@ -335,7 +335,12 @@ built, u_slice5's reset ran up to the refill band and down again
 
 The pins are placed by interface. A port whose first or last cell stands
 more than 80 um from its pin after placement gets a buffer at the pin, so
-that no port net runs up the spine (618 ports in top-route-15). The bottom
+that no port net runs up the spine (618 ports in top-route-15). In release
+1.0 the cells at the input ports keep four free sites on each side, so that
+those under the fabric_in pins spread over four VDD rails, and a slice
+output whose net reaches more than 20 um from its pin gets a buffer at the
+pin, so that the slice's driver sees about the 5 fF load that the slice is
+closed with (top-route-28). The bottom
 edge carries descriptors, records, pause, AXI4-Lite, clocks, resets, test,
 the droop alarm and fabric_in. The top edge carries the refill ports and fabric_out. Slices
 route up to M6, the top up to M7, and M8 and M9 carry power.
