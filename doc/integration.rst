@@ -45,9 +45,9 @@ The levels are listed below with their current layout and sign-off.
 ============= ============== ==================== =========== ============== ====================
 Level         Module         Outline (um)         Signal pins Layout         Sign-off
 ============= ============== ==================== =========== ============== ====================
-Top           rxs_top        337.986 x 1,027.620  2,282       top-route-27   release-8, FAIL:
-                                                                             IR drop on VDD
-Slice         rxs_slice      117.936 x 234.900    731         slice-route-6  release-8,
+Top           rxs_top        337.986 x 1,027.620  2,282       top-route-34   release-10,
+                                                                             PASS on 31 checks
+Slice         rxs_slice      117.936 x 234.900    731         slice-route-6  release-10,
                                                                              PASS on 30 checks
 Sensor        supply_sensor  20.000 x 20.000      12          views only     checked in the
                                                                              top's sign-off
@@ -57,11 +57,9 @@ Slice, rxs512 rxs_slice      119.664 x 238.140    747         rxs512-slice-  rel
                                                               route-6        PASS on 30 checks
 ============= ============== ==================== =========== ============== ====================
 
-Release-8 ran the sign-off command on both levels of release 1.0 with the
-release bars. The slice gave SIGNOFF PASS with 30 checks passed. The top
-passed 30 checks and failed the static IR drop on VDD, 2.37% against its
-2.0% share, at a port buffer on the bottom edge (202.5, 0.81 um), where
-release-6 had read 1.77% (section 9).
+Release-10 ran the sign-off command on both levels of release 1.0 with
+the release bars and gave SIGNOFF PASS, with 30 checks passed on the slice
+and 31 on the top.
 
 Release-9 ran the sign-off command on both levels of rxs512 with the
 release bars and gave SIGNOFF PASS, with 30 checks passed on the slice
@@ -70,10 +68,9 @@ and 31 on the top.
 ``make signoff`` synthesizes and lays out both levels, writes the hand-off
 views, runs the sign-off command on the slice and then the top, and ends
 with the project's checks: flat timing, the targets and
-``make handoff-check`` among them. The target checks and flat timing on
-top-route-27 fail one target, the slice's share of the record hop of
-u_slice4 (section 6.2), and those on rxs512-top-route-23 none. The
-hand-off check passes 153 of 153 in both releases.
+``make handoff-check`` among them. The target checks and flat timing pass
+on top-route-34 and on rxs512-top-route-23, and the hand-off check passes
+153 of 153 in both releases.
 Behaviour at the ports is specified in the interface and register manual,
 and this document repeats only what the surrounding chip must provide.
 
@@ -224,19 +221,19 @@ The block has four clocks, each on the port of the same name. Their names
 in the constraints equal the port names in both modes, function (func) and
 scan shift (shift). The table gives the mean clock arrival at the top's
 registers, measured from the port on the routed clock trees by the target
-checks on top-route-27 (rxs).
+checks on top-route-34 (rxs).
 
 ======== ========== ====== ========================== ======== ================
 Clock    Function   Shift  Relation                   Setup/   Mean arrival
                                                       hold     SS/FF (ps)
                                                       uncert.
 ======== ========== ====== ========================== ======== ================
-clk      1.176 ns   10 ns  core clock                 35/8 ps  896.5/564.9
-axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  882.0/573.2
+clk      1.176 ns   10 ns  core clock                 35/8 ps  882.7/554.7
+axi_clk  2.352 ns   10 ns  clk divided by two outside 35/8 ps  857.4/555.2
                            the block, rising edges
                            aligned at the ports
-fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  474.2/303.4
-sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  352.4/226.2
+fab_clk  1.000 ns   10 ns  asynchronous               30/8 ps  461.2/295.7
+sns_clk  40 ns      10 ns  asynchronous, also clocks  35/8 ps  357.3/229.3
                            the sensor
 ======== ========== ====== ========================== ======== ================
 
@@ -246,7 +243,7 @@ crossing between the two as synchronous, and its register bridge has a
 fixed latency, so any misalignment at the ports counts against the 35 ps
 setup and 8 ps hold uncertainty of those paths. Inside the block axi_clk
 follows the same way as clk to the bottom strip and is balanced there, and
-the two mean arrivals differ by 10.6 ps at SS. fab_clk and sns_clk may
+the two mean arrivals differ by 25.3 ps at SS on top-route-34. fab_clk and sns_clk may
 have any phase relation to the others. In shift mode the setup uncertainty
 of fab_clk is 35 ps.
 
@@ -280,7 +277,7 @@ Each SRAM of a slice is clocked 40 +/- 30 ps ahead of the slice's mean
 flop arrival at SS by a clock buffer of its own, which gives back hold at
 the SRAM inputs and time on its read path. Flat timing checks this lead
 at SS against limits of 10 and 70 ps. The lead over every slice instance
-is listed below, from the target checks and flat timing on top-route-27
+is listed below, from the target checks and flat timing on top-route-34
 and rxs512-top-route-23.
 
 =========== ============ ============ ============= ======
@@ -296,10 +293,10 @@ The slice's clock skew is counted over its flops alone.
 The mean flop insertion that the slice's layout writes beside its views
 is 361.6, 257.7 and 198.9 ps at SS, TT and FF (slice-route-6). The
 slice's mean clock arrival at its port registers is 381.7, 267.8 and 203.6
-ps at SS, TT and FF in release-8.
+ps at SS, TT and FF in release-8, on the same slice layout.
 
 The insertion and skew of every clock are listed below, from the target
-checks and flat timing on top-route-27. The flat figures were timed over
+checks and flat timing on top-route-34. The flat figures were timed over
 both levels on OpenROAD's extraction. The skew limit is 5% of each
 clock's period.
 
@@ -307,17 +304,19 @@ clock's period.
 Clock    Level  Insertion        Skew          Skew limit
                 SS / FF (ps)     SS / FF (ps)  (ps)
 ======== ====== ================ ============= ==========
-clk      top    896.5 / 564.9    23.9 / 29.0   58.8
+clk      top    882.7 / 554.7    50.9 / 32.9   58.8
 clk      slice  381.6 / 203.7    25.0 / 14.6   58.8
-clk      flat   880.0 / 568.6    40.3 / 32.7   58.8
-axi_clk  top    882.0 / 573.2    2.4 / 1.0     117.6
-fab_clk  top    474.2 / 303.4    5.0 / 31.1    50.0
-sns_clk  top    352.4 / 226.2    0.2 / 0.3     2,000
+clk      flat   875.3 / 564.7    58.4 / 42.9   58.8
+axi_clk  top    857.4 / 555.2    2.6 / 2.2     117.6
+fab_clk  top    461.2 / 295.7    8.2 / 30.6    50.0
+sns_clk  top    357.3 / 229.3    0.1 / 0.1     2,000
 ======== ====== ================ ============= ==========
 
 axi_clk, fab_clk and sns_clk reach no slice, so their flat figures equal
-the top's. Every skew stays inside its limit at both corners, in rxs512
-too (clk 36.0, 14.3 and 40.3 ps at SS in the top, the slice and flat).
+the top's. Every skew stays inside its limit at both corners, clk's flat
+skew at SS in rxs by 0.4 ps only: the top's flops arrive from 844.1 to
+933.6 ps on top-route-34, against 859.2 to 920.4 ps on top-route-27, which
+was not traced further. The same holds in rxs512 (clk 36.0, 14.3 and 40.3 ps at SS in the top, the slice and flat).
 The slice's sign-off clock check passed in release-8, with every port
 register within 12.1 ps of the mean arrival at SS, and the top's passed
 for every clock (25 of 25 items).
@@ -439,9 +438,13 @@ fabric      fabric_out                           out  fab_clk  450   0    +136.7
 Sign-off reports the worst path into each register, so a port appears only
 where its path is the worst at some register.
 
-The refill inputs leave the least margin, +4.8 ps of setup at SS
-(refill_rsp_addr[47]), which is the thinnest setup slack of the top's
-sign-off timing, and +9.6 ps of hold (refill_req_ready). In rxs512
+On top-route-27 the refill inputs left the least margin, +4.8 ps of
+setup at SS (refill_rsp_addr[47]) and +9.6 ps of hold (refill_req_ready).
+The table was not read again port by port on the current layout,
+top-route-34, whose sign-off timing gives +9.6 ps of setup at SS inside
+the top (the fabric's middle hop) and +8.1 ps of hold at FF on
+refill_rsp_addr[201] as its worst; there the refill address runs at twice
+the spacing, as in rxs512. In rxs512
 (rxs512-top-route-23) the thinnest are +38.8 ps of setup on fabric_in and
 +3.4 ps of hold on refill_req_ready. The chip must deliver every group
 within its budget with no allowance taken from the block.
@@ -503,36 +506,35 @@ constant. The budgets go to the hand-off as slice_port_budgets.csv
 Flat timing checks both shares of every group on every slice instance. The
 margins are the budget less the top's worst share over the eight
 instances, and what the slice keeps less its own worst share. They are
-listed below for the target checks and flat timing at SS on top-route-27
-(rxs) and rxs512-top-route-23 (rxs512). A negative margin is a failed
-target.
+listed below for flat timing at SS on top-route-34 (rxs) and
+rxs512-top-route-23 (rxs512). A negative margin is a failed target.
 
 =================== ============ ============ ============ ============
 Group               Top (ps)     Slice (ps)   Top (ps)     Slice (ps)
                     rxs          rxs          rxs512       rxs512
 =================== ============ ============ ============ ============
-descriptor          57.1         69.2         72.3         71.8
-refill_response     41.0         66.1         50.6         73.6
-refill_grant        91.0         209.5        75.0         228.7
-register_bus        98.1         150.6        88.3         82.8
-settings            100.1        65.1         84.3         75.2
-reset               69.1         262.2        79.3         306.4
-record              4.5          -0.1         54.1         19.6
-credit              133.6        197.0        128.0        183.0
-replay              88.1         125.9        95.1         143.5
-pause               19.8         135.9        76.3         103.6
-refill_request      65.5         127.7        46.7         124.5
-refill_full         121.3        218.0        120.5        253.6
-register_answer     57.8         125.7        115.6        115.6
+descriptor          68.8         72.2         72.3         71.8
+refill_response     44.0         66.2         50.6         73.6
+refill_grant        103.1        209.0        75.0         228.7
+register_bus        102.8        150.6        88.3         82.8
+settings            102.8        70.0         84.3         75.2
+reset               58.5         261.6        79.3         306.4
+record              33.3         8.3          54.1         19.6
+credit              129.0        198.1        128.0        183.0
+replay              182.3        141.8        95.1         143.5
+pause               49.0         160.1        76.3         103.6
+refill_request      67.7         159.8        46.7         124.5
+refill_full         130.2        212.8        120.5        253.6
+register_answer     137.5        134.0        115.6        115.6
 =================== ============ ============ ============ ============
 
-The record group fails on the slice's side of u_slice4 in rxs by 0.1 ps
-(256.1 ps of 256 ps), a figure that the flat timing reads to about 1 ps.
-u_slice4's record outputs drive up to 120 um of the top's wire (median
-53 um) to the record merge's first gates, well over the 5 fF that the
-slice's constraints put on each output. Every other group of every instance stays inside its budget in
-both products. The thinnest other margin is the record group's 4.5 ps on
-the top's side in rxs. The top's layout closes against a slice view whose
+Every group of every instance stays inside its budget in both products.
+The thinnest margin is the record group's 8.3 ps on the slice's side of
+u_slice3 in rxs (247.7 ps of 256). In rxs the top buffers each slice
+output whose net reaches more than 20 um from its pin at the pin, so that
+the slice's driver sees about the 5 fF that the slice's constraints put on
+each output. Why u_slice3's record share stays the highest was not traced
+to its pins. The top's layout closes against a slice view whose
 pins are timed to the budgets less 20 ps, and less 60 ps on the core
 reset, and the slice's layout keeps 15 ps of setup margin of its own.
 
@@ -557,7 +559,7 @@ The classifier presents at most one descriptor per clk cycle and obeys
 desc_ready, which never depends on desc_valid in the same cycle. A
 descriptor accepted at rising edge 0 has its record presented after edge 6
 when the record queue is empty and no replay is pending. The bench measured
-6 cycles and 850.3 Mpps on the workload (sign-off bench of release-8).
+6 cycles and 850.3 Mpps on the workload (sign-off bench of release-10).
 
 pause_queue[q] is a registered level, high while queue ``q`` must not be
 presented. A descriptor of queue ``q`` can still be accepted at the two
@@ -622,9 +624,9 @@ non-default rule of 0.16 um width and 0.16 um spacing. The specification
 bounds the path from the sensor pin to the port at 250 ps. The bound has no
 clock and no uncertainty.
 
-Flat timing on top-route-27 measured the path at 224.0 ps at SS and 183.6
+Flat timing on top-route-34 measured the path at 218.8 ps at SS and 179.8
 ps at FF, with the port load of section 6.1. The sign-off timing of the
-same top agrees, with 26.0 ps of the bound left at SS. On
+same top agrees, with 31.2 ps of the bound left at SS. On
 rxs512-top-route-23 the path takes 221.9 ps at SS and 182.4 ps at FF. A
 larger load on droop_alarm adds to these figures. The chip's own delay
 from the port to its clock stretching is outside this bound.
@@ -634,7 +636,7 @@ ALARM.seen, however short, because a flop with an asynchronous set on
 axi_clk catches the alarm's rising edge before it is synchronized.
 ALARM.live is the alarm synchronized in two stages to axi_clk.
 
-The sign-off routing checks of release-8 and release-9 found no violation
+The sign-off routing checks of release-10 and release-9 found no violation
 on any net, the alarm's included. They hold a net to the LEF's spacing
 rather than to its non-default rule.
 
@@ -705,15 +707,15 @@ with its run.
 =================== ======== ================================ ===============
 Level               Power    Parts                            Run
 =================== ======== ================================ ===============
-rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-8
+rxs_slice           43.6 mW  SRAMs 38.5, clock tree 1.4,      release-10
                              registers 2.3, logic 1.4
-rxs_top             385.8 mW eight slices 348.8, sensor 1.5,  release-8
-                             the top's own cells 35.4
+rxs_top             386.0 mW eight slices 348.8, sensor 1.5,  release-10
+                             the top's own cells 35.6
 rxs512_slice        44.2 mW  SRAMs 38.5, clock tree 1.8,      release-9
                              registers 2.5, logic 1.4
 rxs512_top          389.4 mW eight slices 353.6, sensor 1.5,  release-9
                              the top's own cells 34.3
-two engines         771.6 mW twice rxs_top                    release-8
+two engines         771.9 mW twice rxs_top                    release-10
 =================== ======== ================================ ===============
 
 The static IR drop is checked per rail with ideal supplies at the feed
@@ -728,8 +730,8 @@ Level        Rail   Limit  Drop     Drop (mV)  Worst place (um)
 ============ ====== ====== ======== ========== ================================
 rxs_slice    VDD    1.0%   0.30%    2.09       SRAM 3, (100.447, 117.216)
 rxs_slice    VSS    1.0%   0.30%    2.12       SRAM 3, (100.447, 116.832)
-rxs_top      VDD    2.0%   2.37%    16.6       port buffer on the bottom
-                                               edge, (202.5, 0.81)
+rxs_top      VDD    2.0%   1.77%    12.4       fabric's first stage,
+                                               (149.121, 272.43)
 rxs_top      VSS    2.0%   1.60%    11.2       u_slice7, (272.952, 894.333)
 rxs_top      VDDA   2.0%   0.65%    4.55       sensor, (168.976, 536.848)
 rxs_top      VSSA   2.0%   0.69%    4.83       sensor, (168.976, 528.784)
@@ -741,11 +743,10 @@ rxs512_top   VDDA   2.0%   0.61%    4.26       sensor, (170.704, 543.328)
 rxs512_top   VSSA   2.0%   0.69%    4.83       sensor, (170.704, 535.264)
 ============ ====== ====== ======== ========== ================================
 
-The rxs top's VDD drop fails its share in release-8, at the same bottom
-edge spot that read 1.77% in release-6. The new layout holds 13% more
-cells within 10 um of that edge between x = 170 and 240 um, the routed
-top's hold buffers among them. Every other rail of both products stays
-inside its share.
+Every rail of both products stays inside its share. In rxs the cells at
+the input ports keep four free sites on each side, because the fabric_in
+buffers, packed two rows deep under their pins, had loaded the first VDD
+rail between two straps with 2.37% of drop (release-8).
 
 Power and drop rest on the SRAMs' typical-only Liberty and on the sensor's
 specified power, so both are estimates.
@@ -921,15 +922,14 @@ sign-off command signoff     1.6d                           every sign-off figur
 The points below were not measured, or were measured and leave little
 margin.
 
-* One target fails on the current layouts: the slice's share of the
-  record hop of u_slice4 in rxs, 256.1 ps of 256 ps (section 6.2).
-* The thinnest passing margins are +4.8 ps of setup at SS on
-  refill_rsp_addr in the sign-off timing of top-route-27 (section 6.1) and
-  the record group's 4.5 ps on the top's side in flat timing on the same
-  top (section 6.2). In rxs512 the top's sign-off hold is +3.4 ps at FF on
+* Flat clock skew of clk at SS is 58.4 ps of its 58.8 ps limit on
+  top-route-34 (section 4.2), and the record group keeps 8.3 ps on the
+  slice's side of u_slice3 (section 6.2).
+* The thinnest passing margins of rxs in the sign-off timing of
+  top-route-34 are +9.6 ps of setup at SS on the fabric's middle hop
+  (first_stage[54] to fabric_out[54]) and +8.1 ps of hold at FF on
+  refill_rsp_addr[201] (section 6.1). In rxs512 the top's sign-off hold is +3.4 ps at FF on
   refill_req_ready, and flat hold at SS +3.4 ps.
-* The rxs top fails the sign-off IR drop check on VDD, 2.37% of its 2.0%
-  share at a port buffer on the bottom edge (section 9).
 * The hand-off SDCs were timed in OpenSTA and in the layout tool only.
   A timer that reads a reference register otherwise, or the kit's clock
   gates with their shift-mode condition, gives other figures (section

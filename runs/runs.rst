@@ -49,6 +49,13 @@ top-route-24     detailed route    --     --     --     --       55,895 334,539
 top-route-25     routed, GDS       -14.8  -197.4 +12.4  --       0      334,539
 top-route-26     routed, GDS       -14.7  -193.6 --     --       0      334,539
 top-route-27     routed, GDS       +6.4   0      +27.6  15       0      334,539
+top-route-28     routed, GDS       -24.7  -2213  --     --       0      334,539
+top-route-29     routed, GDS       +2.6   0      +27.6  --       0      334,539
+top-route-30     routed, GDS       -0.8   -0.8   +10.1  --       0      334,539
+top-route-31     routed, GDS       -0.8   -0.8   +10.1  --       0      334,539
+top-route-32     routed, GDS       -0.8   -0.8   +10.1  --       0      334,539
+top-route-33     routed, GDS       -0.8   -0.8   +10.1  --       0      334,539
+top-route-34     routed, GDS       +5.5   0      +10.1  --       0      334,539
 ================ ================= ====== ====== ====== ======== ====== =======
 
 WNS is the function mode's. At placement, hold is read with ideal clocks
@@ -72,6 +79,10 @@ slice-route-6 and top-route-20 to -27 give the flow's report as well
 the router rested at 50,000 to 60,000 violations, and the last count of
 top-route-21 was not kept. top-route-20 and -22 left that many violations
 on the droop alarm's wire. Sign-off's timing passed top-route-26 and -27.
+top-route-28 to -34 give the flow's report too (record top-route-28), with
+hold at FF; top-route-28 kept no hold figure. Sign-off's timing failed
+top-route-29 and -30 by 2.4 and 4.4 ps and passed top-route-34 (setup
++9.6 ps, hold +8.1 ps).
 
 2. RTL freeze
 =============
@@ -92,24 +103,25 @@ this commit on.
 Each run below is make signoff in a fresh clone with an empty build
 folder, and has its record in this folder.
 
-========= ======= ============================= ================== ==========
-Run       Commit  Sign-off                      Project checks     Wall time
-========= ======= ============================= ================== ==========
-release-1 561a725 slice FAIL (1), top FAIL (4)  not run            stopped
-release-2 832783c slice PASS, top PASS          not run            stopped
-release-3 80a1f10 slice PASS, top PASS          all passed         2 h 11 min
-release-4 7aa89e5 slice PASS, top PASS, release all passed         see record
-release-5 3d9f5cd rxs512_slice PASS, rxs512_top all passed         2 h 11 min
-                  PASS, release
-release-6 2c32d93 slice PASS, top PASS, release flat timing and    see record
-                                                targets missed
-release-7 2c32d93 rxs512_slice PASS,            flat timing and    see record
-                  rxs512_top FAIL (2), release  targets missed
-release-8 a8d72b7 slice PASS, top FAIL (1),     flat timing missed see record
-                  release
-release-9 def6075 rxs512_slice PASS,            all passed         see record
-                  rxs512_top PASS, release
-========= ======= ============================= ================== ==========
+========== ======= ============================= ================== ==========
+Run        Commit  Sign-off                      Project checks     Wall time
+========== ======= ============================= ================== ==========
+release-1  561a725 slice FAIL (1), top FAIL (4)  not run            stopped
+release-2  832783c slice PASS, top PASS          not run            stopped
+release-3  80a1f10 slice PASS, top PASS          all passed         2 h 11 min
+release-4  7aa89e5 slice PASS, top PASS, release all passed         see record
+release-5  3d9f5cd rxs512_slice PASS, rxs512_top all passed         2 h 11 min
+                   PASS, release
+release-6  2c32d93 slice PASS, top PASS, release flat timing and    see record
+                                                 targets missed
+release-7  2c32d93 rxs512_slice PASS,            flat timing and    see record
+                   rxs512_top FAIL (2), release  targets missed
+release-8  a8d72b7 slice PASS, top FAIL (1),     flat timing missed see record
+                   release
+release-9  def6075 rxs512_slice PASS,            all passed         see record
+                   rxs512_top PASS, release
+release-10 7a1f027 slice PASS, top PASS, release all passed         see record
+========== ======= ============================= ================== ==========
 
 Release-2, release-3 and release-4 rebuilt the layouts of slice-route-4
 and top-route-15 byte for byte. Release-4 ran the sign-off with the release
@@ -127,7 +139,10 @@ the development build byte for byte. Release-8 (release 1.0.2) and release-9
 the sign-off after each clone was advanced to the commit with its sign-off
 record (a8d72b7 and def6075); both rebuilt the development build's layouts
 byte for byte, and each top's sign-off ran alone after two runs side by
-side ran out of memory.
+side ran out of memory. Release-10 (release 1.0.3) built its layouts from
+a clean clone of 49598a7 and rebuilt top-route-34 byte for byte; its top's
+sign-off ran twice, the second time after signoff/pending lost the two
+rows that the new layout meets (record release-10).
 
 4. Derivative runs
 ==================
